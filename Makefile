@@ -1,0 +1,43 @@
+# Lodwar-MCS build, test and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+BUILD ?= build
+CONFIG := signoff/lodwar_mcs.toml
+THREADS ?= 8
+
+RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+.PHONY: help bench lint model signoff signoff-early ci-signoff check-floorplan clean
+
+help:
+	@echo "make bench          build the testbench in Verilator and run every bench run"
+	@echo "make lint           Verilator lint of the RTL"
+	@echo "make model          Murphi models of the ordering protocol (rumur)"
+	@echo "make synth floorplan place cts route final   the physical flow, stage by stage"
+	@echo "make views          hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make signoff        everything from a clean checkout to GDS, then signoff and own checks"
+
+# Bench on RTL, run by the sign-off command itself
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+lint:
+	verilator --lint-only -Wall -Irtl --top-module lodwar_mcs $(RTL_FILES) $(wildcard tb/macros/*.sv)
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# Physical flow
+include flow/flow.mk
+
+# Sign-off
+signoff-early: place
+	signoff run $(CONFIG) --early $(PLACED_ODB)
+
+signoff: final views
+	signoff run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD)/bench $(BUILD)/flow $(BUILD)/signoff

@@ -1,0 +1,155 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and
+worked only from the requirements and the plan. Findings R1 to R11 come from
+that review. Cases 1 to 6 come from a second reading of the fixed plan. Every
+finding was accepted and the plan was changed, except
+where the table says otherwise. Runs named in the last column are the
+testbench's (``+test=NAME``) unless they are flow runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 31 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A pool has four free entries and none can free. Ready counted
+       requests in E0 to E2 plus one, which missed the request in compare and
+       the lag of the ready flop, so six writes were accepted and one reached
+       allocate with no entry.
+     - serious
+     - Credit counters per channel and kind, taken from both channels at
+       accept, the other returned at E2, the used one when the entry frees.
+       Ready needs at least 2 in all four.
+     - ``pool_full``
+   * - R2
+     - A write issues while a newer request to its line is in compare or
+       allocate. The newer one enters the pool with a bit for a freed entry
+       and waits for ever, or on whatever reuses that entry.
+     - serious
+     - A RD or WR issue also clears its bit in the compare and allocate
+       registers.
+     - ``same_line``, pipeline model
+   * - R3
+     - Bank 3 is open on row 0x100 and its candidate is a PRE. A row-hit read
+       to 0x100 becomes the next candidate as the PRE issues and sends a RD
+       to the closed bank.
+     - serious
+     - A bank's candidate is discarded in the cycle after any command to that
+       bank (extended by case 4).
+     - ``row_conflict``, pipeline model
+   * - R4
+     - A write below the drain mark passes the age cap under a stream of
+       row-hit reads. The cap acted only inside a bank, reads always won, and
+       the read-to-write turnaround never came free, so the write and a read
+       waiting on it starved.
+     - serious
+     - One read and one write candidate per bank. An over-age entry, or a
+       write that a read waits on, forces its kind until it issues.
+     - ``starvation``
+   * - R5
+     - A write to an idle bank with its beats at E0 and E1 got its entry at
+       allocate. The beats reached the buffer at E5 and E6 and the first
+       command came at E8.
+     - serious
+     - The write entry comes from the free list at E2, and the beats enter the
+       buffer at E3 and E4.
+     - ``latency``
+   * - R6
+     - About 1,040 ps of logic fit in a cycle at SS. The pick and
+       timing-update loop needs about 920 ps, and the ACT and PRE broadcast in
+       the same cycle added about eight gate levels (-200 ps).
+     - serious
+     - Broadcast from the DFI output register one cycle later, and compare
+       and allocate check that register too.
+     - placed timing of the pick loop at SS, ``row_conflict``
+   * - R7
+     - The plan's own fields give about 18,800 flops and 7,400 um2 of cells
+       before scan. The core started at 54% and reached about 70% after the
+       scan swap and repair.
+     - serious
+     - Size the core from the first synthesis with the scan swap counted,
+       about 25,000 um2 by this count.
+     - first synthesis cell and area count, floorplan utilization figure
+   * - R8
+     - Seven macros side by side take 56 um of a 57 um east third, leaving no
+       pin channel. A mirrored pair needs about 8 um between its pins for
+       registers and hold buffers.
+     - serious
+     - Macro region of about 75 um, two rows of mirrored pairs per channel,
+       pin channels of at least 8 um.
+     - global-route congestion map of the macro region
+   * - R9
+     - A register read's acknowledge is crossing when ``mclk_rst_n``
+       asserts. The holding flops clear and ``reg_rdata`` returns zero or a
+       mix.
+     - serious
+     - The read-data holding register has no reset and loads only on an
+       access.
+     - ``reset_mclk``
+   * - R10
+     - A write's first beat is in, ``mclk_rst_n`` asserts, and the mesh stop
+       sends the second beat after the reset. It is taken as the next line's
+       first beat, and every later line is shifted.
+     - serious
+     - Integration rule that ``mclk_rst_n`` also resets the mesh stop's side
+       of the port. The testbench resets its host driver with it.
+     - ``reset_mclk``
+   * - R11
+     - The ECO raised the host inputs to 680 ps but left the readies, which
+       use the same wires, at 560 ps.
+     - minor
+     - The readies also get 680 ps in the ECO, which leaves about 530 ps
+       inside the block.
+     - ECO sign-off of port budgets
+   * - 1
+     - A write that a read waits on forces write mode, but the write itself
+       waits on an older read. No read may issue, so nothing ever issues.
+     - serious
+     - Only a schedulable entry can force a mode, and the oldest of several
+       decides.
+     - ``starvation`` (read-write-read case), message model
+   * - 2
+     - Regions with line-granular bounds and different layouts map two host
+       addresses to one DRAM location.
+     - serious
+     - Bounds in stripes of 4,096 lines (one row across all banks, ranks and
+       channels of an interleaved region), and the programming rule that
+       regions reach disjoint rows.
+     - ``random``, programming rules in *Interface*
+   * - 3
+     - An asynchronously asserted reset reaches about 19,000 synchronous-reset
+       flops at different edges, so a command can be half cleared and leave
+       as a false command.
+     - serious
+     - Two plain flops after each reset synchronizer, so that assertion is
+       timed as well as release.
+     - ``reset_mclk``, static timing of the reset distribution
+   * - 4
+     - A stale row hit registered in the cycle of the PRE broadcast is still
+       a candidate after the one-cycle discard and sends a RD to a closed
+       bank.
+     - serious
+     - Discard a bank's candidates in both cycles after an ACT or PRE to it.
+     - ``row_conflict``, pipeline model
+   * - 5
+     - Error tags of unmapped requests had no queue and no back-pressure, and
+       could meet a read tag on ``dp0`` in the same cycle.
+     - serious
+     - An 8-entry error-tag FIFO with its own credits, sending only in cycles
+       without a command tag.
+     - ``unmapped``
+   * - 6
+     - A read in rank 1 passes the age cap while rank 0 streams row-hit reads.
+       Read mode is already on, so forcing does nothing, and every RD to rank
+       0 restarts the rank switch time.
+     - serious
+     - While the oldest over-age entry waits only for bus turnaround, every
+       other column command is held.
+     - ``starvation``
