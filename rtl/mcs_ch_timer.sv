@@ -1,0 +1,55 @@
+// DRAM timing countdown
+module mcs_ch_timer #(
+  parameter int WIDTH = 6,
+  parameter int LOADS = 1
+) (
+  input  logic                        clk,
+  input  logic                        rst,
+  input  logic [LOADS-1:0]            load,
+  input  logic [LOADS-1:0][WIDTH-1:0] value,
+  output logic                        ready_next
+);
+
+  logic [WIDTH-1:0] count;
+  logic [WIDTH-1:0] count_decremented;
+  logic [WIDTH-1:0] count_next;
+  logic [LOADS-1:0][WIDTH-1:0] loaded;
+  logic [LOADS-1:0] blocks;
+  logic any_load;
+
+  // Loads come from the DFI register, one cycle after the pick, so a command picked in cycle
+  // t loads value - 2 and the count reaches zero in cycle t + value. The pick itself covers
+  // the cycle in between.
+  assign count_decremented = (count == '0) ? '0 : count - 1'b1;
+
+  always_comb begin
+    for (int k = 0; k < LOADS; k++) begin
+      logic [WIDTH-1:0] target;
+      target = (value[k] < WIDTH'(2)) ? '0 : value[k] - WIDTH'(2);
+      loaded[k] = (target > count_decremented) ? target : count_decremented;
+      blocks[k] = value[k] > WIDTH'(2);
+    end
+  end
+
+  always_comb begin
+    count_next = count_decremented;
+    any_load = 1'b0;
+    for (int k = 0; k < LOADS; k++) begin
+      if (load[k]) begin
+        count_next = loaded[k];
+      end
+      any_load = any_load | (load[k] & blocks[k]);
+    end
+  end
+
+  assign ready_next = (count_decremented == '0) & ~any_load;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count <= '0;
+    end else begin
+      count <= count_next;
+    end
+  end
+
+endmodule

@@ -1,0 +1,1677 @@
+`timescale 1ns / 1ps
+// Lodwar-MCS top-level testbench
+module lodwar_mcs_tb;
+  import lodwar_mcs_pkg::*;
+  import lodwar_mcs_ref_pkg::*;
+
+  // Pool depth of the block's default build
+  localparam int READ_POOL_DEPTH = 32;
+  localparam int RESET_T_RFC = 280;
+
+  // Register addresses
+  localparam logic [15:0] REG_ID = 16'h000;
+  localparam logic [15:0] REG_CTRL = 16'h004;
+  localparam logic [15:0] REG_STATUS = 16'h008;
+  localparam logic [15:0] REG_UNMAPPED_ADDR_LO = 16'h00C;
+  localparam logic [15:0] REG_UNMAPPED_ADDR_HI = 16'h010;
+  localparam logic [15:0] REG_UNMAPPED_TAG = 16'h014;
+  localparam logic [15:0] REG_TIMING0 = 16'h020;
+  localparam logic [15:0] REG_TIMING1 = 16'h024;
+  localparam logic [15:0] REG_TIMING2 = 16'h028;
+  localparam logic [15:0] REG_TIMING3 = 16'h02C;
+  localparam logic [15:0] REG_TIMING4 = 16'h030;
+  localparam logic [15:0] REG_WRITE_MARKS = 16'h040;
+  localparam logic [15:0] REG_AGE_CAP = 16'h044;
+  localparam logic [15:0] REG_IDLE_TIMEOUT = 16'h048;
+  localparam logic [15:0] REG_REGION = 16'h100;
+  localparam logic [31:0] ID_VALUE = 32'h4C57_0100;
+
+  // Clocks and resets
+  real period_ns = 1.25;
+  real cfg_period_ns = 10.0;
+  logic mclk = 1'b0;
+  logic cfg_clk = 1'b0;
+  logic mclk_rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever #(period_ns / 2.0) mclk = ~mclk;
+  end
+
+  // cfg_clk starts at an odd phase so that its edges never line up with mclk
+  initial begin
+    #3.71;
+    forever #(cfg_period_ns / 2.0) cfg_clk = ~cfg_clk;
+  end
+
+  longint cycle = 0;
+  always @(posedge mclk)
+    cycle <= cycle + 1;
+
+  // Block ports
+  logic                  host_req_valid;
+  logic                  host_req_ready;
+  logic [ADDR_W-1:0]     host_req_addr;
+  logic                  host_req_write;
+  logic [ID_W-1:0]       host_req_id;
+  logic [SRC_W-1:0]      host_req_source;
+  logic [QOS_W-1:0]      host_req_qos;
+  logic                  host_wd_valid;
+  logic                  host_wd_ready;
+  logic [DATA_W-1:0]     host_wd_data;
+  logic [BE_W-1:0]       host_wd_be;
+  logic [1:0]            dfi_init_complete = 2'b00;
+  logic [RANKS-1:0]      dfi_cs_n [2];
+  logic                  dfi_act_n [2];
+  logic [DFI_ADDR_W-1:0] dfi_address [2];
+  logic [1:0]            dfi_bg [2];
+  logic [1:0]            dfi_bank [2];
+  logic                  dp_wr_valid [2];
+  logic                  dp_wr_last [2];
+  logic [DATA_W-1:0]     dp_wr_data [2];
+  logic [BE_W-1:0]       dp_wr_be [2];
+  logic                  dp_tag_valid [2];
+  logic                  dp_tag_write [2];
+  logic                  dp_tag_error [2];
+  logic                  dp_tag_critical [2];
+  logic [ID_W-1:0]       dp_tag_id [2];
+  logic [SRC_W-1:0]      dp_tag_source [2];
+  logic [QOS_W-1:0]      dp_tag_qos [2];
+  logic                  reg_req = 1'b0;
+  logic                  reg_write = 1'b0;
+  logic [15:0]           reg_addr = '0;
+  logic [31:0]           reg_wdata = '0;
+  logic                  reg_ack;
+  logic [31:0]           reg_rdata;
+  logic [7:0]            scan_out;
+
+  // The mesh stop's side is reset with mclk_rst_n, so its valids drop at once
+  logic driver_req_valid = 1'b0;
+  logic driver_wd_valid = 1'b0;
+  assign host_req_valid = driver_req_valid & mclk_rst_n;
+  assign host_wd_valid = driver_wd_valid & mclk_rst_n;
+
+  lodwar_mcs dut (
+    .mclk               (mclk),
+    .mclk_rst_n         (mclk_rst_n),
+    .cfg_clk            (cfg_clk),
+    .cfg_rst_n          (cfg_rst_n),
+    .test_mode          (1'b0),
+    .scan_en            (1'b0),
+    .scan_in            (8'h00),
+    .scan_out           (scan_out),
+    .host_req_valid     (host_req_valid),
+    .host_req_ready     (host_req_ready),
+    .host_req_addr      (host_req_addr),
+    .host_req_write     (host_req_write),
+    .host_req_id        (host_req_id),
+    .host_req_source    (host_req_source),
+    .host_req_qos       (host_req_qos),
+    .host_wd_valid      (host_wd_valid),
+    .host_wd_ready      (host_wd_ready),
+    .host_wd_data       (host_wd_data),
+    .host_wd_be         (host_wd_be),
+    .dfi0_cs_n_p0       (dfi_cs_n[0]),
+    .dfi0_act_n_p0      (dfi_act_n[0]),
+    .dfi0_address_p0    (dfi_address[0]),
+    .dfi0_bg_p0         (dfi_bg[0]),
+    .dfi0_bank_p0       (dfi_bank[0]),
+    .dfi0_init_complete (dfi_init_complete[0]),
+    .dfi1_cs_n_p0       (dfi_cs_n[1]),
+    .dfi1_act_n_p0      (dfi_act_n[1]),
+    .dfi1_address_p0    (dfi_address[1]),
+    .dfi1_bg_p0         (dfi_bg[1]),
+    .dfi1_bank_p0       (dfi_bank[1]),
+    .dfi1_init_complete (dfi_init_complete[1]),
+    .dp0_wr_valid       (dp_wr_valid[0]),
+    .dp0_wr_last        (dp_wr_last[0]),
+    .dp0_wr_data        (dp_wr_data[0]),
+    .dp0_wr_be          (dp_wr_be[0]),
+    .dp0_tag_valid      (dp_tag_valid[0]),
+    .dp0_tag_write      (dp_tag_write[0]),
+    .dp0_tag_error      (dp_tag_error[0]),
+    .dp0_tag_critical   (dp_tag_critical[0]),
+    .dp0_tag_id         (dp_tag_id[0]),
+    .dp0_tag_source     (dp_tag_source[0]),
+    .dp0_tag_qos        (dp_tag_qos[0]),
+    .dp1_wr_valid       (dp_wr_valid[1]),
+    .dp1_wr_last        (dp_wr_last[1]),
+    .dp1_wr_data        (dp_wr_data[1]),
+    .dp1_wr_be          (dp_wr_be[1]),
+    .dp1_tag_valid      (dp_tag_valid[1]),
+    .dp1_tag_write      (dp_tag_write[1]),
+    .dp1_tag_error      (dp_tag_error[1]),
+    .dp1_tag_critical   (dp_tag_critical[1]),
+    .dp1_tag_id         (dp_tag_id[1]),
+    .dp1_tag_source     (dp_tag_source[1]),
+    .dp1_tag_qos        (dp_tag_qos[1]),
+    .reg_req            (reg_req),
+    .reg_write          (reg_write),
+    .reg_addr           (reg_addr),
+    .reg_wdata          (reg_wdata),
+    .reg_ack            (reg_ack),
+    .reg_rdata          (reg_rdata)
+  );
+
+  // Reference model and the bench's copy of the programmed configuration
+  mcs_reference model = new();
+  sched_config_t timing_config;
+  longint refresh_restart = 0;
+  longint refresh_off_cycle = 0;
+  longint idle_restart = 0;
+
+  function automatic sched_config_t reset_config();
+    sched_config_t c;
+    c.t_rcd = 11;
+    c.t_rp = 11;
+    c.t_ras = 26;
+    c.t_rc = 37;
+    c.t_rrd_s = 2;
+    c.t_rrd_l = 4;
+    c.t_faw = 17;
+    c.t_ccd_s = 2;
+    c.t_ccd_l = 4;
+    c.t_rtr = 3;
+    c.t_wtr_s = 12;
+    c.t_wtr_l = 16;
+    c.t_rtw = 6;
+    c.t_rtp = 6;
+    c.t_wr = 22;
+    c.t_rfc = 280;
+    c.t_refi = 6240;
+    c.refresh_enable = 1'b1;
+    c.write_high_mark = 24;
+    c.write_low_mark = 8;
+    c.age_cap = 32;
+    c.idle_timeout = 8;
+    return c;
+  endfunction
+
+  initial
+    timing_config = reset_config();
+
+  // DFI monitors
+  logic                  command_valid [2];
+  int                    command_kind [2];
+  logic                  command_rank [2];
+  logic [1:0]            command_bg [2];
+  logic [1:0]            command_bank [2];
+  logic [ROW_W-1:0]      command_row [2];
+  logic [COL_W-1:0]      command_column [2];
+  longint                command_cycle [2];
+  logic [BANKS-1:0]      bank_open [2];
+
+  for (genvar ch = 0; ch < 2; ch++) begin : g_monitor
+    mcs_tb_dfi_monitor #(
+      .CHANNEL(ch)
+    ) u_monitor (
+      .clk             (mclk),
+      .rst_n           (mclk_rst_n),
+      .cycle           (cycle),
+      .init_complete   (dfi_init_complete[ch]),
+      .timing          (timing_config),
+      .refresh_restart (refresh_restart),
+      .cs_n            (dfi_cs_n[ch]),
+      .act_n           (dfi_act_n[ch]),
+      .address         (dfi_address[ch]),
+      .bg              (dfi_bg[ch]),
+      .bank            (dfi_bank[ch]),
+      .command_valid   (command_valid[ch]),
+      .command_kind    (command_kind[ch]),
+      .command_rank    (command_rank[ch]),
+      .command_bg      (command_bg[ch]),
+      .command_bank    (command_bank[ch]),
+      .command_row     (command_row[ch]),
+      .command_column  (command_column[ch]),
+      .command_cycle   (command_cycle[ch]),
+      .bank_open       (bank_open[ch])
+    );
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Host driver
+  typedef struct {
+    logic [DATA_W-1:0] data;
+    logic [BE_W-1:0]   be;
+    bit                hold;
+  } beat_t;
+
+  host_item_t request_queue[$];
+  beat_t      beat_queue[$];
+  bit         head_started = 0;
+  int         gap_left = 0;
+  int         beat_gap_percent = 0;
+  bit         beats_held = 0;
+  bit         beats_paused = 0;
+  int         accept_count = 0;
+  longint     last_accept_cycle = 0;
+  longint     last_beat_cycle = 0;
+  longint     first_ready_after_reset = -1;
+  longint     first_accept_after_reset = -1;
+  int         next_id = 0;
+
+  initial begin
+    host_req_addr = '0;
+    host_req_write = 1'b0;
+    host_req_id = '0;
+    host_req_source = '0;
+    host_req_qos = '0;
+    host_wd_data = '0;
+    host_wd_be = '0;
+  end
+
+  // Transfers are judged at the falling edge, where the block's flops and our inputs are both settled
+  always begin
+    @(negedge mclk);
+
+    // transfers at the coming rising edge, whose index is cycle
+    if (host_req_valid && host_req_ready) begin
+      automatic host_item_t item = request_queue.pop_front();
+      model.accept(item, cycle);
+      accept_count++;
+      last_accept_cycle = cycle;
+      if (first_accept_after_reset < 0)
+        first_accept_after_reset = cycle;
+      head_started = 0;
+      if (item.write) begin
+        beat_queue.push_back('{item.data[DATA_W-1:0], item.be[BE_W-1:0], item.hold_beats});
+        beat_queue.push_back('{item.data[LINE_BITS-1:DATA_W], item.be[LINE_BYTES-1:BE_W], 1'b0});
+      end
+    end
+    if (host_wd_valid && host_wd_ready) begin
+      if (beat_queue.size() == 0)
+        fail($sformatf("cycle %0d: bench sent a write beat with no write request", cycle));
+      else
+        void'(beat_queue.pop_front());
+      last_beat_cycle = cycle;
+    end
+
+    // drive the next cycle once the block's ready flops have settled
+    @(posedge mclk);
+    #(period_ns * 0.2);
+    if (!mclk_rst_n) begin
+      request_queue.delete();
+      beat_queue.delete();
+      head_started = 0;
+      driver_req_valid <= 1'b0;
+      driver_wd_valid <= 1'b0;
+    end else begin
+      automatic bit offer_request = 0;
+      if (request_queue.size() > 0) begin
+        if (!head_started) begin
+          head_started = 1;
+          gap_left = request_queue[0].gap;
+        end
+        if (gap_left > 0)
+          gap_left--;
+        else
+          offer_request = 1;
+      end
+      driver_req_valid <= offer_request;
+      if (offer_request) begin
+        host_req_addr <= request_queue[0].addr;
+        host_req_write <= request_queue[0].write;
+        host_req_id <= request_queue[0].id;
+        host_req_source <= request_queue[0].source;
+        host_req_qos <= request_queue[0].qos;
+      end
+
+      // A write's first beat goes with its request only when ready is already high, so it never leads it
+      if (beats_paused) begin
+        driver_wd_valid <= 1'b0;
+      end else if (beat_queue.size() > 0 && !(beat_queue[0].hold && beats_held) &&
+          $urandom_range(99) >= beat_gap_percent) begin
+        driver_wd_valid <= 1'b1;
+        host_wd_data <= beat_queue[0].data;
+        host_wd_be <= beat_queue[0].be;
+      end else if (beat_queue.size() == 0 && offer_request && request_queue[0].write && host_req_ready &&
+                   !(request_queue[0].hold_beats && beats_held) && $urandom_range(99) >= beat_gap_percent) begin
+        driver_wd_valid <= 1'b1;
+        host_wd_data <= request_queue[0].data[DATA_W-1:0];
+        host_wd_be <= request_queue[0].be[BE_W-1:0];
+      end else begin
+        driver_wd_valid <= 1'b0;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Register port driver, four-phase on cfg_clk
+  bit register_aborted = 0;
+  longint register_ack_time = 0;
+
+  task automatic register_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
+                                 output logic [31:0] rdata);
+    int waited = 0;
+    register_aborted = 0;
+    rdata = '0;
+    if (write)
+      prepare_register_write(addr, wdata);
+    @(negedge cfg_clk);
+    reg_write <= write;
+    reg_addr <= addr;
+    reg_wdata <= wdata;
+    reg_req <= 1'b1;
+
+    // the requester side samples and drives on the falling edge of cfg_clk
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+      if (!cfg_rst_n) begin
+        register_aborted = 1;
+        reg_req <= 1'b0;
+        return;
+      end
+    end while (!reg_ack && waited < 100);
+    if (!reg_ack) begin
+      fail($sformatf("register access to 0x%03h got no acknowledge in %0d cfg_clk cycles", addr, waited));
+      reg_req <= 1'b0;
+      return;
+    end
+    rdata = reg_rdata;
+    register_ack_time = cycle;
+    if (write && reg_rdata !== '0)
+      fail($sformatf("reg_rdata 0x%08h during the acknowledge of a write to 0x%03h", reg_rdata, addr));
+    reg_req <= 1'b0;
+
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack && waited < 400 && cfg_rst_n);
+    if (reg_ack)
+      fail($sformatf("reg_ack stayed high after the request to 0x%03h was lowered", addr));
+    reg_write <= 1'b0;
+    reg_addr <= '0;
+    reg_wdata <= '0;
+    if (write)
+      apply_register_write(addr, wdata);
+  endtask
+
+  task automatic register_write(input logic [15:0] addr, input logic [31:0] wdata);
+    logic [31:0] unused;
+    register_access(1'b1, addr, wdata, unused);
+  endtask
+
+  task automatic register_read(input logic [15:0] addr, output logic [31:0] rdata);
+    register_access(1'b0, addr, '0, rdata);
+  endtask
+
+  task automatic register_expect(input logic [15:0] addr, input logic [31:0] expected, input logic [31:0] mask);
+    logic [31:0] value;
+    register_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("register 0x%03h reads 0x%08h, expected 0x%08h (mask 0x%08h)", addr, value, expected, mask));
+  endtask
+
+  // The block may act on a write before its acknowledge comes back, so checks that a write relaxes are
+  // relaxed from the start of the access
+  function automatic void prepare_register_write(logic [15:0] addr, logic [31:0] data);
+    if (addr == REG_CTRL && data[0] != timing_config.refresh_enable) begin
+      timing_config.refresh_enable = data[0];
+      refresh_restart = cycle;
+      if (!data[0])
+        refresh_off_cycle = cycle;
+    end
+    if (addr == REG_IDLE_TIMEOUT && timing_config.idle_timeout != 0 &&
+        (data[7:0] == 0 || data[7:0] > timing_config.idle_timeout)) begin
+      timing_config.idle_timeout = data[7:0];
+      idle_restart = cycle;
+    end
+  endfunction
+
+  // Keep the bench's copy of what the block now holds
+  function automatic void apply_register_write(logic [15:0] addr, logic [31:0] data);
+    int r;
+    case (addr)
+      REG_CTRL:
+        if (data[0])
+          refresh_restart = cycle;
+      REG_STATUS:
+        if (data[2])
+          model.unmapped_flag = 0;
+      REG_TIMING0: begin
+        timing_config.t_rcd = data[5:0];
+        timing_config.t_rp = data[13:8];
+        timing_config.t_ras = data[22:16];
+        timing_config.t_rc = data[30:24];
+      end
+      REG_TIMING1: begin
+        timing_config.t_rrd_s = data[3:0];
+        timing_config.t_rrd_l = data[7:4];
+        timing_config.t_faw = data[13:8];
+        timing_config.t_ccd_s = data[19:16];
+        timing_config.t_ccd_l = data[23:20];
+        timing_config.t_rtr = data[27:24];
+      end
+      REG_TIMING2: begin
+        timing_config.t_wtr_s = data[4:0];
+        timing_config.t_wtr_l = data[12:8];
+        timing_config.t_rtw = data[20:16];
+        timing_config.t_rtp = data[28:24];
+      end
+      REG_TIMING3: begin
+        timing_config.t_wr = data[5:0];
+        timing_config.t_rfc = data[25:16];
+      end
+      // a refresh counter may finish the interval it was loaded with before it takes the new one
+      REG_TIMING4: begin
+        refresh_restart = cycle;
+        if (timing_config.t_refi > data[13:0])
+          refresh_restart = cycle + timing_config.t_refi - data[13:0];
+        timing_config.t_refi = data[13:0];
+      end
+      REG_WRITE_MARKS: begin
+        timing_config.write_high_mark = data[5:0];
+        timing_config.write_low_mark = data[13:8];
+      end
+      REG_AGE_CAP:
+        timing_config.age_cap = data[7:0];
+      REG_IDLE_TIMEOUT: begin
+        timing_config.idle_timeout = data[7:0];
+        idle_restart = cycle;
+      end
+      default:
+        if (addr >= REG_REGION && addr < REG_REGION + 16'h080) begin
+          r = (addr - REG_REGION) / 16;
+          case (addr[3:0])
+            4'h0: model.regions[r].base = data[STRIPE_W-1:0];
+            4'h4: model.regions[r].limit = data[STRIPE_W-1:0];
+            4'h8: begin
+              model.regions[r].enable = data[0];
+              model.regions[r].close_page = data[1];
+              model.regions[r].channel_select = data[3:2];
+              model.regions[r].permute_mask = data[7:4];
+            end
+            default: ;
+          endcase
+        end
+    endcase
+  endfunction
+
+  task automatic program_region(int r, region_config_t region);
+    register_write(REG_REGION + 16'(16 * r), 32'(region.base));
+    register_write(REG_REGION + 16'(16 * r) + 16'h4, 32'(region.limit));
+    register_write(REG_REGION + 16'(16 * r) + 16'h8,
+                   {24'b0, region.permute_mask, region.channel_select, region.close_page, region.enable});
+  endtask
+
+  function automatic region_config_t make_region(bit interleave, bit channel, bit close_page, logic [3:0] mask,
+                                                 int base, int limit);
+    region_config_t region;
+    region.enable = 1'b1;
+    region.close_page = close_page;
+    region.channel_select = interleave ? 2'b10 : {1'b0, channel};
+    region.permute_mask = mask;
+    region.base = STRIPE_W'(base);
+    region.limit = STRIPE_W'(limit);
+    return region;
+  endfunction
+
+  // Register port protocol
+  logic [31:0] held_rdata;
+  logic held_ack = 1'b0;
+  logic held_req = 1'b0;
+  int cfg_reset_edges = 0;
+  bit cfg_reset_applied = 0;
+  always @(posedge cfg_clk) begin
+    if (!cfg_rst_n)
+      cfg_reset_edges++;
+    else
+      cfg_reset_edges = 0;
+    if (cfg_reset_edges >= 4)
+      cfg_reset_applied = 1;
+    if (!cfg_reset_applied) begin
+      // nothing to judge before the first reset has acted
+    end else if (reg_ack && held_ack && held_rdata !== reg_rdata)
+      fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", held_rdata, reg_rdata));
+    if (reg_ack && !held_ack && !held_req)
+      fail("reg_ack rose with no request");
+    if (cfg_reset_edges >= 4 && reg_ack)
+      fail("reg_ack high while the cfg_clk side is in reset");
+    held_rdata <= reg_rdata;
+    held_ack <= reg_ack;
+    held_req <= reg_req;
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Scoreboard: tags, write beats, DRAM model, idle rows, figures
+  typedef struct {
+    longint        cycle;
+    bit            write;
+    dram_address_t target;
+    bit            matched;
+    bit            lost;
+    request_t      request;
+    logic [DATA_W-1:0] first_data;
+    logic [BE_W-1:0]   first_be;
+  } column_t;
+
+  column_t column_queue [2][$];
+  int      mclk_reset_edges = 0;
+  bit      reset_seen = 0;
+  longint  release_edge = 0;
+  longint  rd_cycles [2][$];
+  longint  ref_cycles [2][$];
+  int      ref_count [2][RANKS];
+  int      command_count [2];
+  int      column_count [2];
+  int      write_count [2];
+  int      last_kind [2];
+  dram_address_t last_target [2];
+  longint  last_command_cycle [2];
+  longint  bank_activity [2][BANKS];
+  bit      idle_reported [2][BANKS];
+  bit      check_outputs = 0;
+  bit      reset_applied = 0;
+
+  initial
+    for (int ch = 0; ch < 2; ch++) begin
+      command_count[ch] = 0;
+      column_count[ch] = 0;
+      write_count[ch] = 0;
+      for (int r = 0; r < RANKS; r++)
+        ref_count[ch][r] = 0;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_activity[ch][b] = 0;
+        idle_reported[ch][b] = 0;
+      end
+    end
+
+  function automatic tag_t sampled_tag(int ch);
+    tag_t tag;
+    tag.write = dp_tag_write[ch];
+    tag.error = dp_tag_error[ch];
+    tag.critical_half = dp_tag_critical[ch];
+    tag.id = dp_tag_id[ch];
+    tag.source = dp_tag_source[ch];
+    tag.qos = dp_tag_qos[ch];
+    return tag;
+  endfunction
+
+  function automatic void scoreboard_step(int ch, longint e);
+    tag_t tag = sampled_tag(ch);
+    int tag_slot = -1;
+    int beat_slot = -1;
+    bit dropping = mclk_reset_edges >= 4;
+
+    // command registered by the monitor at the previous edge
+    if (command_valid[ch]) begin
+      dram_address_t target = '0;
+      target.mapped = 1'b1;
+      target.channel = 1'(ch);
+      target.rank = command_rank[ch];
+      target.bank_group = command_bg[ch];
+      target.bank = command_bank[ch];
+      target.row = command_row[ch];
+      target.column = command_column[ch];
+      command_count[ch]++;
+      last_kind[ch] = command_kind[ch];
+      last_target[ch] = target;
+      last_command_cycle[ch] = command_cycle[ch];
+      if (command_kind[ch] == CMD_REF) begin
+        if (!timing_config.refresh_enable && command_cycle[ch] > refresh_off_cycle + 150)
+          fail($sformatf("cycle %0d ch%0d: REF while REFRESH_ENABLE has been 0 since cycle %0d", command_cycle[ch], ch,
+                         refresh_off_cycle));
+        ref_cycles[ch].push_back(command_cycle[ch]);
+        ref_count[ch][command_rank[ch]]++;
+      end
+      if (command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
+        bank_activity[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
+      if (command_kind[ch] == CMD_RD || command_kind[ch] == CMD_WR) begin
+        column_t column;
+        column.cycle = command_cycle[ch];
+        column.write = command_kind[ch] == CMD_WR;
+        column.target = target;
+        column.matched = 0;
+        column.lost = 0;
+        column_queue[ch].push_back(column);
+        column_count[ch]++;
+        if (column.write)
+          write_count[ch]++;
+        if (!column.write)
+          rd_cycles[ch].push_back(command_cycle[ch]);
+      end
+    end
+
+    foreach (column_queue[ch][i]) begin
+      if (column_queue[ch][i].cycle == e - 2)
+        tag_slot = i;
+      if (column_queue[ch][i].cycle == e - 3 && column_queue[ch][i].write)
+        beat_slot = i;
+    end
+
+    // tag port
+    if (tag_slot >= 0) begin
+      column_t column = column_queue[ch][tag_slot];
+      if (!dp_tag_valid[ch]) begin
+        if (!dropping)
+          fail($sformatf("cycle %0d ch%0d: no tag for the %s at cycle %0d", e, ch, column.write ? "WR" : "RD",
+                         column.cycle));
+        column.lost = 1;
+      end else if (tag.error) begin
+        fail($sformatf("cycle %0d ch%0d: error tag in the slot of the column command at cycle %0d", e, ch,
+                       column.cycle));
+        column.lost = 1;
+      end else if (tag.write !== column.write) begin
+        fail($sformatf("cycle %0d ch%0d: tag write bit %0d for a %s", e, ch, tag.write, column.write ? "WR" : "RD"));
+        column.lost = 1;
+      end else begin
+        column.matched = model.take_tag(ch, column.write, column.target, tag, e, column.request);
+        column.lost = !column.matched;
+      end
+      if (column.write) begin
+        if (!dp_wr_valid[ch]) begin
+          if (!dropping)
+            fail($sformatf("cycle %0d ch%0d: no first write beat for the WR at cycle %0d", e, ch, column.cycle));
+          column.lost = 1;
+        end else begin
+          if (dp_wr_last[ch] !== 1'b0)
+            fail($sformatf("cycle %0d ch%0d: first write beat has wr_last set", e, ch));
+          if (column.matched && (dp_wr_data[ch] !== column.request.item.data[DATA_W-1:0] ||
+                                 dp_wr_be[ch] !== column.request.item.be[BE_W-1:0]))
+            fail($sformatf("cycle %0d ch%0d: first write beat of id 0x%0h differs from the host's", e, ch,
+                           column.request.item.id));
+          column.first_data = dp_wr_data[ch];
+          column.first_be = dp_wr_be[ch];
+        end
+      end
+      column_queue[ch][tag_slot] = column;
+    end else if (dp_tag_valid[ch]) begin
+      if (dropping)
+        fail($sformatf("cycle %0d ch%0d: tag valid during mclk reset", e, ch));
+      else if (ch == 0 && tag.error)
+        model.take_error_tag(tag, e);
+      else
+        fail($sformatf("cycle %0d ch%0d: tag id 0x%0h with no column command two cycles before", e, ch, tag.id));
+    end else if (tag !== '0) begin
+      fail($sformatf("cycle %0d ch%0d: tag fields not zero while dp%0d_tag_valid is low", e, ch, ch));
+    end
+
+    // second write beat
+    if (beat_slot >= 0) begin
+      column_t column = column_queue[ch][beat_slot];
+      bit [30:0] key = line_key(column.target);
+      if (!dp_wr_valid[ch]) begin
+        if (!dropping)
+          fail($sformatf("cycle %0d ch%0d: no second write beat for the WR at cycle %0d", e, ch, column.cycle));
+        model.dram_lose(key);
+      end else if (column.lost) begin
+        model.dram_lose(key);
+      end else begin
+        if (dp_wr_last[ch] !== 1'b1)
+          fail($sformatf("cycle %0d ch%0d: second write beat without wr_last", e, ch));
+        if (column.matched && (dp_wr_data[ch] !== column.request.item.data[LINE_BITS-1:DATA_W] ||
+                               dp_wr_be[ch] !== column.request.item.be[LINE_BYTES-1:BE_W]))
+          fail($sformatf("cycle %0d ch%0d: second write beat of id 0x%0h differs from the host's", e, ch,
+                         column.request.item.id));
+        model.dram_write(key, {dp_wr_data[ch], column.first_data}, {dp_wr_be[ch], column.first_be});
+      end
+    end else if (tag_slot < 0 || !column_queue[ch][tag_slot].write) begin
+      if (dp_wr_valid[ch])
+        fail($sformatf("cycle %0d ch%0d: write beat with no WR", e, ch));
+      else if (dp_wr_last[ch] !== 1'b0 || dp_wr_data[ch] !== '0 || dp_wr_be[ch] !== '0)
+        fail($sformatf("cycle %0d ch%0d: write beat fields not zero while dp%0d_wr_valid is low", e, ch, ch));
+    end
+
+    while (column_queue[ch].size() > 0 && column_queue[ch][0].cycle <= e - 3)
+      void'(column_queue[ch].pop_front());
+
+    // idle rows close after the timeout
+    for (int b = 0; b < BANKS; b++) begin
+      if (model.pending_per_bank[ch][b] > 0 || bank_activity[ch][b] < idle_restart || !mclk_rst_n)
+        bank_activity[ch][b] = e;
+      if (!bank_open[ch][b]) begin
+        idle_reported[ch][b] = 0;
+      end else if (timing_config.idle_timeout != 0 && !idle_reported[ch][b] &&
+                   e - bank_activity[ch][b] > 16 * longint'(timing_config.idle_timeout) + 100) begin
+        fail($sformatf("cycle %0d ch%0d: bank %0d (rank %0d bg %0d bank %0d) still open %0d cycles after its last use",
+                       e, ch, b, b / 16, (b / 4) % 4, b % 4, e - bank_activity[ch][b]));
+        idle_reported[ch][b] = 1;
+      end
+    end
+  endfunction
+
+  always @(posedge mclk) begin
+    automatic longint e = cycle;
+
+    if (!mclk_rst_n) begin
+      mclk_reset_edges++;
+      if (mclk_reset_edges >= 4)
+        reset_applied = 1;
+    end else if (mclk_reset_edges != 0) begin
+      mclk_reset_edges = 0;
+      release_edge = e;
+      first_ready_after_reset = -1;
+      first_accept_after_reset = -1;
+    end
+
+    if (reset_applied)
+      for (int ch = 0; ch < 2; ch++)
+        scoreboard_step(ch, e);
+
+    // no port takes a transfer in reset, and every output is known after reset
+    if (mclk_reset_edges >= 4) begin
+      if (host_req_ready || host_wd_ready)
+        fail($sformatf("cycle %0d: host ready high during mclk reset", e));
+    end
+    if (mclk_rst_n && host_req_ready && first_ready_after_reset < 0)
+      first_ready_after_reset = e;
+    if (check_outputs && (mclk_reset_edges == 0 || mclk_reset_edges >= 4) &&
+        $isunknown({host_req_ready, host_wd_ready, dfi_cs_n[0], dfi_act_n[0], dfi_address[0], dfi_bg[0],
+                    dfi_bank[0], dfi_cs_n[1], dfi_act_n[1], dfi_address[1], dfi_bg[1], dfi_bank[1],
+                    dp_wr_valid[0], dp_wr_last[0], dp_wr_data[0], dp_wr_be[0], dp_tag_valid[0],
+                    dp_tag_write[0], dp_tag_error[0], dp_tag_critical[0], dp_tag_id[0], dp_tag_source[0],
+                    dp_tag_qos[0], dp_wr_valid[1], dp_wr_last[1], dp_wr_data[1], dp_wr_be[1],
+                    dp_tag_valid[1], dp_tag_write[1], dp_tag_error[1], dp_tag_critical[1], dp_tag_id[1],
+                    dp_tag_source[1], dp_tag_qos[1], reg_ack, reg_rdata, scan_out}))
+      fail($sformatf("cycle %0d: unknown value on an output", e));
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Stimulus helpers
+  int seed = 1;
+
+  function automatic logic [LINE_BYTES-1:0] random_be();
+    logic [LINE_BYTES-1:0] be;
+    case ($urandom_range(9))
+      0: be = '0;
+      1, 2, 3: be = {$urandom(), $urandom()};
+      default: be = '1;
+    endcase
+    return be;
+  endfunction
+
+  function automatic logic [LINE_BITS-1:0] random_line_data();
+    logic [LINE_BITS-1:0] data;
+    for (int i = 0; i < LINE_BITS / 32; i++)
+      data[i*32 +: 32] = $urandom();
+    return data;
+  endfunction
+
+  function automatic host_item_t make_request(bit write, logic [LINE_W-1:0] line, int gap);
+    host_item_t item;
+    item.addr = {line, 1'($urandom_range(1)), 5'($urandom_range(31))};
+    item.write = write;
+    item.id = ID_W'(next_id);
+    next_id = (next_id + 1) % (1 << ID_W);
+    item.source = SRC_W'($urandom());
+    item.qos = QOS_W'($urandom());
+    item.data = write ? random_line_data() : '0;
+    item.be = write ? random_be() : '0;
+    item.gap = gap;
+    item.hold_beats = 0;
+    return item;
+  endfunction
+
+  task automatic send(bit write, logic [LINE_W-1:0] line, int gap = 0);
+    request_queue.push_back(make_request(write, line, gap));
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge mclk);
+  endtask
+
+  task automatic wait_accepted(int count);
+    int limit = 0;
+    while (accept_count < count && limit < 20000) begin
+      @(posedge mclk);
+      limit++;
+    end
+    if (accept_count < count)
+      fail($sformatf("only %0d of %0d requests accepted", accept_count, count));
+  endtask
+
+  task automatic wait_drain(int limit = 5000);
+    int waited = 0;
+    while ((request_queue.size() > 0 || beat_queue.size() > 0 || model.outstanding_count() > 0) && waited < limit) begin
+      @(posedge mclk);
+      waited++;
+    end
+    if (model.outstanding_count() > 0 || request_queue.size() > 0) begin
+      fail($sformatf("cycle %0d: %0d requests still outstanding, %0d not yet accepted, after %0d cycles", cycle,
+                     model.outstanding_count(), request_queue.size(), waited));
+      foreach (model.outstanding[id])
+        $display("  outstanding id 0x%0h %s %s accepted at %0d", id, model.outstanding[id].item.write ? "write" : "read",
+                 bank_name(model.outstanding[id].target), model.outstanding[id].accept_cycle);
+    end
+    wait_cycles(4);
+  endtask
+
+  // All banks of both channels closed within the idle timeout after the last request
+  task automatic check_rows_close();
+    wait_cycles(16 * int'(timing_config.idle_timeout) + 100);
+    for (int ch = 0; ch < 2; ch++)
+      if (bank_open[ch] != '0)
+        fail($sformatf("cycle %0d ch%0d: banks 0x%08h still open after the idle timeout", cycle, ch, bank_open[ch]));
+  endtask
+
+  task automatic bring_up(bit raise_init = 1);
+    mclk_rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    dfi_init_complete = 2'b00;
+    #(83.3);
+    cfg_rst_n = 1'b1;
+    @(negedge mclk);
+    mclk_rst_n = 1'b1;
+    wait_cycles(6);
+    check_outputs = 1;
+    if (raise_init) begin
+      wait_cycles(4);
+      dfi_init_complete = 2'b11;
+    end
+  endtask
+
+  // Interleaved open-page region over stripes 0..2*rows-1, used by most runs
+  region_config_t stream_region;
+
+  task automatic program_stream_region(int rows = 1, logic [3:0] mask = 4'b0000);
+    stream_region = make_region(1, 0, 0, mask, 0, 2 * rows - 1);
+    program_region(0, stream_region);
+  endtask
+
+  function automatic logic [LINE_W-1:0] stream_line(int ch, int rank, int bg, int bank, int row, int column);
+    return compose_line(stream_region, 1'(ch), 1'(rank), 2'(bg), 2'(bank), ROW_W'(row), COL_W'(column));
+  endfunction
+
+  task automatic wait_until_ready_low(int quiet_cycles, int limit = 5000);
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < quiet_cycles && waited < limit) begin
+      @(negedge mclk);
+      waited++;
+      if (host_req_valid && !host_req_ready)
+        quiet++;
+      else
+        quiet = 0;
+    end
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Runs
+
+  task automatic run_workload();
+    int total = 2600;
+    real gbps [2];
+    bring_up();
+    program_stream_region(1);
+    for (int i = 0; i < total; i++)
+      send(0, stream_line(i % 2, 0, (i / 2) % 4, (i / 1024) % 4, 0, (i / 8) % 128));
+    wait_drain(30000);
+
+    // lower channel over 2,048 cycles with no REF, starting once the stream is steady
+    for (int ch = 0; ch < 2; ch++) begin
+      longint start;
+      int count = 0;
+      if (rd_cycles[ch].size() < 200) begin
+        fail($sformatf("ch%0d issued only %0d RDs", ch, rd_cycles[ch].size()));
+        gbps[ch] = 0.0;
+        continue;
+      end
+      start = rd_cycles[ch][100];
+      foreach (ref_cycles[ch][i])
+        if (ref_cycles[ch][i] >= start && ref_cycles[ch][i] < start + 2048)
+          start = ref_cycles[ch][i] + 1;
+      foreach (rd_cycles[ch][i])
+        if (rd_cycles[ch][i] >= start && rd_cycles[ch][i] < start + 2048)
+          count++;
+      gbps[ch] = count * 64.0 / (2048.0 * period_ns);
+      $display("ch%0d: %0d RDs in the 2048 cycles from cycle %0d, %0.2f GB/s", ch, count, start, gbps[ch]);
+    end
+    $display("FIGURE read_gbps %0.2f", gbps[0] < gbps[1] ? gbps[0] : gbps[1]);
+  endtask
+
+  task automatic run_random();
+    region_config_t regions [5];
+    int requests = 1600;
+    regions[0] = make_region(1, 0, 0, 4'b0101, 0, 3);
+    regions[1] = make_region(1, 0, 1, 4'b1010, 4, 7);
+    regions[1].channel_select = 2'b11;
+    regions[2] = make_region(0, 0, 0, 4'b0011, 8, 9);
+    regions[3] = make_region(0, 1, 1, 4'b0000, 10, 11);
+    regions[4] = make_region(0, 0, 1, 4'b1111, 32'h800_0010, 32'h800_0010);
+    bring_up();
+    for (int r = 0; r < 5; r++)
+      program_region(r, regions[r]);
+    beat_gap_percent = 20;
+
+    for (int i = 0; i < requests; i++) begin
+      int r = $urandom_range(4);
+      int ch = $urandom_range(1);
+      int row;
+      int column = ($urandom_range(9) == 0) ? $urandom_range(127) : $urandom_range(3);
+      int gap = ($urandom_range(9) < 6) ? 0 : $urandom_range(4);
+      case (r)
+        0: row = $urandom_range(1);
+        1: row = 2 + $urandom_range(1);
+        2: row = 8 + $urandom_range(1);
+        3: row = 10 + $urandom_range(1);
+        default: row = 'h10;
+      endcase
+      send($urandom_range(1), compose_line(regions[r], 1'(ch), 1'($urandom_range(1)), 2'($urandom_range(3)),
+                                           2'($urandom_range(1)), ROW_W'(row), COL_W'(column)), gap);
+    end
+    wait_drain(40000);
+    $display("random: %0d reads checked against the reference, %0d requests", model.checked_reads, model.completed);
+  endtask
+
+  task automatic run_latency();
+    int worst = -1;
+    int measured = 0;
+    bring_up();
+    program_stream_region(2);
+
+    // Rows stay open during the run, so that no idle-row PRE lands in a measurement
+    register_write(REG_IDLE_TIMEOUT, 255);
+    wait_cycles(RESET_T_RFC + 60);
+
+    for (int ch = 0; ch < 2; ch++)
+      for (int write = 0; write < 2; write++)
+        for (int slot = 0; slot < 3; slot++)
+          for (int state = 0; state < 3; state++) begin
+            int rank = slot % 2;
+            int bg = slot + write;
+            int bank = (slot + 2 * write) % 4;
+            logic [LINE_W-1:0] line = stream_line(ch, rank, bg % 4, bank, state == 2, 10 * slot + state);
+            host_item_t item = make_request(1'(write), line, 0);
+            dram_address_t target = model.map(item.addr);
+            int commands_before = command_count[ch];
+            int accepted = accept_count;
+            longint accept_edge;
+            int latency;
+            int waited = 0;
+
+            request_queue.push_back(item);
+            wait_accepted(accepted + 1);
+            accept_edge = last_accept_cycle;
+            while (command_count[ch] == commands_before && waited < 200) begin
+              @(posedge mclk);
+              waited++;
+            end
+            if (command_count[ch] == commands_before) begin
+              fail($sformatf("latency: no command for id 0x%0h", item.id));
+              continue;
+            end
+            latency = int'(last_command_cycle[ch] - 1 - accept_edge);
+            if (last_target[ch].rank != target.rank || last_target[ch].bank_group != target.bank_group ||
+                last_target[ch].bank != target.bank)
+              fail($sformatf("latency: first command after id 0x%0h went to %s, the request maps to %s", item.id,
+                             bank_name(last_target[ch]), bank_name(target)));
+            $display("latency: ch%0d %s, bank %s, first command %s after %0d cycles", ch, write ? "write" : "read",
+                     state == 0 ? "closed" : state == 1 ? "open on the row" : "open on another row",
+                     command_name(last_kind[ch]), latency);
+            if (write && last_beat_cycle > accept_edge + 1)
+              $display("latency: beats of id 0x%0h accepted at %0d, after E1; not counted", item.id, last_beat_cycle);
+            else begin
+              measured++;
+              if (latency > worst)
+                worst = latency;
+            end
+            wait_drain();
+            wait_cycles(40);
+          end
+    register_write(REG_IDLE_TIMEOUT, 8);
+    $display("latency: %0d requests measured", measured);
+    $display("FIGURE idle_latency_cycles %0d", worst);
+  endtask
+
+  task automatic run_same_line();
+    string orders [4] = '{"RR", "RW", "WR", "WW"};
+    int slot = 0;
+    int cases = 0;
+    bring_up();
+    program_stream_region(2);
+    register_write(REG_IDLE_TIMEOUT, 2);
+
+    for (int order = 0; order < 4; order++)
+      for (int state = 0; state < 3; state++)
+        for (int step = 0; step < 11; step++) begin
+          int gap = (state == 0) ? step : (state == 1) ? 4 + 2 * step : 10 + 3 * step;
+          int ch = slot % 2;
+          int rank = (slot / 2) % 2;
+          int bg = (slot / 4) % 4;
+          int bank = (slot / 16) % 4;
+          int column = cases % 120;
+          logic [LINE_W-1:0] line = stream_line(ch, rank, bg, bank, 0, column);
+          slot = (slot + 1) % 64;
+          cases++;
+
+          // bank state ahead of the older request: open on the row, closed, or open on another row
+          if (state == 0)
+            send(0, stream_line(ch, rank, bg, bank, 0, column + 1));
+          else if (state == 2)
+            send(0, stream_line(ch, rank, bg, bank, 1, column));
+          if (state != 1)
+            wait_drain();
+
+          send(orders[order][0] == "W", line);
+          send(orders[order][1] == "W", line, gap);
+          if (step % 3 == 2)
+            send(0, line, $urandom_range(6));
+          wait_drain();
+        end
+    $display("same_line: %0d pairs, %0d reads checked", cases, model.checked_reads);
+  endtask
+
+  task automatic run_pool_full();
+    bring_up();
+    program_stream_region(1);
+    wait_cycles(RESET_T_RFC + 40);
+
+    for (int ch = 0; ch < 2; ch++)
+      for (int kind = 0; kind < 2; kind++) begin
+        int reads_before = model.accepted_reads;
+        int writes_before = model.accepted_writes;
+        int taken;
+        int commands_before = command_count[ch];
+        logic [LINE_W-1:0] line = stream_line(ch, 0, 1, 2, 0, 9);
+        host_item_t blocker = make_request(1, line, 0);
+
+        // a write whose beats are held back blocks every later write and each read of its line
+        blocker.hold_beats = 1;
+        beats_held = 1;
+        request_queue.push_back(blocker);
+        for (int i = 0; i < 60; i++)
+          if (kind == 0)
+            send(0, line);
+          else
+            send(1, stream_line(ch, 0, i % 4, 3, 0, i));
+        wait_until_ready_low(100);
+
+        if (kind == 0) begin
+          taken = model.accepted_reads - reads_before;
+          if (taken < READ_POOL_DEPTH - 1 || taken > READ_POOL_DEPTH)
+            fail($sformatf("pool_full: ch%0d read pool took %0d reads, expected %0d or %0d", ch, taken,
+                           READ_POOL_DEPTH - 1, READ_POOL_DEPTH));
+        end else begin
+          taken = model.accepted_writes - writes_before;
+          if (taken < WRITE_POOL_DEPTH - 1 || taken > WRITE_POOL_DEPTH)
+            fail($sformatf("pool_full: ch%0d write pool took %0d writes, expected %0d or %0d", ch, taken,
+                           WRITE_POOL_DEPTH - 1, WRITE_POOL_DEPTH));
+        end
+        $display("pool_full: ch%0d %s pool accepted %0d before ready stayed low", ch, kind ? "write" : "read", taken);
+        if (command_count[ch] != commands_before && column_count[ch] != 0)
+          $display("pool_full: ch%0d issued %0d commands while blocked", ch, command_count[ch] - commands_before);
+
+        beats_held = 0;
+        wait_drain();
+      end
+  endtask
+
+  task automatic run_row_conflict();
+    bring_up();
+    program_stream_region(3);
+
+    // stale row-hit pattern swept over the gap between the conflict and the next hit
+    for (int gap = 0; gap < 16; gap++) begin
+      send(0, stream_line(0, 0, 1, 2, 0, gap));
+      send(gap % 2, stream_line(0, 0, 1, 2, 1, gap), gap % 4);
+      send(0, stream_line(0, 0, 1, 2, 0, gap), gap);
+      send(0, stream_line(0, 0, 1, 2, 0, gap + 1));
+      send(1, stream_line(0, 0, 1, 2, 2, gap), gap / 2);
+      send(0, stream_line(0, 0, 2, 2, 0, gap));
+      if (gap % 4 == 3)
+        wait_drain();
+    end
+    wait_drain();
+
+    // random conflicts in two banks of each channel
+    for (int i = 0; i < 500; i++) begin
+      int ch = $urandom_range(1);
+      int bg = ($urandom_range(3) == 0) ? 3 : 1;
+      send($urandom_range(1), stream_line(ch, 0, bg, 2, $urandom_range(2), $urandom_range(3)), $urandom_range(3));
+    end
+    wait_drain();
+  endtask
+
+  // Requests whose wait is bounded, by id
+  task automatic check_wait(logic [ID_W-1:0] id, int bound, string what);
+    longint waited;
+    if (!model.issue_cycle.exists(int'(id))) begin
+      fail($sformatf("%s id 0x%0h never issued", what, id));
+      return;
+    end
+    waited = model.issue_cycle[int'(id)] - model.accept_cycle_of[int'(id)];
+    $display("%s id 0x%0h accepted at cycle %0d, issued %0d cycles later (bound %0d)", what, id,
+             model.accept_cycle_of[int'(id)], waited, bound);
+    if (waited > bound)
+      fail($sformatf("%s id 0x%0h accepted at cycle %0d waited %0d cycles for its column command, bound %0d", what,
+                     id, model.accept_cycle_of[int'(id)], waited, bound));
+  endtask
+
+  task automatic run_starvation();
+    int age_cap = 8;
+    int bound = 16 * age_cap + 200;
+    host_item_t victim_write;
+    host_item_t forcing_write;
+    host_item_t forced_read;
+    host_item_t other_rank;
+    host_item_t older_read;
+    host_item_t row_write;
+    bring_up();
+    program_stream_region(2);
+
+    // age cap: a write and a read in the other rank under a row-hit read stream
+    register_write(REG_AGE_CAP, age_cap);
+    for (int i = 0; i < 900; i++) begin
+      request_queue.push_back(make_request(0, stream_line(0, 0, i % 4, 0, 0, (i / 4) % 128), 0));
+      if (i == 250) begin
+        victim_write = make_request(1, stream_line(0, 0, 0, 1, 0, 5), 0);
+        request_queue.push_back(victim_write);
+      end
+      if (i == 600) begin
+        other_rank = make_request(0, stream_line(0, 1, 0, 0, 0, 7), 0);
+        request_queue.push_back(other_rank);
+      end
+    end
+    wait_drain(30000);
+    check_wait(victim_write.id, bound, "starvation: write under a read stream");
+    check_wait(other_rank.id, bound, "starvation: read to the other rank");
+
+    // no age cap: only the read waiting on the write can get the write out of the stream, once the
+    // older read of the read-write-read chain has issued
+    register_write(REG_AGE_CAP, 0);
+    for (int i = 0; i < 700; i++) begin
+      request_queue.push_back(make_request(0, stream_line(0, 0, i % 4, 0, 0, (i / 4) % 128), 0));
+      if (i == 200) begin
+        older_read = make_request(0, stream_line(0, 0, 2, 0, 0, 100), 0);
+        forcing_write = make_request(1, stream_line(0, 0, 2, 0, 0, 100), 0);
+        forced_read = make_request(0, stream_line(0, 0, 2, 0, 0, 100), 0);
+        request_queue.push_back(older_read);
+        request_queue.push_back(forcing_write);
+        request_queue.push_back(forced_read);
+      end
+    end
+    wait_drain(30000);
+    check_wait(forcing_write.id, 200, "starvation: write that a read waits on");
+    check_wait(forced_read.id, 400, "starvation: read behind that write");
+
+    // age cap: a write to another row of a bank whose row-hit reads arrive one at a time
+    register_write(REG_AGE_CAP, age_cap);
+    for (int i = 0; i < 250; i++) begin
+      send(0, stream_line(0, 0, 3, 3, 0, i % 128), 3);
+      if (i == 20) begin
+        row_write = make_request(1, stream_line(0, 0, 3, 3, 1, 9), 3);
+        request_queue.push_back(row_write);
+      end
+    end
+    wait_drain(30000);
+    check_wait(row_write.id, bound, "starvation: write to another row under row-hit reads");
+    register_write(REG_AGE_CAP, 32);
+  endtask
+
+  task automatic run_drain_refresh();
+    int high = 12;
+    int low = 4;
+    longint high_cycle = -1;
+    int writes_at_high = 0;
+    bit drained = 0;
+    int refs_before [2][RANKS];
+    bring_up();
+    program_stream_region(2);
+
+    // write drain marks under a read stream
+    register_write(REG_AGE_CAP, 0);
+    register_write(REG_WRITE_MARKS, (low << 8) | high);
+    for (int i = 0; i < 900; i++) begin
+      send(0, stream_line(0, 0, i % 4, 0, 0, (i / 4) % 128));
+      if (i == 200)
+        for (int w = 0; w < high + 2; w++)
+          send(1, stream_line(0, 0, w % 4, 1 + w % 3, 0, w));
+    end
+    while (request_queue.size() > 0) begin
+      int pending = model.pending_writes(0);
+      @(posedge mclk);
+      if (high_cycle < 0 && pending >= high) begin
+        high_cycle = cycle;
+        writes_at_high = write_count[0];
+      end
+      if (high_cycle >= 0 && !drained && pending <= low) begin
+        drained = 1;
+        $display("drain_refresh: write pool reached %0d at cycle %0d and drained to %0d by cycle %0d", high,
+                 high_cycle, low, cycle);
+      end
+      if (high_cycle >= 0 && !drained && cycle > high_cycle + 400) begin
+        fail($sformatf("drain_refresh: write pool at the high mark from cycle %0d did not drain to %0d, %0d writes pending and %0d WRs issued by cycle %0d (last write beat taken at cycle %0d, %0d beats not yet sent)",
+                       high_cycle, low, pending, write_count[0] - writes_at_high, cycle, last_beat_cycle,
+                       beat_queue.size()));
+        drained = 1;
+      end
+    end
+    if (high_cycle < 0)
+      $display("drain_refresh: note, the write pool never reached the high mark");
+    wait_drain();
+    register_write(REG_WRITE_MARKS, (8 << 8) | 24);
+    register_write(REG_AGE_CAP, 32);
+
+    // refresh under load with a short interval
+    register_write(REG_TIMING4, 1000);
+    for (int ch = 0; ch < 2; ch++)
+      for (int r = 0; r < RANKS; r++)
+        refs_before[ch][r] = ref_count[ch][r];
+    for (int i = 0; i < 1500; i++)
+      send($urandom_range(1), stream_line($urandom_range(1), $urandom_range(1), $urandom_range(3),
+                                          $urandom_range(3), $urandom_range(1), $urandom_range(7)),
+           $urandom_range(2));
+    wait_drain(30000);
+    for (int ch = 0; ch < 2; ch++)
+      for (int r = 0; r < RANKS; r++) begin
+        $display("drain_refresh: ch%0d rank %0d got %0d REFs under load", ch, r, ref_count[ch][r] - refs_before[ch][r]);
+        if (ref_count[ch][r] - refs_before[ch][r] < 2)
+          fail($sformatf("drain_refresh: ch%0d rank %0d got too few REFs", ch, r));
+      end
+
+    // no REF while refresh is switched off
+    register_write(REG_CTRL, 0);
+    random_traffic(500, 50);
+    wait_drain(30000);
+    register_write(REG_CTRL, 1);
+
+    // idle rows close after a short timeout
+    register_write(REG_IDLE_TIMEOUT, 4);
+    for (int i = 0; i < 40; i++)
+      send(i % 3 == 0, stream_line(i % 2, (i / 2) % 2, (i / 4) % 4, i % 4, 0, i));
+    wait_drain();
+    check_rows_close();
+  endtask
+
+  task automatic check_unmapped_status(logic [LINE_W-1:0] line, host_item_t item);
+    register_expect(REG_STATUS, 32'h4, 32'h4);
+    register_expect(REG_UNMAPPED_ADDR_LO, line[31:0], 32'hFFFF_FFFF);
+    register_expect(REG_UNMAPPED_ADDR_HI, {24'b0, line[39:32]}, 32'hFFFF_FFFF);
+    register_expect(REG_UNMAPPED_TAG, {5'b0, item.write, item.qos, item.source, item.id}, 32'hFFFF_FFFF);
+  endtask
+
+  task automatic run_unmapped();
+    logic [LINE_W-1:0] nowhere = {28'h0000_123, 12'h456};
+    logic [LINE_W-1:0] nowhere_high = {28'hFF0_0001, 12'h0AB};
+    logic [LINE_W-1:0] mapped = 40'h0;
+    int edge_stripes [6] = '{3, 4, 5, 6, 8, 9};
+    host_item_t first;
+    host_item_t second;
+    host_item_t third;
+    bring_up();
+    program_stream_region(1);
+    mapped = stream_line(0, 0, 1, 1, 0, 3);
+    register_expect(REG_STATUS, 32'h0, 32'h4);
+
+    // alone: a read, then a write whose beats must be dropped, then mapped traffic
+    first = make_request(0, nowhere, 0);
+    second = make_request(1, nowhere_high, 3);
+    request_queue.push_back(first);
+    request_queue.push_back(second);
+    send(1, mapped, 2);
+    send(0, mapped, 0);
+    wait_drain();
+    check_unmapped_status(nowhere, first);
+
+    // clear, and the next one is captured
+    register_write(REG_STATUS, 32'h4);
+    register_expect(REG_STATUS, 32'h0, 32'h4);
+    third = make_request(1, nowhere_high, 0);
+    request_queue.push_back(third);
+    wait_drain();
+    check_unmapped_status(nowhere_high, third);
+
+    // stripes on and just outside a fixed region, and a disabled region
+    program_region(1, make_region(0, 1, 0, 4'b0110, 4, 5));
+    begin
+      region_config_t disabled = make_region(0, 0, 0, 4'b0000, 8, 9);
+      disabled.enable = 1'b0;
+      program_region(2, disabled);
+    end
+    foreach (edge_stripes[i])
+      for (int k = 0; k < 3; k++)
+        send($urandom_range(1), {28'(edge_stripes[i]), 12'($urandom())}, $urandom_range(2));
+    wait_drain();
+
+    // under a read stream on channel 0, error tags must find free tag slots
+    for (int i = 0; i < 500; i++) begin
+      send(0, stream_line(0, 0, i % 4, 0, 0, (i / 4) % 128));
+      if (i % 7 == 3)
+        send($urandom_range(1), {28'h0000_200 + 28'(i), 12'(i)});
+      if (i % 50 == 25)
+        send(1, stream_line(0, 0, 3, 3, 0, i % 128));
+      if (i == 250)
+        for (int k = 0; k < 12; k++)
+          send(k % 2, {28'h0000_300 + 28'(k), 12'(k)});
+    end
+    wait_drain(20000);
+    $display("unmapped: %0d error tags checked", model.error_tags);
+  endtask
+
+  task automatic run_registers();
+    bring_up();
+    wait_cycles(20);
+
+    // reset values
+    register_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    register_expect(REG_CTRL, 32'h1, 32'hFFFF_FFFF);
+    register_expect(REG_STATUS, 32'h1B, 32'hFFFF_FFFF);
+    register_expect(REG_TIMING0, 32'h251A_0B0B, 32'hFFFF_FFFF);
+    register_expect(REG_TIMING1, 32'h0342_1142, 32'hFFFF_FFFF);
+    register_expect(REG_TIMING2, 32'h0606_100C, 32'hFFFF_FFFF);
+    register_expect(REG_TIMING3, 32'h0118_0016, 32'hFFFF_FFFF);
+    register_expect(REG_TIMING4, 32'h0000_1860, 32'hFFFF_FFFF);
+    register_expect(REG_WRITE_MARKS, 32'h0000_0818, 32'hFFFF_FFFF);
+    register_expect(REG_AGE_CAP, 32'h20, 32'hFFFF_FFFF);
+    register_expect(REG_IDLE_TIMEOUT, 32'h8, 32'hFFFF_FFFF);
+    for (int r = 0; r < REGIONS; r++)
+      for (int k = 0; k < 3; k++)
+        register_expect(REG_REGION + 16'(16 * r + 4 * k), 32'h0, 32'hFFFF_FFFF);
+
+    // read-only and unlisted addresses
+    register_write(REG_ID, 32'h0);
+    register_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+    begin
+      logic [15:0] nothing [11] = '{16'h005, 16'h018, 16'h01C, 16'h034, 16'h04C, 16'h0FC, 16'h102, 16'h10C, 16'h180,
+                                     16'h200, 16'hFFFC};
+      foreach (nothing[i]) begin
+        register_write(nothing[i], 32'hFFFF_FFFF);
+        register_expect(nothing[i], 32'h0, 32'hFFFF_FFFF);
+      end
+    end
+    register_write(REG_STATUS, 32'hFFFF_FFFB);
+    register_expect(REG_STATUS, 32'h1B, 32'hFFFF_FFFF);
+
+    // every writable field, then back to reset values
+    begin
+      logic [15:0] address [9] = '{REG_CTRL, REG_TIMING0, REG_TIMING1, REG_TIMING2, REG_TIMING3, REG_TIMING4,
+                                    REG_WRITE_MARKS, REG_AGE_CAP, REG_IDLE_TIMEOUT};
+      logic [31:0] mask [9] = '{32'h1, 32'h7F7F_3F3F, 32'h0FFF_3FFF, 32'h1F1F_1F1F, 32'h03FF_003F, 32'h3FFF,
+                                 32'h3F3F, 32'hFF, 32'hFF};
+      logic [31:0] reset_value [9] = '{32'h1, 32'h251A_0B0B, 32'h0342_1142, 32'h0606_100C, 32'h0118_0016,
+                                        32'h1860, 32'h0818, 32'h20, 32'h8};
+      foreach (address[i]) begin
+        register_write(address[i], 32'hFFFF_FFFF);
+        register_expect(address[i], mask[i], 32'hFFFF_FFFF);
+        register_write(address[i], 32'h5A5A_A5A5);
+        register_expect(address[i], 32'h5A5A_A5A5 & mask[i], 32'hFFFF_FFFF);
+        register_write(address[i], reset_value[i]);
+      end
+    end
+    for (int r = 0; r < REGIONS; r++) begin
+      register_write(REG_REGION + 16'(16 * r), 32'hFFFF_FFFF);
+      register_write(REG_REGION + 16'(16 * r + 4), 32'hA5A5_A5A5);
+      register_write(REG_REGION + 16'(16 * r + 8), 32'hFFFF_FFFE);
+      register_expect(REG_REGION + 16'(16 * r), 32'h0FFF_FFFF, 32'hFFFF_FFFF);
+      register_expect(REG_REGION + 16'(16 * r + 4), 32'h05A5_A5A5, 32'hFFFF_FFFF);
+      register_expect(REG_REGION + 16'(16 * r + 8), 32'hFE, 32'hFFFF_FFFF);
+      for (int k = 0; k < 3; k++)
+        register_write(REG_REGION + 16'(16 * r + 4 * k), 32'h0);
+    end
+
+    // traffic under slower programmed timings, with register traffic alongside
+    register_write(REG_TIMING0, {8'd44, 8'd30, 8'd13, 8'd14});
+    register_write(REG_TIMING1, {4'd0, 4'd4, 4'd5, 4'd3, 2'b0, 6'd20, 4'd5, 4'd3});
+    register_write(REG_TIMING2, {8'd7, 8'd7, 8'd17, 8'd13});
+    register_write(REG_TIMING3, {6'd0, 10'd300, 10'd0, 6'd24});
+    register_write(REG_TIMING4, 1500);
+    program_stream_region(2, 4'b1001);
+    for (int i = 0; i < 700; i++)
+      send($urandom_range(1), stream_line($urandom_range(1), $urandom_range(1), $urandom_range(3),
+                                          $urandom_range(3), $urandom_range(1), $urandom_range(15)),
+           $urandom_range(3));
+    fork
+      wait_drain(30000);
+      begin
+        repeat (3) begin
+          register_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+          register_expect(REG_STATUS, 32'h3, 32'h7);
+          register_expect(REG_TIMING0, {8'd44, 8'd30, 8'd13, 8'd14}, 32'hFFFF_FFFF);
+          register_write(REG_AGE_CAP, 12);
+          register_expect(REG_AGE_CAP, 12, 32'hFFFF_FFFF);
+          register_write(REG_IDLE_TIMEOUT, 3);
+          register_expect(REG_IDLE_TIMEOUT, 3, 32'hFFFF_FFFF);
+          register_write(REG_WRITE_MARKS, (6 << 8) | 16);
+          register_expect(REG_WRITE_MARKS, (6 << 8) | 16, 32'hFFFF_FFFF);
+          register_write(REG_CTRL, 0);
+          register_expect(REG_CTRL, 0, 32'hFFFF_FFFF);
+          register_write(REG_CTRL, 1);
+          register_write(REG_REGION + 16'h070, 32'h0FF_FFF0);
+          register_write(REG_REGION + 16'h074, 32'h0FF_FFF1);
+          register_write(REG_REGION + 16'h078, 32'h9);
+          register_expect(REG_REGION + 16'h078, 32'h9, 32'hFFFF_FFFF);
+          register_write(REG_REGION + 16'h078, 32'h0);
+          register_write(REG_AGE_CAP, 32);
+          register_write(REG_IDLE_TIMEOUT, 8);
+          register_write(REG_WRITE_MARKS, 32'h0818);
+        end
+      end
+    join
+    wait_drain(30000);
+    register_expect(REG_STATUS, 32'h1B, 32'hFFFF_FFFF);
+
+    // short timings, where the two-cycle column spacing binds
+    register_write(REG_TIMING0, {8'd12, 8'd8, 8'd4, 8'd4});
+    register_write(REG_TIMING1, {4'd0, 4'd1, 4'd2, 4'd1, 2'b0, 6'd6, 4'd2, 4'd1});
+    register_write(REG_TIMING2, {8'd2, 8'd2, 8'd3, 8'd2});
+    register_write(REG_TIMING3, {6'd0, 10'd30, 10'd0, 6'd4});
+    register_write(REG_TIMING4, 300);
+    for (int i = 0; i < 500; i++)
+      send($urandom_range(1), stream_line($urandom_range(1), $urandom_range(1), $urandom_range(3),
+                                          $urandom_range(3), $urandom_range(1), $urandom_range(15)),
+           ($urandom_range(3) == 0) ? 1 : 0);
+    wait_drain(30000);
+  endtask
+
+  task automatic random_traffic(int count, int percent_writes);
+    for (int i = 0; i < count; i++)
+      send($urandom_range(99) < percent_writes,
+           stream_line($urandom_range(1), $urandom_range(1), $urandom_range(3), $urandom_range(3),
+                       $urandom_range(1), $urandom_range(7)),
+           $urandom_range(2));
+  endtask
+
+  bit side_done = 0;
+
+  task automatic run_reset_mclk();
+    logic [31:0] in_flight_value;
+    logic [31:0] pending_value;
+    realtime request_time;
+    bring_up();
+    program_stream_region(2);
+    register_write(REG_REGION + 16'h010, 32'h40);
+    beat_gap_percent = 40;
+
+    // writes and reads in flight, then a register read whose request has crossed when the reset falls
+    random_traffic(400, 60);
+    wait_accepted(150);
+    begin
+      int waited = 0;
+      while (beat_queue.size() % 2 == 0 && waited < 2000) begin
+        @(posedge mclk);
+        waited++;
+      end
+    end
+    beats_paused = 1;
+    $display("reset_mclk: %s", beat_queue.size() % 2 ? "a write line is cut after its first beat"
+                                                     : "note, no write line could be cut");
+    side_done = 0;
+    fork
+      begin
+        register_read(REG_REGION + 16'h010, in_flight_value);
+        side_done = 1;
+      end
+    join_none
+    @(posedge reg_req);
+    request_time = $realtime;
+    #(14.0);
+    @(posedge mclk);
+    #(period_ns * 0.37);
+    $display("reset_mclk: reg_req rose at %0.2f ns, mclk_rst_n falls at %0.2f ns (cycle %0d) with %0d requests outstanding, %0d beats queued",
+             request_time, $realtime, cycle, model.outstanding_count(), beat_queue.size());
+    mclk_rst_n = 1'b0;
+    model.reset_begin();
+    timing_config = reset_config();
+    beats_paused = 0;
+    #(60.0);
+    $display("reset_mclk: mclk_rst_n rises at %0.2f ns (cycle %0d), register read %s", $realtime, cycle,
+             side_done ? "already acknowledged" : "still waiting");
+    model.reset_end();
+    mclk_rst_n = 1'b1;
+
+    // the first request after the reset goes at the first edge with ready high; no region is programmed yet
+    send(1, {28'h0000_777, 12'h001});
+    send(0, stream_line(0, 0, 0, 0, 0, 0));
+    wait (side_done);
+    $display("reset_mclk: register read in flight acknowledged at cycle %0d with 0x%08h", register_ack_time,
+             in_flight_value);
+    if (in_flight_value !== 32'h40)
+      fail($sformatf("reset_mclk: register read in flight at the reset returned 0x%08h, expected 0x40",
+                     in_flight_value));
+    wait_drain();
+    $display("reset_mclk: ready first high at cycle %0d, first request accepted at cycle %0d", first_ready_after_reset,
+             first_accept_after_reset);
+    if (first_accept_after_reset != first_ready_after_reset || first_accept_after_reset < 0)
+      fail("reset_mclk: the first request after the reset was not taken at the first edge with ready high");
+
+    // a register access made during a reset waits for its end and sees reset values
+    register_write(REG_REGION + 16'h010, 32'h40);
+    @(posedge mclk);
+    #(period_ns * 0.61);
+    mclk_rst_n = 1'b0;
+    model.reset_begin();
+    timing_config = reset_config();
+    #(25.0);
+    side_done = 0;
+    fork
+      begin
+        register_read(REG_REGION + 16'h010, pending_value);
+        side_done = 1;
+      end
+    join_none
+    #(80.0);
+    if (side_done)
+      fail("reset_mclk: register access acknowledged while mclk_rst_n was low");
+    model.reset_end();
+    mclk_rst_n = 1'b1;
+    wait (side_done);
+    if (pending_value !== 32'h0)
+      fail($sformatf("reset_mclk: register read made during the reset returned 0x%08h, expected 0", pending_value));
+
+    // traffic again, including reads of lines written before the reset
+    program_stream_region(2);
+    random_traffic(300, 50);
+    wait_drain();
+    if (model.unmapped_queue.size() != 0)
+      fail("reset_mclk: error tags still owed");
+  endtask
+
+  task automatic run_reset_cfg();
+    logic [31:0] value;
+    int commands_before;
+    bring_up(0);
+    program_stream_region(2);
+    register_expect(REG_STATUS, 32'h0, 32'h3);
+
+    // requests wait while both channels are untrained
+    random_traffic(30, 50);
+    wait_cycles(RESET_T_RFC + 150);
+    if (command_count[0] != 0 || command_count[1] != 0)
+      fail("reset_cfg: commands issued before dfi init_complete");
+    dfi_init_complete[0] = 1'b1;
+    wait_cycles(400);
+    register_expect(REG_STATUS, 32'h1, 32'h3);
+    if (command_count[1] != 0)
+      fail("reset_cfg: channel 1 issued before its init_complete");
+    dfi_init_complete[1] = 1'b1;
+    wait_drain();
+    register_expect(REG_STATUS, 32'h3, 32'h3);
+
+    // cfg reset with a register write in progress and traffic running
+    random_traffic(500, 50);
+    wait_accepted(accept_count + 100);
+    commands_before = command_count[0] + command_count[1];
+    fork
+      register_write(REG_IDLE_TIMEOUT, 5);
+      begin
+        @(posedge reg_req);
+        #(15.3);
+        cfg_rst_n = 1'b0;
+        #(47.9);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    if (!register_aborted)
+      $display("reset_cfg: the register write finished before the reset");
+    register_read(REG_IDLE_TIMEOUT, value);
+    if (value !== 32'h5 && value !== 32'h8)
+      fail($sformatf("reset_cfg: IDLE_TIMEOUT reads 0x%0h after the cfg reset, expected 8 or 5", value));
+    timing_config.idle_timeout = value[7:0];
+    idle_restart = cycle;
+    if (command_count[0] + command_count[1] == commands_before)
+      fail("reset_cfg: mclk traffic stopped during the cfg reset");
+    register_write(REG_IDLE_TIMEOUT, 6);
+    register_expect(REG_IDLE_TIMEOUT, 6, 32'hFFFF_FFFF);
+    wait_drain();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Run selection, watchdog and verdict
+  string test_name = "workload";
+
+  longint watchdog_cycles = 60000;
+
+  task automatic finish_run();
+    $display("run %s: %0d cycles, %0d requests completed, %0d reads checked, %0d error tags", test_name, cycle,
+             model.completed, model.checked_reads, model.error_tags);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    $display("run %s, seed %0d, mclk period %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "workload": watchdog_cycles = 8000;
+      "random": watchdog_cycles = 10000;
+      "latency": watchdog_cycles = 5000;
+      "same_line": watchdog_cycles = 16000;
+      "pool_full": watchdog_cycles = 5000;
+      "row_conflict": watchdog_cycles = 7000;
+      "starvation": watchdog_cycles = 8000;
+      "drain_refresh": watchdog_cycles = 16000;
+      "unmapped": watchdog_cycles = 7000;
+      "registers": watchdog_cycles = 30000;
+      "reset_mclk": watchdog_cycles = 6000;
+      "reset_cfg": watchdog_cycles = 6000;
+      default: ;
+    endcase
+
+    case (test_name)
+      "workload": run_workload();
+      "random": run_random();
+      "latency": run_latency();
+      "same_line": run_same_line();
+      "pool_full": run_pool_full();
+      "row_conflict": run_row_conflict();
+      "starvation": run_starvation();
+      "drain_refresh": run_drain_refresh();
+      "unmapped": run_unmapped();
+      "registers": run_registers();
+      "reset_mclk": run_reset_mclk();
+      "reset_cfg": run_reset_cfg();
+      default: fail($sformatf("unknown run %s", test_name));
+    endcase
+    wait_drain();
+    if (timing_config.idle_timeout != 0)
+      check_rows_close();
+    finish_run();
+  end
+
+  // Watchdog
+  always @(posedge mclk)
+    if (cycle >= watchdog_cycles) begin
+      fail($sformatf("watchdog: run %s still going at cycle %0d", test_name, cycle));
+      finish_run();
+    end
+
+endmodule
