@@ -143,6 +143,7 @@ module mcs_ch_pick
   logic selected_is_column;
   logic selected_is_pre;
   logic selected_is_write;
+  logic selected_is_act;
 
   always_comb begin
     selected_bank = '0;
@@ -152,6 +153,7 @@ module mcs_ch_pick
     selected_is_column = 1'b0;
     selected_is_pre = 1'b0;
     selected_is_write = 1'b0;
+    selected_is_act = 1'b0;
     for (int i = 0; i < ENTRIES; i++) begin
       logic [5:0] local_entry;
       local_entry = (i < READS) ? 6'(i) : 6'(i - READS);
@@ -162,6 +164,7 @@ module mcs_ch_pick
       selected_is_column = selected_is_column | (selected[i] & candidate_column[i]);
       selected_is_pre = selected_is_pre | (selected[i] & candidate_pre[i]);
       selected_is_write = selected_is_write | (selected[i] & (i >= READS));
+      selected_is_act = selected_is_act | (selected[i] & ~candidate_column[i] & ~candidate_pre[i]);
     end
   end
 
@@ -215,29 +218,18 @@ module mcs_ch_pick
   assign refresh_any = (pre_all_now != '0) | (refresh_now != '0);
   assign refresh_rank = ~(pre_all_now[0] | refresh_now[0]);
 
-  always_comb begin
-    command_act = 1'b0;
-    command_pre = 1'b0;
-    command_pre_all = 1'b0;
-    command_read = 1'b0;
-    command_write = 1'b0;
-    command_refresh = 1'b0;
-    command_bank = '0;
-    if (refresh_any) begin
-      command_pre_all = pre_all_now[refresh_rank];
-      command_refresh = ~pre_all_now[refresh_rank];
-      command_bank = {refresh_rank, {(BANK_W-1){1'b0}}};
-    end else if (entry_any) begin
-      command_read = selected_is_column & ~selected_is_write;
-      command_write = selected_is_column & selected_is_write;
-      command_pre = selected_is_pre;
-      command_act = ~selected_is_column & ~selected_is_pre;
-      command_bank = selected_bank;
-    end else if (close_any) begin
-      command_pre = 1'b1;
-      command_bank = close_bank;
-    end
-  end
+  // The selected entry fields are zero when no entry is ready, so the idle close is ORed in
+  // only then, and the late entry_any never steers a wide multiplexer.
+  logic close_only;
+
+  assign close_only = close_any & ~entry_any;
+  assign command_act = ~refresh_any & selected_is_act;
+  assign command_pre = ~refresh_any & (selected_is_pre | close_only);
+  assign command_read = ~refresh_any & selected_is_column & ~selected_is_write;
+  assign command_write = ~refresh_any & selected_is_column & selected_is_write;
+  assign command_pre_all = refresh_any & pre_all_now[refresh_rank];
+  assign command_refresh = refresh_any & ~pre_all_now[refresh_rank];
+  assign command_bank = refresh_any ? {refresh_rank, {(BANK_W-1){1'b0}}} : (selected_bank | (close_only ? close_bank : '0));
 
   assign command_any = command_act | command_pre | command_pre_all | command_read | command_write | command_refresh;
 
@@ -254,7 +246,7 @@ module mcs_ch_pick
     refresh_address[14] = ~command_pre_all;
     refresh_address[10] = command_pre_all;
     close_address = '0;
-    close_address[15] = close_any & ~entry_any;
+    close_address[15] = close_only;
     address_next = refresh_any ? refresh_address : (selected_address | close_address);
   end
 
