@@ -1,0 +1,440 @@
+# Floorplan and scan targets on one flow database: CHECK_DB=X.odb openroad -exit -no_init THIS
+
+set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/flow/placed.odb"}]
+set config_file [expr {[info exists ::env(FLOW_CONFIG)] ? $::env(FLOW_CONFIG) : "flow/config.mk"}]
+
+set ::failures 0
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+proc pass {message} {
+  puts "ok   $message"
+}
+
+foreach file [list $database $config_file] {
+  if {![file exists $file]} {
+    puts "FAIL missing input $file"
+    exit 1
+  }
+}
+
+# Flow settings
+set settings {}
+set in [open $config_file]
+foreach line [split [read $in] "\n"] {
+  if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> name value]} {
+    dict set settings $name $value
+  }
+}
+close $in
+foreach name {LODWAR_UTILIZATION LODWAR_ASPECT LODWAR_MACRO_REGION LODWAR_M7_RESERVED_PHASE
+              LODWAR_SCAN_EXCLUDE MIN_ROUTING_LAYER MAX_ROUTING_LAYER MACRO_ROWS_HALO_X} {
+  if {![dict exists $settings $name]} {
+    puts "FAIL setting $name is missing from $config_file"
+    exit 1
+  }
+}
+
+read_db $database
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
+    lappend cells $inst
+  }
+}
+set placed_cells 0
+foreach inst $cells {
+  if {[$inst isPlaced]} {
+    incr placed_cells
+  }
+}
+set stage [expr {$placed_cells > [llength $cells] / 2 ? "placed" : "floorplan"}]
+puts "Checking $database as a $stage database"
+
+# Routing layers
+if {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_ROUTING_LAYER] eq "M7"} {
+  pass "signal routing set to M2 to M7"
+} else {
+  fail "signal routing set to [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
+}
+set stray 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  foreach shape [[$net getWire] getShapes] {
+    set layer [$shape getTechLayer]
+    if {[$layer getType] eq "ROUTING" && ([$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7)} {
+      incr stray
+    }
+  }
+}
+if {$stray == 0} {
+  pass "no signal wire outside M2 to M7"
+} else {
+  fail "$stray signal wire shapes outside M2 to M7"
+}
+
+# Die: 1.5:1, long sides north and south
+set aspect [expr {$die_width / $die_height}]
+if {abs($aspect - [dict get $settings LODWAR_ASPECT]) < 0.01} {
+  pass [format "die %.2f x %.2f um, aspect %.3f" $die_width $die_height $aspect]
+} else {
+  fail [format "die %.2f x %.2f um has aspect %.3f, not %s with the long sides north and south" \
+    $die_width $die_height $aspect [dict get $settings LODWAR_ASPECT]]
+}
+
+# Utilization at floorplan: cells and macros over the core, taps left out
+if {$stage eq "floorplan"} {
+  set used 0.0
+  foreach inst [concat $cells $macros] {
+    set master [$inst getMaster]
+    set used [expr {$used + [$master getWidth] / $dbu * [$master getHeight] / $dbu}]
+  }
+  set utilization [expr {100.0 * $used / ([$core dx] / $dbu * [$core dy] / $dbu)}]
+  set target [dict get $settings LODWAR_UTILIZATION]
+  if {abs($utilization - $target) <= 2.0} {
+    pass [format "utilization %.1f%% against %s%%" $utilization $target]
+  } else {
+    fail [format "utilization %.1f%%, more than 2 points from %s%%" $utilization $target]
+  }
+}
+
+# Pins: side of every port, by interface
+proc pin_side {bterm} {
+  global die
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  if {[$box xMin] <= [$die xMin]} { return west }
+  if {[$box xMax] >= [$die xMax]} { return east }
+  if {[$box yMin] <= [$die yMin]} { return south }
+  if {[$box yMax] >= [$die yMax]} { return north }
+  return inside
+}
+set sides {
+  host_*      north
+  dfi0_*      south
+  dfi1_*      south
+  dp0_*       east
+  dp1_*       east
+  reg_*       west
+  mclk*       west
+  cfg_*       west
+  test_mode   west
+  scan_*      west
+}
+set wrong 0
+set unplaced 0
+set extent {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {[llength [$bterm getBPins]] == 0 || [[lindex [$bterm getBPins] 0] getPlacementStatus] eq "NONE"} {
+    fail "port $name is not placed"
+    incr unplaced
+    continue
+  }
+  set side [pin_side $bterm]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set expected ""
+  foreach {pattern edge} $sides {
+    if {[string match $pattern $name]} {
+      set expected $edge
+      set group $pattern
+      break
+    }
+  }
+  if {$expected eq ""} {
+    fail "port $name belongs to no interface"
+    continue
+  }
+  if {$side ne $expected} {
+    fail "port $name is on the $side edge, not $expected"
+    incr wrong
+  }
+  if {$side eq "south" && $centre_x > $die_width / 2.0} {
+    fail [format "port %s at x = %.2f um is on the south edge's east half" $name $centre_x]
+    incr wrong
+  }
+  foreach {key value} [list $group,min_x $centre_x $group,min_y $centre_y] {
+    if {![dict exists $extent $key] || $value < [dict get $extent $key]} { dict set extent $key $value }
+  }
+  foreach {key value} [list $group,max_x $centre_x $group,max_y $centre_y] {
+    if {![dict exists $extent $key] || $value > [dict get $extent $key]} { dict set extent $key $value }
+  }
+}
+if {$wrong == 0 && $unplaced == 0} {
+  pass "every port on its interface's edge, none on the south edge's east half"
+}
+if {[dict get $extent dfi0_*,max_x] < [dict get $extent dfi1_*,min_x]} {
+  pass "dfi0 pins west of dfi1 pins"
+} else {
+  fail "dfi0 pins reach east of dfi1 pins"
+}
+if {[dict get $extent dp0_*,min_y] > [dict get $extent dp1_*,max_y]} {
+  pass "dp0 pins north of dp1 pins"
+} else {
+  fail "dp0 pins reach south of dp1 pins"
+}
+
+# Macros: orientation, region, channel quadrant, payloads to the east, pin channels
+set region_west [expr {$die_width - [dict get $settings LODWAR_MACRO_REGION]}]
+set bad 0
+set channel_east {0 0 1 0}
+set buffer_east {0 0 1 0}
+foreach inst $macros {
+  set name [$inst getName]
+  set box [$inst getBBox]
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX MY R180}} {
+    fail "macro $name is placed $orient"
+    incr bad
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "macro $name is not fixed"
+    incr bad
+  }
+  if {[$box xMin] / $dbu < $region_west} {
+    fail [format "macro %s reaches west of the macro region at %.2f um" $name $region_west]
+    incr bad
+  }
+  if {![regexp {channel[^0-9]{0,2}([01])} $name -> channel]} {
+    fail "macro $name names no channel"
+    incr bad
+    continue
+  }
+  set north [expr {[$box yMin] / $dbu >= $die_height / 2.0}]
+  set south [expr {[$box yMax] / $dbu <= $die_height / 2.0}]
+  if {($channel == 0 && !$north) || ($channel == 1 && !$south)} {
+    fail "macro $name is outside its channel's quadrant"
+    incr bad
+  }
+  set payload [expr {[regexp {payload} $name] ? 1 : 0}]
+  set key [expr {$payload ? "payload" : "buffer"}]
+  dict set east $channel,$key,$name [$box xMin]
+}
+foreach channel {0 1} {
+  set payload_west 1e12
+  set buffer_east 0
+  dict for {key x} $east {
+    lassign [split $key ,] owner kind
+    if {$owner != $channel} continue
+    if {$kind eq "payload"} { set payload_west [expr {min($payload_west, $x)}] }
+    if {$kind eq "buffer"} { set buffer_east [expr {max($buffer_east, $x)}] }
+  }
+  if {$payload_west <= $buffer_east} {
+    fail "channel $channel has a write-buffer macro east of a payload macro"
+    incr bad
+  }
+}
+
+# Each macro's pins (its left edge in R0) must face at least 8 um of free core
+foreach inst $macros {
+  set box [$inst getBBox]
+  set pins_west [expr {[$inst getOrient] in {R0 MX}}]
+  set edge [expr {$pins_west ? [$box xMin] : [$box xMax]}]
+  set gap [expr {$pins_west ? [$box xMin] - [$core xMin] : [$core xMax] - [$box xMax]}]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    set other_box [$other getBBox]
+    if {[$other_box yMax] <= [$box yMin] || [$other_box yMin] >= [$box yMax]} continue
+    if {$pins_west && [$other_box xMax] <= $edge} {
+      set gap [expr {min($gap, $edge - [$other_box xMax])}]
+    }
+    if {!$pins_west && [$other_box xMin] >= $edge} {
+      set gap [expr {min($gap, [$other_box xMin] - $edge)}]
+    }
+  }
+  if {$gap / $dbu < 8.0} {
+    fail [format "macro %s faces a pin channel of %.2f um" [$inst getName] [expr {$gap / $dbu}]]
+    incr bad
+  }
+}
+if {$bad == 0 && [llength $macros] == 14} {
+  pass "14 macros fixed in R0, MX, MY or R180 in the east region, channel 0 north and 1 south, payloads east, pin channels of 8 um or more"
+} elseif {[llength $macros] != 14} {
+  fail "[llength $macros] macros, not 14"
+}
+
+# Keep-outs: no standard cell within the row halo of a macro
+if {$stage eq "placed"} {
+  set halo [expr {round([dict get $settings MACRO_ROWS_HALO_X] * $dbu)}]
+  set intruders 0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $halo}]
+    set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]
+    set y1 [expr {[$box yMax] + $halo}]
+    foreach cell $cells {
+      set cell_box [$cell getBBox]
+      if {[$cell_box xMax] > $x0 && [$cell_box xMin] < $x1 && [$cell_box yMax] > $y0 && [$cell_box yMin] < $y1} {
+        incr intruders
+        if {$intruders <= 5} {
+          fail "cell [$cell getName] lies in the keep-out of [$inst getName]"
+        }
+      }
+    }
+  }
+  if {$intruders == 0} {
+    pass "no cell in a macro keep-out"
+  } elseif {$intruders > 5} {
+    fail "$intruders cells in macro keep-outs in all"
+  }
+}
+
+# M7: every third track from the die's west edge carries no block metal and no block track
+set m7 [$tech findLayer M7]
+set pitch [expr {round(0.064 * $dbu)}]
+set first [expr {round(0.016 * $dbu) + [dict get $settings LODWAR_M7_RESERVED_PHASE] * $pitch}]
+set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+set shapes {}
+set supply_straps {VDD 0 VSS 0}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box getTechLayer] eq $m7} {
+        lappend shapes [list [$box xMin] [$box xMax] [$net getName]]
+        if {[dict exists $supply_straps [$net getName]]} { dict incr supply_straps [$net getName] }
+      }
+    }
+  }
+  if {[$net getWire] ne "NULL"} {
+    foreach box [[$net getWire] getShapes] {
+      if {[$box getTechLayer] eq $m7} { lappend shapes [list [$box xMin] [$box xMax] [$net getName]] }
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m7} { lappend shapes [list [$box xMin] [$box xMax] [$bterm getName]] }
+    }
+  }
+}
+set blocked 0
+foreach shape $shapes {
+  lassign $shape x0 x1 owner
+  set k [expr {int(ceil(double($x0 - $clearance - $first) / (3 * $pitch)))}]
+  set track [expr {$first + $k * 3 * $pitch}]
+  if {$track < $x1 + $clearance && $track > $x0 - $clearance} {
+    incr blocked
+    if {$blocked <= 5} {
+      fail [format "M7 shape of %s at x %.3f to %.3f um is within spacing of the reserved track at %.3f" \
+        $owner [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] [expr {$track / $dbu}]]
+    }
+  }
+}
+set grid [$block findTrackGrid $m7]
+set on_reserved 0
+if {$grid ne "NULL"} {
+  foreach x [$grid getGridX] {
+    if {($x - $first) % (3 * $pitch) == 0} { incr on_reserved }
+  }
+}
+set obstructions 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7 && [$box getDY] >= [$die dy]
+      && ((([$box xMin] + [$box xMax]) / 2 - $first) % (3 * $pitch)) == 0} {
+    incr obstructions
+  }
+}
+set reserved [expr {([$die xMax] - $first) / (3 * $pitch) + 1}]
+if {$blocked == 0 && $on_reserved == 0 && $obstructions == $reserved} {
+  pass "$reserved reserved M7 tracks free, blocked and off the track grid; [llength $shapes] M7 shapes between them"
+} else {
+  if {$blocked > 5} { fail "$blocked M7 shapes on reserved tracks in all" }
+  if {$on_reserved > 0} { fail "$on_reserved reserved tracks left in the M7 track grid" }
+  if {$obstructions != $reserved} { fail "$obstructions routing blockages over $reserved reserved M7 tracks" }
+}
+if {[dict get $supply_straps VDD] > 0 && [dict get $supply_straps VSS] > 0} {
+  pass "M7 straps: [dict get $supply_straps VDD] on VDD, [dict get $supply_straps VSS] on VSS"
+} else {
+  fail "M7 straps: [dict get $supply_straps VDD] on VDD, [dict get $supply_straps VSS] on VSS"
+}
+
+# Scan chains: eight, from scan_in[k] to scan_out[k] through buffers, covering every scan flop
+if {$stage eq "placed"} {
+  proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+  }
+  set exclude [dict get $settings LODWAR_SCAN_EXCLUDE]
+  set chained {}
+  set chains 0
+  for {set index 0} {$index < 8} {incr index} {
+    set net [[$block findBTerm scan_in\[$index\]] getNet]
+    set length 0
+    set ended 0
+    while {$net ne "NULL" && $length < 100000} {
+      set next "NULL"
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq "scan_out\[$index\]"} { set ended 1 }
+      }
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+          if {[dict exists $chained [$inst getName]]} {
+            fail "flop [$inst getName] sits on two chains"
+          }
+          dict set chained [$inst getName] $index
+          if {[regexp $exclude [$inst getName]]} {
+            fail "synchronizer flop [$inst getName] is on chain $index"
+          }
+          set next [[$inst findITerm QN] getNet]
+          incr length
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+          if {$next eq "NULL"} { set next [[$inst findITerm Y] getNet] }
+        }
+      }
+      if {$ended} break
+      set net $next
+    }
+    if {$ended && $length > 0} {
+      incr chains
+      puts "     chain $index: $length flops"
+    } else {
+      fail "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+    }
+  }
+  set scan_flops 0
+  set off_chain 0
+  foreach inst $cells {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+      if {![dict exists $chained [$inst getName]]} { incr off_chain }
+    }
+  }
+  if {$chains == 8 && $off_chain == 0 && $scan_flops > 0} {
+    pass "8 scan chains hold all $scan_flops scan flops"
+  } else {
+    fail "$chains complete chains, $off_chain of $scan_flops scan flops off every chain"
+  }
+}
+
+if {$::failures > 0} {
+  puts "check_floorplan: $::failures failures"
+  exit 1
+}
+puts "check_floorplan: all passed"
+exit 0
