@@ -2,8 +2,10 @@
   "top": "lodwar_mcs",
   "files": [
     "rtl/lodwar_mcs_pkg.sv",
+    "rtl/mcs_ch_age_matrix.sv",
     "rtl/mcs_ch_bank_pick.sv",
     "rtl/mcs_ch_mode.sv",
+    "rtl/mcs_ch_oldest.sv",
     "rtl/mcs_ch_open_rows.sv",
     "rtl/mcs_ch_pick.sv",
     "rtl/mcs_ch_pool.sv",

@@ -2,7 +2,7 @@
 module lodwar_mcs
   import lodwar_mcs_pkg::*;
 #(
-  parameter int READ_POOL_DEPTH = 32
+  parameter int READ_POOL_DEPTH = READ_POOL_DEPTH_DEFAULT
 ) (
   // Clocks, resets and test
   input  logic                mclk,

@@ -23,7 +23,8 @@ package lodwar_mcs_pkg;
   localparam int COL_W = 7;
   localparam int DFI_ADDR_W = 18;
 
-  // Pools
+  // Pools: the read pool depth was set from the first synthesis (24 to 48 allowed)
+  localparam int READ_POOL_DEPTH_DEFAULT = 24;
   localparam int WRITE_POOL_DEPTH = 32;
   localparam int WENTRY_W = $clog2(WRITE_POOL_DEPTH);
 

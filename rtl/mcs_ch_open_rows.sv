@@ -4,6 +4,7 @@ module mcs_ch_open_rows
 (
   input  logic                         clk,
   input  logic                         rst,
+  input  logic                         test_enable,
   input  logic                         broadcast_act,
   input  logic                         broadcast_pre,
   input  logic                         broadcast_pre_all,
@@ -31,13 +32,24 @@ module mcs_ch_open_rows
     end
   end
 
-  // Row of a closed bank is never read, so it loads only on ACT
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (broadcast_act & (broadcast_bank == BANK_W'(b))) begin
-        table_row[b] <= broadcast_row;
-      end
+  // Row of a closed bank is never read, so it loads only on ACT, through a clock gate per bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_row
+    logic gated_clk;
+
+    mcs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (broadcast_act & (broadcast_bank == BANK_W'(b))),
+      .test_enable (test_enable),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [ROW_W-1:0] row;
+
+    always_ff @(posedge gated_clk) begin
+      row <= broadcast_row;
     end
+
+    assign table_row[b] = row;
   end
 
 endmodule

@@ -2,7 +2,8 @@
 // After reset each rank waits the reset value of tRFC and gets a precharge-all once
 // init_complete has been seen. From then on a rank whose tREFI count expires is closed to
 // pool commands, precharged if any bank is open and refreshed. A bank whose row sees no
-// command and no pending request for the idle timeout is precharged.
+// command and no pending request for the idle timeout is precharged. These side commands are
+// chosen a cycle ahead and registered, so the channel pick only has to let them through.
 module mcs_ch_refresh
   import lodwar_mcs_pkg::*;
 (
@@ -11,29 +12,34 @@ module mcs_ch_refresh
   input  logic                 refresh_enable,
   input  logic [13:0]          refresh_interval,
   input  logic [7:0]           idle_timeout,
+  input  logic                 idle_tick,
   input  logic                 init_complete,
 
   // Command in the DFI register
   input  logic                 broadcast_valid,
+  input  logic                 broadcast_side,
   input  logic                 broadcast_pre_all,
   input  logic                 broadcast_refresh,
   input  logic [BANK_W-1:0]    broadcast_bank,
-  input  logic                 issue_valid,
 
-  // Pool allocation
-  input  logic                 allocate_valid,
-  input  logic [BANK_W-1:0]    allocate_bank,
+  // Banks with a valid pool entry
+  input  logic [BANKS-1:0]     bank_pending,
 
   input  logic [BANKS-1:0]     table_open,
+  input  logic [BANKS-1:0]     pre_ok,
   input  logic [RANKS-1:0]     pre_all_ok,
   input  logic [RANKS-1:0]     refresh_ok,
 
   output logic                 init_seen,
   output logic [RANKS-1:0]     rank_blocked,
   output logic [RANKS-1:0]     rank_blocked_next,
-  output logic [RANKS-1:0]     pre_all_go,
-  output logic [RANKS-1:0]     refresh_go,
-  output logic [BANKS-1:0]     close_request
+
+  // Side command for the next edge
+  input  logic                 side_taken,
+  output logic                 side_valid,
+  output logic                 side_pre,
+  output logic                 side_pre_all,
+  output logic [BANK_W-1:0]    side_bank
 );
 
   localparam int RANK_BANKS = BANK_GROUPS * BANKS_PER_GROUP;
@@ -101,41 +107,35 @@ module mcs_ch_refresh
   always_comb begin
     for (int r = 0; r < RANKS; r++) begin
       rank_blocked[r] = ~init_seen | start_pending[r] | refresh_pending[r];
-      pre_all_go[r] = pre_all_ok[r] & ((start_pending[r] & init_seen & start_done) | (~start_pending[r] & refresh_pending[r] & any_open[r]));
-      refresh_go[r] = refresh_ok[r] & ~start_pending[r] & refresh_pending[r] & ~any_open[r];
     end
   end
 
-  // Requests pending per bank
-  logic [BANKS-1:0][6:0] bank_pending;
+  // Banks and ranks touched by the command in the DFI register
+  logic [BANKS-1:0] bank_busy;
+  logic [RANKS-1:0] rank_busy;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_pending <= '0;
-    end else begin
-      for (int b = 0; b < BANKS; b++) begin
-        bank_pending[b] <= bank_pending[b] + 7'(allocate_valid & (allocate_bank == BANK_W'(b))) - 7'(issue_valid & (broadcast_bank == BANK_W'(b)));
-      end
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_busy[b] = broadcast_valid & ((broadcast_bank == BANK_W'(b)) | ((broadcast_pre_all | broadcast_refresh) & (broadcast_bank[BANK_W-1] == 1'(b / RANK_BANKS))));
+    end
+    for (int r = 0; r < RANKS; r++) begin
+      rank_busy[r] = broadcast_valid & (broadcast_bank[BANK_W-1] == 1'(r));
     end
   end
 
-  // Idle-row timers in units of 16 cycles. The prescaler runs freely, so a bank closes only
-  // after it has counted one tick more than the timeout, which is at least the full time.
-  logic [3:0] idle_prescale;
-  logic [BANKS-1:0][8:0] idle_count;
+  // Idle-row timers in units of 16 cycles. The prescaler runs freely, so a bank closes after
+  // between timeout - 1 and timeout units.
+  logic [BANKS-1:0][7:0] idle_count;
+  logic [BANKS-1:0] close_request;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      idle_prescale <= '0;
       idle_count <= '0;
     end else begin
-      idle_prescale <= idle_prescale + 1'b1;
       for (int b = 0; b < BANKS; b++) begin
-        logic touched;
-        touched = broadcast_valid & ((broadcast_bank == BANK_W'(b)) | ((broadcast_pre_all | broadcast_refresh) & (broadcast_bank[BANK_W-1] == 1'(b / RANK_BANKS))));
-        if (touched | ~table_open[b] | (bank_pending[b] != '0)) begin
+        if (bank_busy[b] | ~table_open[b] | bank_pending[b]) begin
           idle_count[b] <= '0;
-        end else if ((idle_prescale == 4'hf) & (idle_count[b] != 9'h1ff)) begin
+        end else if (idle_tick & (idle_count[b] != 8'hff)) begin
           idle_count[b] <= idle_count[b] + 1'b1;
         end
       end
@@ -144,7 +144,52 @@ module mcs_ch_refresh
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      close_request[b] = table_open[b] & (bank_pending[b] == '0) & (idle_timeout != '0) & (idle_count[b] > 9'(idle_timeout)) & ~rank_blocked[b / RANK_BANKS];
+      close_request[b] = table_open[b] & ~bank_pending[b] & (idle_timeout != '0) & (idle_count[b] >= idle_timeout) & ~rank_blocked[b / RANK_BANKS];
+    end
+  end
+
+  // Side command for the edge after next. The timing flags cover commands up to the one in
+  // the DFI register, which the busy terms cover, and pool commands to a refreshing rank or
+  // an idle bank cannot fall on the edge in between. One side command at a time, so the
+  // open-row table has caught up with the last one before the next is chosen. A side command
+  // that the pick did not take is chosen afresh.
+  logic [RANKS-1:0] pre_all_go;
+  logic [RANKS-1:0] refresh_go;
+  logic [BANKS-1:0] close_go;
+  logic side_free;
+  logic side_any;
+  logic side_rank;
+  logic [BANK_W-1:0] close_bank;
+
+  always_comb begin
+    for (int r = 0; r < RANKS; r++) begin
+      pre_all_go[r] = pre_all_ok[r] & ~rank_busy[r] & ((start_pending[r] & init_seen & start_done) | (~start_pending[r] & refresh_pending[r] & any_open[r]));
+      refresh_go[r] = refresh_ok[r] & ~rank_busy[r] & ~start_pending[r] & refresh_pending[r] & ~any_open[r];
+    end
+    close_go = close_request & pre_ok & ~bank_busy;
+    close_bank = '0;
+    for (int b = BANKS - 1; b >= 0; b--) begin
+      if (close_go[b]) begin
+        close_bank = BANK_W'(b);
+      end
+    end
+  end
+
+  assign side_free = ~side_taken & ~broadcast_side;
+  assign side_any = (pre_all_go != '0) | (refresh_go != '0);
+  assign side_rank = ~(pre_all_go[0] | refresh_go[0]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      side_valid <= 1'b0;
+      side_pre <= 1'b0;
+      side_pre_all <= 1'b0;
+      side_bank <= '0;
+    end else begin
+      side_valid <= side_free & (side_any | (close_go != '0));
+      side_pre <= ~side_any;
+      side_pre_all <= side_any & pre_all_go[side_rank];
+      side_bank <= side_any ? {side_rank, {(BANK_W-1){1'b0}}} : close_bank;
     end
   end
 

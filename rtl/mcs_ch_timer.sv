@@ -1,7 +1,9 @@
 // DRAM timing countdown
 module mcs_ch_timer #(
   parameter int WIDTH = 6,
-  parameter int LOADS = 1
+  parameter int LOADS = 1,
+  // Loads that never meet a longer count still running, so they skip the compare
+  parameter logic [LOADS-1:0] PLAIN = '0
 ) (
   input  logic                        clk,
   input  logic                        rst,
@@ -26,7 +28,7 @@ module mcs_ch_timer #(
     for (int k = 0; k < LOADS; k++) begin
       logic [WIDTH-1:0] target;
       target = (value[k] < WIDTH'(2)) ? '0 : value[k] - WIDTH'(2);
-      loaded[k] = (target > count_decremented) ? target : count_decremented;
+      loaded[k] = (PLAIN[k] | (target > count_decremented)) ? target : count_decremented;
       blocks[k] = value[k] > WIDTH'(2);
     end
   end

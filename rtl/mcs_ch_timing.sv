@@ -73,7 +73,7 @@ module mcs_ch_timing
     assign pre_here = (registered_pre & hit_bank[b]) | (registered_pre_all & hit_rank[b / RANK_BANKS]);
     assign row_change[b] = act_here | pre_here;
 
-    mcs_ch_timer #(.WIDTH(7), .LOADS(2)) u_act (
+    mcs_ch_timer #(.WIDTH(7), .LOADS(2), .PLAIN(2'b01)) u_act (
       .clk        (clk),
       .rst        (rst),
       .load       ({pre_here, act_here}),
@@ -81,7 +81,7 @@ module mcs_ch_timing
       .ready_next (bank_act_next[b])
     );
 
-    mcs_ch_timer #(.WIDTH(6), .LOADS(1)) u_column (
+    mcs_ch_timer #(.WIDTH(6), .LOADS(1), .PLAIN(1'b1)) u_column (
       .clk        (clk),
       .rst        (rst),
       .load       (act_here),
@@ -89,7 +89,7 @@ module mcs_ch_timing
       .ready_next (bank_column_next[b])
     );
 
-    mcs_ch_timer #(.WIDTH(7), .LOADS(3)) u_pre (
+    mcs_ch_timer #(.WIDTH(7), .LOADS(3), .PLAIN(3'b001)) u_pre (
       .clk        (clk),
       .rst        (rst),
       .load       ({registered_write & hit_bank[b], registered_read & hit_bank[b], act_here}),
@@ -104,7 +104,7 @@ module mcs_ch_timing
   logic [GROUPS-1:0] group_write_next;
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    mcs_ch_timer #(.WIDTH(4), .LOADS(1)) u_act (
+    mcs_ch_timer #(.WIDTH(4), .LOADS(1), .PLAIN(1'b1)) u_act (
       .clk        (clk),
       .rst        (rst),
       .load       (registered_act & hit_group[g]),
@@ -120,7 +120,7 @@ module mcs_ch_timing
       .ready_next (group_read_next[g])
     );
 
-    mcs_ch_timer #(.WIDTH(4), .LOADS(1)) u_write (
+    mcs_ch_timer #(.WIDTH(4), .LOADS(1), .PLAIN(1'b1)) u_write (
       .clk        (clk),
       .rst        (rst),
       .load       (registered_write & hit_group[g]),
@@ -145,7 +145,7 @@ module mcs_ch_timing
     assign write_other = registered_write & ~hit_rank[r];
     assign pre_in_rank = (registered_pre | registered_pre_all) & hit_rank[r];
 
-    mcs_ch_timer #(.WIDTH(4), .LOADS(1)) u_act (
+    mcs_ch_timer #(.WIDTH(4), .LOADS(1), .PLAIN(1'b1)) u_act (
       .clk        (clk),
       .rst        (rst),
       .load       (registered_act & hit_rank[r]),
@@ -169,7 +169,7 @@ module mcs_ch_timing
       .ready_next (rank_write_next[r])
     );
 
-    mcs_ch_timer #(.WIDTH(6), .LOADS(1)) u_refresh (
+    mcs_ch_timer #(.WIDTH(6), .LOADS(1), .PLAIN(1'b1)) u_refresh (
       .clk        (clk),
       .rst        (rst),
       .load       (pre_in_rank),
@@ -177,7 +177,7 @@ module mcs_ch_timing
       .ready_next (rank_refresh_next[r])
     );
 
-    mcs_ch_timer #(.WIDTH(10), .LOADS(1)) u_busy (
+    mcs_ch_timer #(.WIDTH(10), .LOADS(1), .PLAIN(1'b1)) u_busy (
       .clk        (clk),
       .rst        (rst),
       .load       (registered_refresh & hit_rank[r]),
@@ -223,7 +223,7 @@ module mcs_ch_timing
   // Channel timer
   logic channel_write_next;
 
-  mcs_ch_timer #(.WIDTH(5), .LOADS(1)) u_read_to_write (
+  mcs_ch_timer #(.WIDTH(5), .LOADS(1), .PLAIN(1'b1)) u_read_to_write (
     .clk        (clk),
     .rst        (rst),
     .load       (registered_read),

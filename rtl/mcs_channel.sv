@@ -1,12 +1,13 @@
 // Pools, scheduler and DFI command register of one DDR4 channel.
-// Requests mapped to this channel are compared and queued in the read and write pools,
-// each bank offers a read and a write candidate, and the channel pick sends the oldest
-// ready command of the preferred pool to the DFI register while updating the DRAM timing
-// state in the same cycle. Refresh, start-up precharge and idle-row closes share the pick.
+// Requests mapped to this channel are compared and queued in the read and write pools, each
+// bank offers a read and a write candidate, and the channel pick sends the oldest ready
+// command of the preferred pool to the DFI register. The timers load from that register a
+// cycle later while the pick applies the command it has just issued, so a command can issue
+// in every cycle. Refresh, start-up precharge and idle-row closes are chosen a cycle ahead.
 module mcs_channel
   import lodwar_mcs_pkg::*;
 #(
-  parameter int READ_POOL_DEPTH = 32,
+  parameter int READ_POOL_DEPTH = READ_POOL_DEPTH_DEFAULT,
   // Both channels are built alike, so the channel number is not used inside
   // verilator lint_off UNUSEDPARAM
   parameter int CHANNEL = 0
@@ -58,6 +59,8 @@ module mcs_channel
 );
 
   localparam int ENTRIES = READ_POOL_DEPTH + WRITE_POOL_DEPTH;
+  localparam int READS = READ_POOL_DEPTH;
+  localparam int WRITES = WRITE_POOL_DEPTH;
 
   // Pool state
   logic [ENTRIES-1:0][BANK_W-1:0] entry_bank;
@@ -65,18 +68,20 @@ module mcs_channel
   logic [ENTRIES-1:0][COL_W-1:0] entry_column;
   logic [ENTRIES-1:0] entry_row_hit;
   logic [ENTRIES-1:0] entry_bank_open;
+  logic [ENTRIES-1:0] entry_valid;
   logic [ENTRIES-1:0] entry_schedulable;
   logic [ENTRIES-1:0] entry_over_age;
-  logic [ENTRIES-1:0][ENTRIES-1:0] entry_older;
-  logic [WRITE_POOL_DEPTH-1:0] write_waited_on;
-  logic allocate_valid;
-  logic [BANK_W-1:0] allocate_bank;
+  logic [ENTRIES-1:0][7:0] entry_age;
+  logic [READS-1:0][READS-1:0] read_older;
+  logic [WRITES-1:0][WRITES-1:0] write_older;
+  logic [WRITES-1:0] write_waited_on;
   logic [5:0] write_count;
   logic pool_empty;
   logic pipeline_busy;
 
   // DFI register, decoded
   logic broadcast_valid;
+  logic broadcast_side;
   logic broadcast_act;
   logic broadcast_pre;
   logic broadcast_pre_all;
@@ -90,8 +95,7 @@ module mcs_channel
 
   // Candidates and flags
   logic [ENTRIES-1:0] candidate_ready;
-  logic [ENTRIES-1:0] candidate_column;
-  logic [ENTRIES-1:0] candidate_pre;
+  logic [BANKS-1:0] bank_pending;
   logic [BANKS-1:0] act_next;
   logic [BANKS-1:0] pre_next;
   logic [BANKS-1:0] read_next;
@@ -103,16 +107,43 @@ module mcs_channel
   logic [RANKS-1:0] faw_after_act_ok;
   logic act_gap_same_group;
   logic act_gap_other_group;
-  logic read_first;
-  logic [ENTRIES-1:0] column_held;
   logic [RANKS-1:0] rank_blocked;
   logic [RANKS-1:0] rank_blocked_next;
-  logic [RANKS-1:0] pre_all_go;
-  logic [RANKS-1:0] refresh_go;
-  logic [BANKS-1:0] close_request;
+
+  // Mode
+  logic [ENTRIES-1:0] forced_entry;
+  logic read_forced;
+  logic [BANK_W-1:0] read_forced_bank;
+  logic write_forced;
+  logic [BANK_W-1:0] write_forced_bank;
+  logic read_first;
+  logic read_held;
+  logic write_held;
+  logic column_hold;
+
+  // Side command
+  logic side_valid;
+  logic side_taken;
+  logic side_pre;
+  logic side_pre_all;
+  logic [BANK_W-1:0] side_bank;
 
   assign act_gap_same_group = config_i.t_rrd_l > 4'd1;
   assign act_gap_other_group = config_i.t_rrd_s > 4'd1;
+
+  // Age and idle-row prescaler, 16 cycles
+  logic [3:0] prescale;
+  logic tick;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prescale <= '0;
+    end else begin
+      prescale <= prescale + 1'b1;
+    end
+  end
+
+  assign tick = prescale == 4'hf;
 
   mcs_ch_pool #(
     .READ_POOL_DEPTH (READ_POOL_DEPTH)
@@ -120,6 +151,7 @@ module mcs_channel
     .clk                    (clk),
     .rst                    (rst),
     .test_enable            (scan_en | test_mode),
+    .age_tick               (tick),
     .age_cap                (config_i.age_cap),
     .req_valid              (req_valid),
     .req                    (req),
@@ -143,12 +175,13 @@ module mcs_channel
     .entry_column           (entry_column),
     .entry_row_hit          (entry_row_hit),
     .entry_bank_open        (entry_bank_open),
+    .entry_valid            (entry_valid),
     .entry_schedulable      (entry_schedulable),
     .entry_over_age         (entry_over_age),
-    .entry_older            (entry_older),
+    .entry_age              (entry_age),
+    .read_older             (read_older),
+    .write_older            (write_older),
     .write_waited_on        (write_waited_on),
-    .allocate_valid         (allocate_valid),
-    .allocate_bank          (allocate_bank),
     .write_count            (write_count),
     .pool_empty             (pool_empty),
     .pipeline_busy          (pipeline_busy),
@@ -161,6 +194,7 @@ module mcs_channel
   mcs_ch_open_rows u_open_rows (
     .clk               (clk),
     .rst               (rst),
+    .test_enable       (scan_en | test_mode),
     .broadcast_act     (broadcast_act),
     .broadcast_pre     (broadcast_pre),
     .broadcast_pre_all (broadcast_pre_all),
@@ -178,16 +212,20 @@ module mcs_channel
     .entry_schedulable (entry_schedulable),
     .entry_bank        (entry_bank),
     .entry_row_hit     (entry_row_hit),
-    .entry_bank_open   (entry_bank_open),
     .entry_over_age    (entry_over_age),
-    .entry_older       (entry_older),
+    .table_open        (table_open),
+    .forced_entry      (forced_entry),
+    .read_forced       (read_forced),
+    .read_forced_bank  (read_forced_bank),
+    .write_forced      (write_forced),
+    .write_forced_bank (write_forced_bank),
     .act_next          (act_next),
     .pre_next          (pre_next),
     .read_next         (read_next),
     .write_next        (write_next),
     .candidate_ready   (candidate_ready),
-    .candidate_column  (candidate_column),
-    .candidate_pre     (candidate_pre)
+    .entry_valid       (entry_valid),
+    .bank_pending      (bank_pending)
   );
 
   mcs_ch_mode #(
@@ -202,14 +240,23 @@ module mcs_channel
     .entry_over_age    (entry_over_age),
     .entry_row_hit     (entry_row_hit),
     .entry_bank        (entry_bank),
-    .entry_older       (entry_older),
+    .entry_age         (entry_age),
+    .read_older        (read_older),
+    .write_older       (write_older),
     .write_waited_on   (write_waited_on),
     .column_bank_ok    (column_bank_ok),
     .issue_valid       (issue_valid),
     .issue_write       (issue_write),
     .issue_rank        (broadcast_bank[BANK_W-1]),
+    .forced_entry      (forced_entry),
+    .read_forced       (read_forced),
+    .read_forced_bank  (read_forced_bank),
+    .write_forced      (write_forced),
+    .write_forced_bank (write_forced_bank),
     .read_first        (read_first),
-    .column_held       (column_held)
+    .read_held         (read_held),
+    .write_held        (write_held),
+    .column_hold       (column_hold)
   );
 
   mcs_ch_timing u_timing (
@@ -242,23 +289,26 @@ module mcs_channel
     .refresh_enable    (config_i.refresh_enable),
     .refresh_interval  (config_i.t_refi),
     .idle_timeout      (config_i.idle_timeout),
+    .idle_tick         (tick),
     .init_complete     (init_complete),
     .broadcast_valid   (broadcast_valid),
+    .broadcast_side    (broadcast_side),
     .broadcast_pre_all (broadcast_pre_all),
     .broadcast_refresh (broadcast_refresh),
     .broadcast_bank    (broadcast_bank),
-    .issue_valid       (issue_valid),
-    .allocate_valid    (allocate_valid),
-    .allocate_bank     (allocate_bank),
+    .bank_pending      (bank_pending),
     .table_open        (table_open),
+    .pre_ok            (pre_ok),
     .pre_all_ok        (pre_all_ok),
     .refresh_ok        (refresh_ok),
     .init_seen         (init_seen),
     .rank_blocked      (rank_blocked),
     .rank_blocked_next (rank_blocked_next),
-    .pre_all_go        (pre_all_go),
-    .refresh_go        (refresh_go),
-    .close_request     (close_request)
+    .side_taken        (side_taken),
+    .side_valid        (side_valid),
+    .side_pre          (side_pre),
+    .side_pre_all      (side_pre_all),
+    .side_bank         (side_bank)
   );
 
   mcs_ch_pick #(
@@ -267,22 +317,28 @@ module mcs_channel
     .clk                 (clk),
     .rst                 (rst),
     .candidate_ready     (candidate_ready),
-    .candidate_column    (candidate_column),
-    .candidate_pre       (candidate_pre),
+    .entry_row_hit       (entry_row_hit),
+    .entry_bank_open     (entry_bank_open),
     .entry_bank          (entry_bank),
     .entry_row           (entry_row),
     .entry_column        (entry_column),
-    .entry_older         (entry_older),
-    .pre_ok              (pre_ok),
+    .read_older          (read_older),
+    .write_older         (write_older),
     .faw_after_act_ok    (faw_after_act_ok),
     .act_gap_same_group  (act_gap_same_group),
     .act_gap_other_group (act_gap_other_group),
     .read_first          (read_first),
-    .column_held         (column_held),
-    .pre_all_go          (pre_all_go),
-    .refresh_go          (refresh_go),
-    .close_request       (close_request),
+    .read_held           (read_held),
+    .write_held          (write_held),
+    .forced_entry        (forced_entry),
+    .column_hold         (column_hold),
+    .side_valid          (side_valid),
+    .side_pre            (side_pre),
+    .side_pre_all        (side_pre_all),
+    .side_bank           (side_bank),
+    .side_taken          (side_taken),
     .broadcast_valid     (broadcast_valid),
+    .broadcast_side      (broadcast_side),
     .broadcast_act       (broadcast_act),
     .broadcast_pre       (broadcast_pre),
     .broadcast_pre_all   (broadcast_pre_all),

@@ -8,7 +8,7 @@
 module mcs_ingress
   import lodwar_mcs_pkg::*;
 #(
-  parameter int READ_POOL_DEPTH = 32
+  parameter int READ_POOL_DEPTH = READ_POOL_DEPTH_DEFAULT
 ) (
   input  logic              clk,
   input  logic              rst,

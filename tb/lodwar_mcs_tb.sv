@@ -5,7 +5,7 @@ module lodwar_mcs_tb;
   import lodwar_mcs_ref_pkg::*;
 
   // Pool depth of the block's default build
-  localparam int READ_POOL_DEPTH = 32;
+  localparam int READ_POOL_DEPTH = READ_POOL_DEPTH_DEFAULT;
   localparam int RESET_T_RFC = 280;
 
   // Register addresses

@@ -1,4 +1,4 @@
-// Smoke bench of one mcs_channel: +test=latency, +test=stream or +test=random
+// Smoke bench of one mcs_channel, selected by +test= (latency, stream, starvation, drain, random)
 `timescale 1ns/1ps
 module ch_smoke_tb;
   import lodwar_mcs_pkg::*;
@@ -258,6 +258,19 @@ module ch_smoke_tb;
   end
 
   always @(posedge clk) cycle <= cycle + 1;
+
+  // Control outputs known after reset, for the four-state run (Icarus)
+  logic [42:0] control_outputs;
+
+  assign control_outputs = {dfi_cs_n, dfi_act_n, dfi_address, dfi_bg, dfi_bank, issue_valid, issue_write, issue_entry,
+                            read_credit_return, write_credit_return, payload_write_valid, write_entry_available, idle,
+                            init_seen};
+
+  always @(posedge clk) begin
+    if (!rst && ((^control_outputs) === 1'bx)) begin
+      fail($sformatf("control output unknown: %b", control_outputs));
+    end
+  end
 
   // Request driver: a request decided at one falling edge takes its write entry at the next
   // rising edge (its E2) and is presented to the channel from the following falling edge.
