@@ -4,10 +4,12 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it and
 worked only from the requirements and the plan. Findings R1 to R11 come from
-that review. Cases 1 to 6 come from a second reading of the fixed plan. Every
-finding was accepted and the plan was changed, except
-where the table says otherwise. Runs named in the last column are the
-testbench's (``+test=NAME``) unless they are flow runs.
+that review. Cases 1 to 6 come from a second reading of the fixed plan. S1
+came from the first full synthesis and led to the rework of the channel. Every
+finding was accepted and the design was changed, except where the table says
+otherwise. Runs named in the last column are the testbench's (``+test=NAME``),
+and runs with an r number are the flow runs recorded in the project's run
+records.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +52,12 @@ testbench's (``+test=NAME``) unless they are flow runs.
        the read-to-write turnaround never came free, so the write and a read
        waiting on it starved.
      - serious
-     - One read and one write candidate per bank. An over-age entry, or a
-       write that a read waits on, forces its kind until it issues.
-     - ``starvation``
+     - A schedulable over-age entry, or a schedulable write that a read waits
+       on, forces its kind, and the forced mode holds all commands of the
+       other kind on the channel, ACT and PRE included. A forced mode that
+       only set a preference left the write waiting, because every RD
+       restarted T_RTW (fixed in r05).
+     - ``starvation``, ``drain_refresh``
    * - R5
      - A write to an idle bank with its beats at E0 and E1 got its entry at
        allocate. The beats reached the buffer at E5 and E6 and the first
@@ -67,16 +72,23 @@ testbench's (``+test=NAME``) unless they are flow runs.
        the same cycle added about eight gate levels (-200 ps).
      - serious
      - Broadcast from the DFI output register one cycle later, and compare
-       and allocate check that register too.
-     - placed timing of the pick loop at SS, ``row_conflict``
+       and allocate check that register too. The timers were later moved out
+       of the loop as well (they load from the DFI output register, and the
+       bank pick registers a ready bit per entry), and the 64-way pick became
+       two 32-way picks, one per pool.
+     - trial placement of one channel at SS, runs r03 and r05, and full-block
+       placement, ``row_conflict``
    * - R7
      - The plan's own fields give about 18,800 flops and 7,400 um2 of cells
        before scan. The core started at 54% and reached about 70% after the
        scan swap and repair.
      - serious
-     - Size the core from the first synthesis with the scan swap counted,
-       about 25,000 um2 by this count.
-     - first synthesis cell and area count, floorplan utilization figure
+     - Size the core from the synthesized netlist with the scan swap counted,
+       at 47%. The first synthesis gave 222,778 cells and 25,375 flops (r02).
+       After the rework a channel has 41,968 cells and 6,084 flops at
+       ``READ_POOL_DEPTH`` 24, which is now the default.
+     - first synthesis cell and area count (r02, r05), floorplan utilization
+       figure
    * - R8
      - Seven macros side by side take 56 um of a 57 um east third, leaving no
        pin channel. A mirrored pair needs about 8 um between its pins for
@@ -113,8 +125,9 @@ testbench's (``+test=NAME``) unless they are flow runs.
        waits on an older read. No read may issue, so nothing ever issues.
      - serious
      - Only a schedulable entry can force a mode, and the oldest of several
-       decides.
-     - ``starvation`` (read-write-read case), message model
+       decides. The forced mode holds all commands of the other kind, so the
+       write gets out once the older read has issued.
+     - ``starvation`` (read-write-read case), pipeline model
    * - 2
      - Regions with line-granular bounds and different layouts map two host
        addresses to one DRAM location.
@@ -151,5 +164,17 @@ testbench's (``+test=NAME``) unless they are flow runs.
        0 restarts the rank switch time.
      - serious
      - While the oldest over-age entry waits only for bus turnaround, every
-       other column command is held.
+       other column command is held. The forced mode of its kind holds all
+       commands of the other kind as well.
      - ``starvation``
+   * - S1
+     - The first form of the channel compared every pair of its 64 entries for
+       the bank pick and the oldest forcing entry. The full block synthesized
+       to 222,778 cells (r02), more than twice the specification's ceiling of
+       100,000 cells.
+     - serious
+     - Channel rework: no pairwise compare, two 32-way picks on per-pool age
+       matrices, and a pointer and count per entry instead of a hazard mask.
+       One channel fell from 79,820 to 45,803 cells at a read pool of 32,
+       and to 41,968 at 24.
+     - r05, synthesis cell count

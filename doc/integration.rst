@@ -18,8 +18,11 @@ Integration rules
 * The mesh stop's side of the host port is reset with ``mclk_rst_n``. A line
   whose first beat was taken before a reset would otherwise be completed by the
   mesh stop after it, and every later write would be shifted by one beat.
-* The host sends the two beats of a write in the order of the write requests,
-  and never before the request.
+* The host sends the two beats of each write, mapped or not, in the order of
+  the write requests, and never before the request. The error tag of an
+  unmapped write waits until both its beats have been dropped, so a missing
+  beat stalls every later error tag, and ``host_req_ready`` once eight error
+  tags are waiting.
 * The PHY's phase-1 chip selects are tied high. The block drives phase 0 only
   and issues at most one command per DFI cycle.
 * The PHY owns DRAM initialization, training, CKE, ODT and the DRAM reset. It
@@ -63,8 +66,10 @@ Clocks and resets
 
 Either reset may be asserted alone. What each does at the ports is given in
 *Interface*. Both clocks must run during reset for the synchronous reset to
-act, and the assertion reaches every flop at the third rising edge of its
-clock.
+act. The port readies and ``reg_ack`` fall at the second rising edge of their
+clock after the reset pin falls, and every other flop is reset at the third.
+After an mclk reset the host port accepts its first transfer at the sixth
+rising edge after ``mclk_rst_n`` rises.
 
 
 Pins and port budgets
@@ -124,7 +129,10 @@ or output delay against the clock at the pin.
      - asynchronous, 1.25 ns to the synchronizer
      - unchanged
 
-Drivers are taken as BUFx2 and loads as 4 fF at every port. Pins are on M4 on
+The outline is a 1.5:1 rectangle with its long sides north and south. It is
+sized from the synthesized netlist for 47% utilization, and its measured size
+is given in the README. Drivers are taken as BUFx2 and loads as 4 fF at every
+port. Pins are on M4 on
 the east and west edges and on M5 on the north and south edges. The east half
 of the south edge carries no pin in the base design.
 

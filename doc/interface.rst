@@ -16,7 +16,7 @@ are E1, E2 and so on. All outputs are driven from flops.
 Ports
 =====
 
-``READ_POOL_DEPTH`` is the only parameter (32 by default, 24 to 48 allowed).
+``READ_POOL_DEPTH`` is the only parameter (24 by default, 24 to 48 allowed).
 
 .. list-table::
    :header-rows: 1
@@ -275,19 +275,21 @@ Requests
 --------
 
 A request transfers at an edge where ``host_req_valid`` and ``host_req_ready``
-are both high, one per cycle at most. ``host_req_ready`` is common to reads and
-writes. It is high only when each channel's read-pool and write-pool credit
-counters hold at least 2 and the error-tag FIFO's credit counter holds at least
-2, so a full pool of either kind holds back every request. An accepted request
-takes one credit of its kind from both channels and one error-tag credit. At
-E2 a mapped request returns the other channel's credit and the error-tag
-credit, and an unmapped one returns both pool credits. The pool credit comes
-back when the RD or WR of the entry is registered. The error-tag credit of an
+are both high, one per cycle at most. Every host field is registered as it is
+on its pin at that edge. ``host_req_ready`` is common to reads and writes. It
+is high only when each channel's read-pool and write-pool credit counters hold
+at least 2 and the error-tag FIFO's credit counter holds at least 2, so a full
+pool of either kind holds back every request. At E1 an accepted request takes
+one credit of its kind from both channels and one error-tag credit. At E2 a
+mapped request returns the other channel's credit and the error-tag credit,
+and an unmapped one returns both pool credits. The pool credit of a RD or WR
+registered at edge *c* comes back at edge *c* + 1. The error-tag credit of an
 unmapped request comes back when its error tag leaves.
 
 With nothing able to issue (for example while ``dfiN_init_complete`` is low),
-a stream of requests of one kind to one channel is accepted at least pool
-depth - 1 times and never more than pool depth times before ready stays low.
+a stream of requests of one kind to one channel is accepted pool depth times
+before ready stays low. The testbench accepts any count from one less than the
+pool depth up to the pool depth.
 
 The host keeps the ID of every outstanding request unique. The block does not
 check it. A request is outstanding until its tag has left.
@@ -300,9 +302,10 @@ Every write request, mapped or not, is followed by exactly two beats on
 0 to 31 of the line and the second bytes 32 to 63. A beat may transfer at the
 same edge as its request or later, never earlier. That is a rule for the host,
 because ``host_wd_ready`` is a flop and cannot depend on the request at the
-same edge. ``host_wd_ready`` may fall when the write-data FIFO is full, and it
-is high whenever the FIFO is empty and the block is out of reset. The beats of
-an unmapped write are accepted and dropped.
+same edge. The write-data FIFO holds four beats, and ``host_wd_ready`` is high
+in the cycles in which the FIFO holds two beats or fewer. That leaves
+room for a beat in the input register and one more at the next edge. The
+beats of an unmapped write are accepted and dropped.
 
 A write is schedulable once its pool entry is valid and both of its beats are
 in the write buffer. A write waits for late beats, and so does everything that
@@ -399,9 +402,14 @@ source, QoS and critical half) enters an error-tag FIFO of 8 entries, and its
 write beats, if any, are dropped. Error tags leave on ``dp0_tag_*`` in request
 order, one per cycle at most, and only in cycles that carry no command tag on
 ``dp0``. Because column commands are at least two cycles apart, at least every
-other cycle is free. A lone error tag is on ``dp0`` no later than cycle E6 of
-its request, and each older error tag still queued at its E0 adds at most two
-cycles.
+other cycle is free. A lone error tag of a read is on ``dp0`` no later than
+cycle E6 of its request, and each older error tag still queued at its E0 adds
+at most two cycles.
+
+The error tag of an unmapped write waits at the head of the FIFO until both of
+its beats have been dropped. A host that never sends those beats therefore
+stalls every later error tag, and once the 8 error-tag credits are taken,
+``host_req_ready`` stays low.
 
 ``STATUS.UNMAPPED`` is set by the first unmapped request that reaches E2 while
 it is 0, and ``UNMAPPED_ADDR_LO``, ``UNMAPPED_ADDR_HI`` and ``UNMAPPED_TAG``
@@ -558,18 +566,22 @@ Initialization
 --------------
 
 After an mclk reset a channel issues nothing until its ``dfiN_init_complete``
-has been seen high (through a two-flop synchronizer). Each rank then gets a PRE
-all as its first command, no earlier than 280 cycles after the internal reset
-is released, whatever T_RFC has been programmed to since. Requests are accepted
-and queued meanwhile. A later fall of ``dfiN_init_complete`` has no effect,
-because retraining belongs to the PHY.
+has been seen high (through a two-flop synchronizer). A count of 280 cycles
+(the reset value of T_RFC, whatever T_RFC has been programmed to since) starts
+when the internal reset ends, whether or not ``dfiN_init_complete`` is high.
+Once the count has run out and ``dfiN_init_complete`` has been seen, rank 0
+gets a PRE all as its first command, and rank 1 gets its own PRE all at least
+three edges later. With ``dfiN_init_complete`` already high, rank 0's PRE all
+is registered at the 286th rising edge after ``mclk_rst_n`` rises and rank 1's
+at the 289th. Requests are accepted and queued meanwhile. A later fall of
+``dfiN_init_complete`` has no effect, because retraining belongs to the PHY.
 
 
 Scheduling as seen at the ports
 ===============================
 
 Beyond the rules in this chapter the order of commands is free. The testbench
-checks legality and data on every command, and the following bounds.
+checks legality and data on every command, and the latency and bounds below.
 
 Latency
    On an idle bank with no contention the first command of a request is
@@ -581,40 +593,77 @@ Latency
    expired. The testbench prints the largest such count as
    ``FIGURE idle_latency_cycles``. The specification's bound is 7.
 
-Age cap
-   With refresh disabled, a schedulable entry that is the only over-age entry
-   of its channel has its RD or WR registered no later than 96 cycles after
-   the later of E0 + AGE_CAP x 16 and the cycle in which it became
-   schedulable, whatever other traffic the channel carries. This
-   includes a write under a stream of row-hit reads and a read in the other
-   rank under such a stream. With AGE_CAP at 0 there is no bound.
+Modes
+   Reads go first while the write pool holds fewer than WRITE_HIGH_MARK valid
+   entries, and writes issue when no read can. From WRITE_HIGH_MARK until the
+   pool is down to WRITE_LOW_MARK, no RD, ACT or PRE of a read issues while
+   any write is schedulable. A forced mode overrides both. A schedulable entry
+   that is over age, or a schedulable write that a read waits on, forces its
+   own kind, and no command of the other kind issues on the channel while it
+   does. Within a pool the oldest forcing entry decides, and between the pools
+   the entry with the larger age count (in units of 16 cycles) decides, the
+   write on equal counts. A force or hold takes effect two cycles after its
+   condition arises.
 
-Write drain
-   Reads go first until the write pool holds WRITE_HIGH_MARK valid entries,
-   then writes go first until it holds WRITE_LOW_MARK, and in either mode the
-   other kind issues when the preferred kind cannot. An over-age entry, or a
-   schedulable write that a read waits on, forces its own kind until it
-   issues. When the host stops offering writes after the pool reaches
-   WRITE_HIGH_MARK, with row-hit writes and a stream of reads, the pool is
-   down to WRITE_LOW_MARK within (WRITE_HIGH_MARK - WRITE_LOW_MARK) x 4 + 64
-   cycles.
+Age
+   An entry becomes over age between 16 x (AGE_CAP - 1) + 1 and 16 x AGE_CAP
+   cycles after its E4 (AGE_CAP 0 disables the cap). While the oldest over-age
+   entry is a row hit waiting only for bus turnaround, no other column command
+   issues on the channel.
 
 Refresh
-   While ``CTRL.REFRESH_ENABLE`` is 1, each rank gets a REF every T_REFI
-   cycles. From the moment its refresh is due the rank gets no ACT, RD or WR
-   until the REF, and its open banks are closed by one PRE all. With D =
-   max(T_RAS, T_RTP, T_WR) + T_RP + 8, consecutive REFs to a rank are between
-   T_REFI - D and T_REFI + D cycles apart, and the first REF comes no later
-   than T_REFI + D cycles after the rank's initial PRE all, or after
-   ``reg_ack`` of the write that sets REFRESH_ENABLE. With the bit at 0 no REF is issued.
+   While ``CTRL.REFRESH_ENABLE`` is 1, each rank's refresh comes due every
+   T_REFI cycles, counted from its initial PRE all or from the write that sets
+   REFRESH_ENABLE again. From the moment a rank's refresh is due the rank gets
+   no ACT, PRE, RD or WR until the REF. Its open banks are closed by one PRE
+   all, and the REF follows. When both ranks are due, rank 0 goes first. With
+   the bit at 0 no REF is issued.
 
 Idle close
-   With IDLE_TIMEOUT above 0, a bank that has had no command and no pending
-   request for IDLE_TIMEOUT x 16 cycles gets a single-bank PRE within 24 more
-   cycles, and such a PRE never comes earlier than (IDLE_TIMEOUT - 1) x 16
-   cycles after the bank's last command. A request counts as pending for its
-   bank from its E4.
+   With IDLE_TIMEOUT above 0, a bank becomes due for closing once it has had
+   no command and no pending request for between (IDLE_TIMEOUT - 1) x 16 and
+   IDLE_TIMEOUT x 16 cycles. It then gets a single-bank PRE, which waits for
+   the bank's PRE timing and for a cycle in which no column command can issue.
+   The PRE never comes earlier than (IDLE_TIMEOUT - 1) x 16 cycles after the
+   bank's last command. A request counts as pending for its bank from its E4.
 
+The testbench holds the design to the following bounds. They are limits for
+verification, not figures of merit.
+
+.. list-table:: Bounds checked by the testbench
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Item
+     - Bound
+     - Run
+   * - pool full
+     - with nothing able to issue, between pool depth - 1 and pool depth
+       requests of one kind to one channel are accepted
+     - ``pool_full``
+   * - age cap
+     - a write under a stream of row-hit reads, a read in the other rank under
+       such a stream, and a write to another row of a bank that receives
+       row-hit reads each have their RD or WR registered within
+       AGE_CAP x 16 + 200 cycles of acceptance (AGE_CAP 8)
+     - ``starvation``
+   * - forcing write
+     - with AGE_CAP 0, in a read-write-read chain on one line under a row-hit
+       read stream, the write's WR is registered within 200 cycles of its
+       acceptance and the second read's RD within 400
+     - ``starvation``
+   * - write drain
+     - with marks 12 and 4 under a row-hit read stream, the write pool is down
+       to the low mark within 400 cycles of reaching the high mark
+     - ``drain_refresh``
+   * - refresh
+     - each rank gets a REF at least once in T_REFI + 300 cycles, counted from
+       its initial PRE all, its last REF or a change of T_REFI
+     - every run
+   * - idle close
+     - an open bank is closed within IDLE_TIMEOUT x 16 + 100 cycles after the
+       last request to it completes
+     - every run
 
 Data-path port
 ==============
@@ -811,8 +860,12 @@ Writes during traffic
 * CTRL, WRITE_MARKS, AGE_CAP and IDLE_TIMEOUT may be written at any time and
   take effect no later than 8 mclk cycles after ``reg_ack`` rises. Which of
   the commands in that window see the old value is free.
-* A region write applies to every request that reaches E1 after the write is
-  performed, so to every request accepted after ``reg_ack`` rises. A region is
+* A region write performed at mclk edge *P* changes the enable, base and
+  limit compare for requests whose E1 comes after *P*, and the layout (page
+  policy, channel selection and permutation) for requests whose E2 comes
+  after *P*. Every request accepted after ``reg_ack`` rises sees the new
+  region. A request whose E1 is at or before *P* and whose E2 is after it
+  would see the old bounds with the new layout, which is why a region is
   changed only while no request to it is in flight.
 * Timing registers are changed only while both channels are idle
   (``STATUS.IDLE0`` and ``IDLE1`` set and no request offered). The effect of a
@@ -848,7 +901,8 @@ events meet on one address or resource.
    * - read, write, read of the same line
      - Registered in that order. The first read returns the old data and the
        second the written data. The write cannot force write mode while it
-       waits on the first read, so nothing deadlocks.
+       waits on the first read, so nothing deadlocks. Once the first RD has
+       issued, the write forces write mode until its WR issues.
    * - any mix on one line, in general
      - Every RD returns the line as left by every older write, applied in
        arrival order with their byte enables. This holds whatever cycle the
@@ -858,9 +912,9 @@ events meet on one address or resource.
        in a bank, oldest across banks, age cap). Each request returns its own
        line's data, and every PRE and ACT meets the timing rules.
    * - refresh due while requests are pending to the rank
-     - The rank gets no ACT, RD or WR from the moment refresh is due until
-       T_RFC after the REF. Its rows are closed, so the requests need a new
-       ACT afterwards. Data is not affected.
+     - The rank gets no ACT, PRE, RD or WR from the pools from the moment
+       refresh is due until T_RFC after the REF. Its rows are closed, so the
+       requests need a new ACT afterwards. Data is not affected.
    * - register write during traffic
      - As given under "Writes during traffic" above.
    * - reset of one clock domain during traffic
@@ -887,36 +941,37 @@ is in reset.
 ``mclk_rst_n`` alone
 --------------------
 
-* From the third rising mclk edge after ``mclk_rst_n`` falls, the DFI outputs
-  are idle, ``dpN_wr_valid`` and ``dpN_tag_valid`` are low, and
-  ``host_req_ready`` and ``host_wd_ready`` are low, so the last transfer on the
-  host port can take place at the third edge. Commands registered at the
-  first two edges are complete and legal. Tags and beats due at the third edge
-  or later are not sent, so a WR registered at the first two edges may leave
-  its line undefined, and the testbench marks such a line unknown.
-* Requests and beats that transferred up to and including the third edge are
-  lost, with everything in the pools. Pools, buffers, credits, schedulers, open-row
-  state, timing and refresh state and every register return to their reset
-  values.
+* ``host_req_ready`` and ``host_wd_ready`` are low from the second rising mclk
+  edge after ``mclk_rst_n`` falls, so the last transfer on the host port can
+  take place at the second edge. From the third edge the DFI outputs are idle
+  and ``dpN_wr_valid`` and ``dpN_tag_valid`` are low. Commands registered at
+  the first two edges are complete and legal. Tags and beats due at the third
+  edge or later are not sent, so a WR registered at the first two edges may
+  leave its line undefined, and the testbench marks such a line unknown.
+* Requests and beats that transferred up to and including the second edge are
+  lost, with everything in the pools. Pools, buffers, credits, schedulers,
+  open-row state, timing and refresh state and every register return to their
+  reset values.
 * The internal reset ends at the fourth rising edge after ``mclk_rst_n``
-  rises. ``host_req_ready`` and ``host_wd_ready`` rise at the fifth or sixth
-  edge, and the first request and beat can transfer at the first edge where
-  ready is high. The mesh stop's side of the host port is reset with
-  ``mclk_rst_n``, so no beat of a line cut by the reset arrives afterwards.
+  rises. ``host_req_ready`` and ``host_wd_ready`` rise at the fifth edge, and
+  the first request and beat can transfer at the sixth. The mesh stop's side
+  of the host port is reset with ``mclk_rst_n``, so no beat of a line cut by
+  the reset arrives afterwards.
 * After release, the initialization sequence above runs again.
-* A register access in flight completes with exactly one rise of
-  ``reg_ack``. A read returns either the value the register held before the
-  reset or its value after the reset, never a mix of the two. A write leaves
-  the register either at its reset value or at the written value. An access
-  that has not reached the mclk side is performed after the reset ends,
-  because ``reg_req`` is a level. No new access is acknowledged while the mclk
-  side is in reset.
+* A register access whose request had reached the mclk side before the reset
+  completes with exactly one rise of ``reg_ack``. A read returns the value the
+  register held before the reset, because the read-data holding register and
+  the handshake flops on the mclk side have no reset. A write leaves the
+  register either at its reset value or at the written value. An access that
+  has not reached the mclk side is performed after the reset ends, because
+  ``reg_req`` is a level. No new access is acknowledged while the mclk side is
+  in reset.
 * The cfg_clk side is not reset.
 
 ``cfg_rst_n`` alone
 -------------------
 
-* From the third rising cfg_clk edge after ``cfg_rst_n`` falls until the
+* From the second rising cfg_clk edge after ``cfg_rst_n`` falls until the
   cfg_clk side leaves reset, ``reg_ack`` is low, even if ``reg_req`` is high.
 * mclk traffic goes on unchanged. The host, DFI and data-path ports do not
   notice the reset, and the mclk side never waits on the cfg_clk side.

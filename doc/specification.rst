@@ -12,8 +12,9 @@ command, and read tags leave with their RD commands.
 
 Everything runs on mclk, the DFI clock at 800 MHz (half the 1600 MHz DRAM
 clock), except the cfg_clk side of the register port. The block is closed flat
-in ASAP7 at the slow corner (SS, 0.63 V, 100 C) with about 50,000 cells and 14
-two-port SRAM macros. A later revision moves some port budgets and one data-path
+in ASAP7 at the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
+The plan counted about 50,000 cells, and synthesis gives about twice that (see
+*Floorplan*). A later revision moves some port budgets and one data-path
 bus, and is made as an ECO on the routed database (see *Integration notes*).
 
 Ports, registers, cycle relations and the outcome of every ordering case are
@@ -65,14 +66,15 @@ it.
        write its entry number from the channel's free list
    * - E3
      - compare
-     - hazard vector against every pool entry of the channel, row state from
-       the open-row table
+     - same-line compare against every pool entry of the channel, row state
+       from the open-row table
    * - E4
      - allocate
      - pool entry valid
    * - E5
      - bank pick
-     - per-bank read and write candidates
+     - ready bit of every entry, set when the entry's next command meets
+       timing in the following cycle
    * - E6
      - channel pick
      - command in the DFI output register, on the ``dfiN_*`` pins in the
@@ -102,20 +104,25 @@ Credits and ready
 
 ``host_req_ready`` is a port flop, and the channel of a request is known only
 at E2, so the ready cannot look at the target pool directly. Each channel keeps
-a read-pool and a write-pool credit counter, reset to the pool depths. An
-accepted request takes one credit of its kind from both channels. The other
-channel's credit comes back at E2 (both come back for an unmapped request),
-and the used one comes back when the entry frees, which is when its RD or WR
-is registered in the DFI output register.
+a read-pool and a write-pool credit counter, reset to the pool depths. The
+ingress register takes every host field raw from its pin, and the request
+counts when the copy of ``host_req_ready`` registered at the same edge was
+high. One edge later, at E1, the request takes one credit of its kind from
+both channels. The other channel's credit comes back at E2 (both come back for
+an unmapped request). The used one comes back when the entry frees, which is
+one edge after its RD or WR is registered in the DFI output register.
 
 Ready is set only when all four counters hold at least 2. The reason for 2 is
-the one-cycle lag of the ready flop. Ready for the cycle after edge *n* is
-computed before edge *n*, so it cannot see the request accepted at edge *n*
-itself. With a threshold of 1 a pool with one free entry would take two
-requests. With 2, a pool of 32 entries with nothing able to issue accepts 32
-requests of one kind for one channel and then holds ready low, and never more.
-The error-tag FIFO of unmapped requests has its own 8 credits under the same
-rule (see *Interface*, unmapped requests).
+the lag between the pin and the counters. Ready for the cycle after edge *n*
+is computed before edge *n*, so it cannot see the request accepted at edge *n*,
+and that request is counted only at the edge after. With a threshold of 1 a
+pool with one free entry could take two requests. With 2, a pool with nothing
+able to issue accepts its full depth in requests of one kind for one
+channel (24 reads or 32 writes) and then holds ready low.
+
+Unmapped requests have an 8-entry error-tag FIFO with 8 credits under the same
+rule. Every request takes an error-tag credit at E1, and a mapped request
+returns it at E2. An unmapped one keeps it until its error tag leaves.
 
 The plan's first rule, "requests in E0 to E2, plus one", overfilled a pool
 (review finding R1), because it left out the request in compare and the lag of
@@ -156,110 +163,179 @@ register keeps the first such address and tag.
 Pools and hazards
 =================
 
-Each channel has a read pool of ``READ_POOL_DEPTH`` entries (32 planned, 24 to
-48 allowed after trial synthesis) and a write pool of 32 entries, both in flops.
-An entry holds rank, bank group, bank, row, column, a row-hit bit, a hazard
-mask of the older entries it waits on, and an age. The tag fields (ID, source,
-QoS, critical half) only leave with the command, so they sit in the payload
-SRAMs, indexed by entry number.
+Each channel has a read pool of ``READ_POOL_DEPTH`` entries and a write pool of
+32 entries, both in flops. ``READ_POOL_DEPTH`` is 24
+(``READ_POOL_DEPTH_DEFAULT`` in the package), and 24 to 48 are allowed. We
+chose 24 after the first synthesis because it is the allowed value nearest the
+planned 50,000 cells, and the block stays well above that count even at 24 (see
+*Floorplan*). An entry holds rank, bank group, bank, row, column, a row-hit
+bit, its hazard state and an age. The tag fields (ID, source, QoS, critical
+half) only leave with the command, so they sit in the payload SRAMs, indexed by
+entry number. A write takes its entry from the channel's free list at E2, and a
+read takes the lowest free read entry in the same stage.
 
 At E3 a new request is compared with every entry of its channel on the full
-line (rank, bank group, bank, row, column). It waits behind an older write to
-the same line whatever its kind, and a write also waits behind an older read
-to the same line, because read priority would otherwise let the write pass
-that read. Reads never wait on reads. A hazard bit clears when the older
-entry's RD or WR issues.
+line (rank, bank group, bank, row, column). It waits behind every older write
+to the same line whatever its kind, and a write also waits behind every older
+read to the same line, because read priority would otherwise let the write
+pass that read. Reads never wait on reads.
+
+The hazard state is kept compactly. A read holds a pointer to the latest older
+write to its line. A write holds the same pointer and a count of the older
+reads of its line that no older write already waits on, and each read so
+counted remembers which write counts it. Writes to one line issue in arrival
+order, so waiting on the latest older write is the same as waiting on all of
+them, and a read that an older write already waits on will have issued before
+the new write can. The waits are therefore the same as those of a 64-bit mask
+per entry, which the plan used, at a fraction of the flops.
+
+An entry is schedulable when its pointer is clear, its count is 0, and, for a
+write, both beats are in the write buffer. For a RD or WR registered in the
+DFI output register at edge *c*, at edge *c* + 1 the entry's valid bit clears,
+the pointers to it clear, the count of the write that counted it (for a
+read) drops by one, a write entry returns to the free list, and its credit
+returns.
 
 Four bypasses make the pipeline correct, and there are no others.
 
 1. Compare also checks the request in the allocate stage, which is one cycle
    ahead and not yet in the pool.
-2. A RD or WR that issues clears its entry's bit in the hazard vectors held in
-   the compare and allocate registers, not only in the pool. Without it a
-   request whose older write issued while it was in compare would enter the
-   pool with a bit for a freed entry, and wait for ever or on an unrelated
-   request that reuses the entry.
+2. A RD or WR that issues clears its pointers and counts in the compare and
+   allocate registers too, not only in the pool. Without it a request whose
+   older write issued while it was in compare would enter the pool pointing at
+   a freed entry, and wait for ever or on an unrelated request that reuses
+   the entry.
 3. ACT and PRE are broadcast to the pool entries of their bank from the DFI
    output register, one cycle after the pick, and compare and allocate check
-   that register too. Keeping the broadcast out of the pick cycle removes about
-   eight gate levels from the pick loop (see the timing budget below).
-4. A bank's candidates are discarded in both cycles after an ACT or PRE to
-   that bank, and in the cycle after any other command to it. Because the
-   broadcast of item 3 lands one edge after the command, a candidate
-   registered in the cycle of the broadcast still carries the old row-hit bit.
-   With only one cycle of discard, a stale row hit could send a RD to a bank
-   that was just precharged.
+   that register too. Keeping the broadcast out of the pick cycle keeps about
+   eight gate levels out of the pick loop (see the timing budget below).
+4. A bank's entries cannot be picked in either of the two cycles after an ACT
+   or PRE to that bank, nor in the cycle after any other command to it. The
+   pick blocks the entries of the bank of the command now in the DFI output
+   register, and the bank's timing flags drop while an ACT or PRE to it is in
+   that register, so the ready bits registered at the next edge are clear as
+   well. Because the broadcast of item 3 lands one edge after the command, a
+   ready bit registered in the cycle of the broadcast still rests on the old
+   row-hit bit, and with only one cycle of blocking a stale row hit could send
+   a RD to a bank that was just precharged.
 
-The discard costs nothing at the reset timings, because the closest commands
+The blocking costs nothing at the reset timings, because the closest commands
 to one bank (ACT to RD, PRE to ACT) are 11 cycles apart. With very small
 programmed timings it can delay a command by a cycle, which is legal.
 
 The compare stage, the allocate stage, the pool and all four bypasses are
-covered cycle by cycle by the pipeline model (see *Protocol models*).
+covered cycle by cycle by the pipeline model (see *Protocol models*). The
+models keep the hazard masks of the plan. Since the pointers and counts give
+the same waits, the models' results carry over.
 
 
 Scheduler
 =========
 
-Scheduling has two levels, as in the reference thesis. At E5 each bank offers
-one read candidate and one write candidate. Within a bank an over-age entry
-comes first, then the oldest row hit, then the oldest entry. The candidate's
-command is the one its bank state needs: RD or WR on a row hit, ACT on a closed
-bank, PRE on a bank open on another row.
+Scheduling has two levels, as in the reference thesis, but the bank level needs
+no comparison between entries. Every entry of a bank sees the same bank timing,
+so an oldest-first pick over the whole channel already takes each bank's oldest
+entry for a given command. At E5 the bank pick registers one ready bit per
+entry, set when the entry is schedulable and the command its bank state needs
+(RD or WR on a row hit, ACT on a closed bank, PRE on a bank open on another
+row) meets timing in the following cycle. The bank level adds only per-bank
+flags. A schedulable row hit in a bank keeps the row misses of the same pool in
+that bank from being ready, so the oldest row hit goes before the oldest
+request, unless the miss is that pool's oldest forcing entry (below).
 
-At E6 the channel picks the oldest candidate whose command meets every DRAM
-timing rule, subject to the mode.
+At E6 the channel makes two 32-way oldest-first picks in parallel, one over the
+ready reads and one over the ready writes, each on its pool's age matrix. The
+mode chooses between the two winners late in the cycle.
 
 * Read mode is the normal state. Reads go first, and writes issue when no read
-  can.
+  is ready.
 * When the write pool holds ``WRITE_HIGH_MARK`` valid entries the channel
-  enters drain mode. Writes go first until the pool is down to
-  ``WRITE_LOW_MARK``, and reads issue when no write can.
-* A forced mode overrides both. An over-age entry, or a write that a read waits
-  on, forces its own kind until it issues. Only a schedulable entry (hazard
-  mask empty and, for a write, both beats in the buffer) can force, and if
-  several qualify the oldest decides. While a mode is forced, column commands
-  of the other kind are held.
-* While the oldest over-age entry's column command waits only for bus
-  turnaround (RD to WR, WR to RD, or a rank switch), column commands of every
-  other entry are held. Forcing alone does not free a read in the other rank
-  from a stream of row-hit reads, because every RD in rank 0 restarts its
+  enters drain mode and stays in it until the pool is down to
+  ``WRITE_LOW_MARK``. Drain mode holds all read commands while any write is
+  schedulable, so reads issue only when no write is.
+* A forced mode overrides both. A schedulable entry that is over age, or a
+  schedulable write that a read waits on, forces its own kind. A forced mode
+  holds all commands of the other kind on the whole channel, ACT and PRE
+  included, until no entry forces.
+* While the oldest over-age entry is a row hit whose column command waits only
+  for bus turnaround (RD to WR, WR to RD, or a rank switch), column commands of
+  every other entry are held. Forcing alone does not free a read in the other
+  rank from a stream of row-hit reads, because every RD in rank 0 restarts its
   T_RTR.
 
-The first form of forcing let any write that a read waited on force write
-mode. If that write itself waited on an older read, the channel stopped
-issuing reads and the write could never issue, which is a deadlock (review
-case 1). Restricting forcing to schedulable entries removes it.
+Ties between forcing entries are settled as follows. Within a pool the oldest
+forcing entry decides, by the age matrix. Between the pools the larger age
+counter decides, and the write wins when the counts are equal, because the
+write may be what a read waits on. The oldest forcing entry of a pool takes its
+bank for that pool, so the other entries of that pool in the bank wait for it.
+Over-age row hits of that pool in the bank still go before its PRE, so a bank
+whose entries are all over age serves its open row before it changes rows.
 
-Ages count in units of 16 mclk cycles from allocation, and an entry is over
-age when its age reaches ``AGE_CAP`` (0 disables the cap). The testbench bound
-that follows is given in *Interface*.
+A new read marks all older pending writes to its line, not only the latest,
+and each marked write forces once it is schedulable. The mode logic is
+pipelined, so a force or a hold takes effect two cycles after the condition
+arises.
 
-Each rank has a refresh counter of ``T_REFI`` cycles, enabled by
-``CTRL.REFRESH_ENABLE``. When it expires the rank takes no new ACT, RD or WR.
-Its open banks are closed by one PRE with A10 high as soon as T_RAS, T_RTP and
-T_WR of the commands already issued allow, REF follows once T_RP has passed,
-and the rank gets nothing for T_RFC. Refresh is never postponed for more
-traffic.
+A forced mode first only set a preference, and so did drain mode. The testbench
+then showed that every RD restarted T_RTW, so a waiting WR never met it, and
+both modes were changed to hold the other kind (run r05). An earlier form of
+forcing let any write that a read waited on force write mode. If that write
+itself waited on an older read, the channel stopped issuing reads and the write
+could never issue, which is a deadlock (review case 1). Restricting forcing to
+schedulable entries removes it.
+
+Ages count in units of 16 mclk cycles from allocation (E4) on a free-running
+prescaler, and an entry is over age when its age reaches ``AGE_CAP`` (0
+disables the cap). An entry therefore becomes over age between
+16 x (AGE_CAP - 1) + 1 and 16 x AGE_CAP cycles after its E4.
+
+Refresh, the start-up precharge and idle closes are decided a cycle ahead and
+take their cycle from the pools. Each rank has a refresh counter of ``T_REFI``
+cycles, enabled by ``CTRL.REFRESH_ENABLE``, which starts at the rank's start-up
+PRE all. The two counters run in step, apart from the three cycles between
+the ranks' start-up PRE alls, and rank 0 goes first when both are due. While
+a rank's refresh is pending, all pool commands to that rank (ACT, PRE, RD and
+WR) are held. Its open banks are closed by one PRE with A10 high as
+soon as T_RAS, T_RTP and T_WR of the commands already issued allow, REF follows
+once T_RP has passed, and the rank gets nothing for T_RFC. Refresh is never
+postponed for more traffic.
 
 A bank whose row has seen no command and no pending request for
-``IDLE_TIMEOUT`` units of 16 cycles is precharged (0 disables this). After an
-mclk reset, and once ``dfiN_init_complete`` has been seen high, each rank waits
-the reset value of T_RFC (280 cycles) from reset release and then gets a PRE
-to all banks before any other command, because rows may have been left open by
-traffic before the reset.
+``IDLE_TIMEOUT`` units of 16 cycles is precharged (0 disables this). The units
+come from the same free-running prescaler, so the close becomes due after
+between IDLE_TIMEOUT - 1 and IDLE_TIMEOUT units. It then waits for a cycle in
+which no column command can issue, so that it does not take a slot from a
+row-hit stream.
+
+After an mclk reset a 280-cycle count starts at reset release. Once it has run
+out and ``dfiN_init_complete`` has been seen high, rank 0 gets a PRE to all
+banks, and rank 1 follows. Nothing else is issued to a rank before its PRE
+all, because rows may have been left open by traffic before the reset. The
+exact edges are given in *Interface*.
 
 
 Pick-loop timing budget
 =======================
 
-The channel pick and the bank-timing update that it causes must close in one
-cycle. If they took two, a command would be lost on every back-to-back pair,
-and the read stream below could not reach one RD every two cycles. The loop
-runs from the registered ready flags of the candidates, through a 64-way
-oldest pick (32 banks, one read and one write candidate each), to the command
-select and the update of the timing counters, and ends at the ready flags of
-the next cycle.
+The channel pick must be able to issue a command in every cycle. If the pick
+and the timing update that it causes took two cycles, a command would be lost
+on every back-to-back pair, and the read stream below could not reach one RD
+every two cycles. We keep the timers out of that loop.
+
+* The timers load from the DFI output register, one cycle after the pick. A
+  load stores T - 2, so the rules still hold from the cycle of the pick.
+* At E5 the bank pick registers, for each entry, whether its next command
+  meets timing in the following cycle.
+* The pick applies only its own last command on top of that bit. The command
+  in the DFI output register blocks entries of the same bank, entries of the
+  same rank after a PRE all or REF, every column command after a column
+  command, and ACTs of the same rank after an ACT while T_RRD or T_FAW still
+  runs.
+
+What remains in the loop is the registered ready bit, those block terms and
+the mode holds, the two 32-way age picks, the late choice between their
+winners, the choice of a side command (refresh, start-up precharge or idle
+close) over them, and the command word into the DFI output register.
 
 The Liberty delay available in one cycle at SS is derived below for an LVT
 scan flop (SDFHx1) at both ends, with a clock slew of about 40 ps and a light
@@ -288,40 +364,18 @@ load.
      - about 1,040
 
 At roughly 25 ps for a loaded two-input gate at SS, that is about 40 gate
-levels. It is shared out as follows.
-
-.. list-table:: Pick-loop allowance
-   :header-rows: 1
-   :widths: 40 12 48
-
-   * - Part
-     - ps
-     - Contents
-   * - ready qualification
-     - 100
-     - mode, forcing, the over-age hold and the refresh block applied to the
-       64 registered ready flags
-   * - 64-way oldest pick
-     - 330
-     - age-matrix pick with a one-hot grant, so that no age comparator sits in
-       the loop (a tree of six comparator levels would need about 750 ps)
-   * - command select
-     - 200
-     - one-hot selection of rank, bank group, bank, row, column and command
-       kind, which also feeds the DFI output register
-   * - counter update and next ready
-     - 290
-     - per-bank and per-rank counters loaded from the picked command, and the
-       ready flags recomputed from them
-   * - wire and repair margin
-     - 120
-     - placement spread of the 64 candidates and buffering
-
-The four parts add up to about 920 ps. The ACT and PRE broadcast into compare,
-allocate and the 64 row-hit bits would have added about eight gate levels
-(about 200 ps) inside the same cycle, which is why it leaves from the DFI
-output register a cycle later. The loop is the first logic to be built and
-placed, and SLVT may be used on it within the cell limit below.
+levels. The plan shared these out as a 64-way pick in the same cycle as the
+counter update, which needed about 920 ps before the ACT and PRE broadcast was
+moved out (review finding R6). In trial placement of one channel at SS,
+without timing repair, the first RTL form with the timers in the loop was
+1,261 ps over the cycle, and still 532 to 712 ps over with the timers moved out
+(run r03). With the two 32-way picks and the lighter bank level of
+the reworked channel it met 1.25 ns with 5.9 ps to spare after repair, at a
+read pool of 32 (run r05). The worst path is still this loop, from the ACT
+broadcast to the picked entry and from the broadcast bank to the DFI address.
+That trial had no scan swap, clock tree or hold repair, so the placement of
+the full block decides whether the loop holds. SLVT may be used on the loop
+within the cell limit below.
 
 
 Bandwidth
@@ -391,8 +445,9 @@ write data are held by the requester while ``reg_req`` is high, so the mclk side
 captures them as qualified data. The register file itself lives in the mclk
 domain. The acknowledge returns through a synchronizer, and the read data is
 held in a register with no reset that loads only on an access. That register
-has no reset so that an access whose acknowledge is already crossing when mclk
-is reset still completes with the data it read (review finding R9).
+and the handshake flops on the mclk side have no reset, so that an access
+whose acknowledge is already crossing when mclk is reset still completes with
+the data it read before the reset (review finding R9).
 
 The protocol, the register map and the effect of register writes during
 traffic are given in *Interface*.
@@ -439,15 +494,18 @@ Both resets are active low and asserted asynchronously. Each goes through a
 two-flop synchronizer of its own domain (asynchronous assertion, synchronous
 release) and then through two more plain flops before it fans out. The two
 plain flops make assertion a timed event as well. Without them the
-asynchronous assertion would reach about 19,000 synchronous-reset flops at
-different edges, and a command could be half cleared and leave the DFI
+asynchronous assertion would reach the synchronous-reset flops at different
+edges, and a command could be half cleared and leave the DFI
 register as a false command (review case 3). The fan-out from the last flop is
 timed as an ordinary mclk path at SS.
 
-All other flops have a synchronous reset, because ASAP7's scan flops have none,
-and memories and data-only registers that need no reset have none. In
-``test_mode`` each reset port bypasses its synchronizer and pipeline, so that
-capture controls reset.
+The first plain flop gives an early copy of the reset, one edge ahead of the
+internal reset. The ready flops of the host port and ``reg_ack`` use it, so
+that they are low before the logic behind them enters reset. All other flops
+have a synchronous reset, because ASAP7's scan flops have none, and memories
+and data-only registers that need no reset have none. In ``test_mode`` each
+reset port bypasses its synchronizer and pipeline, so that capture controls
+reset.
 
 An mclk reset alone clears the pools, buffers, credits, schedulers, open-row
 state, timing and refresh state and every register, because the registers live
@@ -518,10 +576,22 @@ Size
 
 The die is a 1.5:1 rectangle with its long sides north and south, sized so that
 the synthesized cells after the scan-flop swap and the macros fill 47% of the
-core. Counting the planned fields gives about 19,000 flops and about 8,700 um2
-of cells after the swap. With 3,013 um2 of macros that asks for a core of about
-25,000 um2, or 194 by 129 um. These figures are an estimate, and the first
-synthesis replaces them.
+core. The floorplan step (``flow/floorplan.tcl``) computes it from the
+synthesized netlist. It adds up the cell area with each flop that scan will
+replace counted as its SDFH equivalent, leaves out the buffers that the
+floorplan step removes, and adds the macros. The core is that sum divided by
+0.47, and the die adds an equal margin all round, with its height rounded to a
+whole number of double rows. The resulting die size is recorded in the README
+and in the run records.
+
+The plan estimated about 19,000 flops and 8,700 um2 of cells, which with
+3,013 um2 of macros asked for a core of about 25,000 um2 (194 by 129 um). The
+first full synthesis replaced that estimate. At a read pool of 32 and with the
+first form of the channel it gave 222,778 cells, 25,375 flops and 26,440 um2 of
+cells (run r02), which is over the specification's ceiling of 100,000 cells.
+After the channel rework one channel has 41,968 cells and 6,084 flops at a read
+pool of 24 (45,803 cells and 6,784 flops at 32), so the block is roughly
+95,000 cells (run r05).
 
 The macro stack sets a floor under the height. A channel's two macro rows take
 28 + 2 + 28 um, and with 2 um at each die edge and between the channels the
@@ -658,8 +728,10 @@ enable driven from ``scan_en`` or ``test_mode``.
 
 Scan replaces flops with SDFH cells after the floorplan and stitches seven mclk
 chains (``scan_in[6:0]`` to ``scan_out[6:0]``) and one cfg_clk chain (bit 7)
-by location after global placement. That is about 2,700 flops per mclk chain,
-or 27 us per load at 10 ns. The reset synchronizers and the clock-domain
+by location after global placement. The first full placement had 25,359 scan
+flops, or seven mclk chains of 3,604 flops and a cfg_clk chain of 131 (run
+r04). The reworked block has about a third fewer flops, so its chains are
+shorter in proportion. The reset synchronizers and the clock-domain
 synchronizers stay off the chains.
 
 
@@ -710,11 +782,21 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - cfg_clk reset alone in mid-traffic, an access right after it, and
        ``dfiN_init_complete`` held low and then raised
 
-Two small Murphi models are written before the pool and scheduler RTL. One
+All twelve runs pass on the RTL. The workload run prints
+``FIGURE read_gbps 25.60``, the channel's peak, and the latency run prints
+``FIGURE idle_latency_cycles 6``. The bounds that the runs check beyond the
+DRAM rules are listed once in *Interface*. Note that ``row_conflict`` finishes
+only about 10 to 20% inside its own drain limit of 5,000 cycles. Once the
+entries of a heavily conflicting bank pass the age cap, the forced-mode hold
+serves that bank almost first come, first served, and row hits are no longer
+gathered.
+
+Two small Murphi models were written before the pool and scheduler RTL. One
 covers the request messages and the other the compare and allocate pipeline
 with the four bypasses above, cycle by cycle. They check order, data and
-deadlock. Their results, what they leave out and the counterexamples that
-became runs are in *Protocol models*.
+deadlock. Both keep the hazard masks of the plan rather than the pointers and
+counts of the RTL, which give the same waits. Their results, what they leave
+out and the counterexamples that became runs are in *Protocol models*.
 
 Sign-off is the ``signoff`` command on ``signoff/lodwar_mcs.toml`` for the base
 and ``signoff/lodwar_mcs_eco.toml`` for the ECO, both with the specification's
