@@ -8,12 +8,13 @@ THREADS ?= 8
 
 RTL_FILES := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
-.PHONY: help bench lint model signoff signoff-early ci-signoff check-floorplan clean
+.PHONY: help bench lint model xcheck xcheck-fault signoff signoff-early clean
 
 help:
 	@echo "make bench          build the testbench in Verilator and run every bench run"
 	@echo "make lint           Verilator lint of the RTL"
 	@echo "make model          Murphi models of the ordering protocol (rumur)"
+	@echo "make xcheck         four-state simulation: no control output unknown after reset"
 	@echo "make synth floorplan place cts route final   the physical flow, stage by stage"
 	@echo "make views          hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
 	@echo "make signoff        everything from a clean checkout to GDS, then signoff and own checks"
@@ -24,6 +25,13 @@ bench:
 
 lint:
 	verilator --lint-only -Wall -Irtl --top-module lodwar_mcs $(RTL_FILES) $(wildcard tb/macros/*.sv)
+
+# Four-state check in Icarus, and the same check on a copy with a planted fault
+xcheck:
+	scripts/xcheck.sh
+
+xcheck-fault:
+	scripts/xcheck.sh --fault
 
 # Protocol models, outside CI
 model:
