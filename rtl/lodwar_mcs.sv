@@ -342,6 +342,14 @@ module lodwar_mcs
   );
 
   for (genvar index = 0; index < 2; index++) begin : g_channel
+    // Scheduler settings are copied next to each channel, so that the register file in the
+    // west strip is one full cycle away from the pick logic; a write lands one cycle later.
+    sched_config_t channel_config;
+
+    always_ff @(posedge mclk) begin
+      channel_config <= scheduler_config;
+    end
+
     mcs_channel #(
       .READ_POOL_DEPTH (READ_POOL_DEPTH),
       .CHANNEL         (index)
@@ -350,7 +358,7 @@ module lodwar_mcs
       .rst                    (mclk_rst),
       .test_mode              (test_mode),
       .scan_en                (scan_en),
-      .config_i               (scheduler_config),
+      .config_i               (channel_config),
       .init_complete          (init_complete[index]),
       .req_valid              (channel_valid[index]),
       .req                    (channel_request),
