@@ -73,7 +73,12 @@ export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+
+# The placer's routability mode spent 35 of 42 minutes on the first full netlist in rounds that
+# it reverted, chasing its own estimate of 1.16, while global routing of that placement used 39%
+# of the resources with no overflow. It is off, and congestion is read from global routing.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 

@@ -1,6 +1,6 @@
 # Implementation flow: ORFS with the project's hooks, one database per stage under build/flow
 
-NUM_CORES ?= 8
+NUM_CORES ?= $(or $(THREADS),8)
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
 FLOW_CONFIG ?= flow/config.mk
@@ -16,58 +16,182 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/lodwar_mcs/base
 PLACED_ODB = $(FLOW_BUILD)/placed.odb
 
+# Inputs of each stage
 FLOW_RTL = $(wildcard rtl/*.sv)
-FLOW_SDC = $(wildcard constraints/*.sdc)
+FLOW_SDC = constraints/lodwar_mcs_flow.sdc constraints/lodwar_mcs_common.sdc
+SYNTH_FILES = $(FLOW_RTL) $(FLOW_SDC) flow/synth_clock_gate.tcl
+FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
+  flow/pdn.tcl flow/post_pdn.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/parasitics.tcl
+CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl
 
-.PHONY: synth floorplan place cts route final flow-clean
+# Settings of flow/config.mk by the first stage that reads them. A setting that no list names
+# counts for synthesis, so a new one restarts the flow rather than being missed.
+FLOORPLAN_SETTINGS = LODWAR_% REMOVE_ABC_BUFFERS %FLOORPLAN_TCL FOOTPRINT_TCL MACRO_PLACEMENT_TCL \
+  MACRO_PLACE_HALO MACRO_ROWS_HALO_% PDN_TCL POST_PDN_TCL MIN_ROUTING_LAYER MAX_ROUTING_LAYER
+PLACE_SETTINGS = PLACE_DENSITY GPL_% %GLOBAL_PLACE_TCL %DETAIL_PLACE_TCL %RESIZE_TCL \
+  LAYER_PARASITICS_FILE
+CTS_SETTINGS = CTS_% %CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_SETTINGS = %GLOBAL_ROUTE_TCL %DETAIL_ROUTE_TCL DETAILED_ROUTE_% FASTROUTE_TCL
+FINAL_SETTINGS = %FINAL_REPORT_TCL FILL_%
+LATER_SETTINGS = $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
-synth: $(FLOW_BUILD)/synth.odb
-floorplan: $(FLOW_BUILD)/floorplan.odb
-place: $(FLOW_BUILD)/placed.odb
-cts: $(FLOW_BUILD)/cts.odb
-route: $(FLOW_BUILD)/routed.odb
-final: $(FLOW_BUILD)/final.odb
+# Stages named here are taken as they stand while their database exists, for example to go on
+# from a kept netlist while the RTL moves (make place FLOW_KEEP=synth)
+FLOW_KEEP ?=
 
-# Each stage is cleaned and run again when its own inputs change, and the later stages follow.
-# To carry on from a kept netlist while the RTL moves, clear FLOW_RTL and give VERILOG_FILES a
-# file older than the netlist (make place FLOW_RTL= VERILOG_FILES=$PWD/rtl/lodwar_mcs_pkg.sv).
-$(FLOW_BUILD)/synth.odb: $(FLOW_RTL) $(FLOW_SDC) $(FLOW_CONFIG) flow/synth_clock_gate.tcl
-	@mkdir -p $(FLOW_BUILD)
+# Stage keys.
+# A stage's key hashes the key that the stage before it was built with, the content of its own
+# files and its settings as make expands them. Dates play no part, because a checkout or a
+# restored cache gives every file a new one. $(1) stage before, $(2) files, $(3) setting
+# patterns, $(4) patterns left out, $(5) further text.
+stage_key = { $(if $(1),cat $(FLOW_BUILD)/$(1).stamp &&) $(if $(strip $(2)),sha256sum $(2) &&) \
+  $(MAKE) -s --no-print-directory -f flow/settings.mk FLOW_CONFIG=$(FLOW_CONFIG) \
+    SETTINGS='$(3)' EXCEPT='$(4)' settings && echo '$(5)'; } | sha256sum | cut -c1-32
+
+# Runs a stage unless its database is there and its key equals the one it was built with.
+# $(1) stage, $(2) database, $(3) key.
+define flow_stage
+@mkdir -p $(FLOW_BUILD)
+@set -o pipefail; key=$$($(3)) || exit 1; \
+if [ -f $(2) ] && [ -n "$(filter $(1),$(FLOW_KEEP))" ]; then \
+  [ -f $(FLOW_BUILD)/$(1).stamp ] || echo "kept $$(date -u +%FT%TZ)" > $(FLOW_BUILD)/$(1).stamp; \
+  echo "$(1): kept as it stands"; \
+elif [ -f $(2) ] && [ "$$key" = "$$(cat $(FLOW_BUILD)/$(1).stamp 2>/dev/null)" ]; then \
+  echo "$(1): inputs unchanged"; \
+else \
+  echo "$(1): running"; \
+  rm -f $(FLOW_BUILD)/$(1).stamp; \
+  start=$$(date +%s); \
+  $(MAKE) --no-print-directory $(1)-run || exit 1; \
+  echo "$(1) $$(( $$(date +%s) - start )) s" > $(FLOW_BUILD)/$(1).time; \
+  echo "$$key" > $(FLOW_BUILD)/$(1).stamp; \
+  cat $(FLOW_BUILD)/$(1).time; \
+fi
+endef
+
+# The tools' versions count for synthesis, so that a new installation rebuilds everything
+FLOW_TOOLS = $(shell yosys -V) $(shell openroad -version)
+SYNTH_KEY = $(call stage_key,,$(SYNTH_FILES),,$(LATER_SETTINGS),$(FLOW_DONT_USE) $(FLOW_TOOLS))
+FLOORPLAN_KEY = $(call stage_key,synth,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
+PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
+CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS))
+ROUTE_KEY = $(call stage_key,cts,,$(ROUTE_SETTINGS))
+FINAL_KEY = $(call stage_key,route,,$(FINAL_SETTINGS))
+
+.PHONY: synth floorplan place cts route final flow-status flow-clean
+.PHONY: synth-run floorplan-run place-run cts-run route-run final-run
+
+synth:
+	$(call flow_stage,synth,$(FLOW_BUILD)/synth.odb,$(SYNTH_KEY))
+
+floorplan: synth
+	$(call flow_stage,floorplan,$(FLOW_BUILD)/floorplan.odb,$(FLOORPLAN_KEY))
+
+place: floorplan
+	$(call flow_stage,place,$(FLOW_BUILD)/placed.odb,$(PLACE_KEY))
+
+cts: place
+	$(call flow_stage,cts,$(FLOW_BUILD)/cts.odb,$(CTS_KEY))
+
+route: cts
+	$(call flow_stage,route,$(FLOW_BUILD)/routed.odb,$(ROUTE_KEY))
+
+final: route
+	$(call flow_stage,final,$(FLOW_BUILD)/final.odb,$(FINAL_KEY))
+
+# Each stage's key now against the one it was built with, without running anything
+flow-status:
+	@set -o pipefail; \
+	for stage in synth floorplan place cts route final; do \
+	  [ -f $(FLOW_BUILD)/$$stage.stamp ] || { echo "$$stage: not built"; break; }; \
+	  case $$stage in \
+	    synth) key=$$($(SYNTH_KEY)) ;; \
+	    floorplan) key=$$($(FLOORPLAN_KEY)) ;; \
+	    place) key=$$($(PLACE_KEY)) ;; \
+	    cts) key=$$($(CTS_KEY)) ;; \
+	    route) key=$$($(ROUTE_KEY)) ;; \
+	    final) key=$$($(FINAL_KEY)) ;; \
+	  esac; \
+	  if [ "$$key" = "$$(cat $(FLOW_BUILD)/$$stage.stamp)" ]; then \
+	    echo "$$stage: current, $$(cat $(FLOW_BUILD)/$$stage.time 2>/dev/null)"; \
+	  else \
+	    echo "$$stage: stale, its inputs changed since it was built"; \
+	  fi; \
+	done
+
+# Each stage starts from the database and SDC that this folder keeps of the stage before, so a
+# kept or restored stage needs nothing else from the ORFS work area
+synth-run:
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/synth.v
-	cp $(FLOW_RESULTS)/1_synth.odb $@
+	cp $(FLOW_RESULTS)/1_synth.sdc $(FLOW_BUILD)/synth.sdc
+	cp $(FLOW_RESULTS)/1_synth.odb $(FLOW_BUILD)/synth.odb
 
-$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/synth.odb flow/floorplan.tcl flow/pins.tcl \
-    flow/post_floorplan.tcl flow/macro_place.tcl flow/pdn.tcl flow/post_pdn.tcl
+# The stock metrics reports are skipped up to the clock tree: at floorplan the report took
+# ten of twelve minutes, and scripts/report_placed.tcl gives the placed figures
+floorplan-run:
 	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
-	cp $(FLOW_RESULTS)/2_floorplan.odb $@
+	mkdir -p $(FLOW_RESULTS)
+	cp $(FLOW_BUILD)/synth.odb $(FLOW_RESULTS)/1_synth.odb
+	cp $(FLOW_BUILD)/synth.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(ORFS) SKIP_REPORT_METRICS=1 do-floorplan
+	cp $(FLOW_RESULTS)/2_floorplan.sdc $(FLOW_BUILD)/floorplan.sdc
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_BUILD)/floorplan.odb
 
-$(FLOW_BUILD)/placed.odb: $(FLOW_BUILD)/floorplan.odb flow/scan_stitch.tcl flow/parasitics.tcl
+# The pins are placed at floorplan, so ORFS's placement without pins and its pin placement would
+# only load and copy the database. The floorplan goes straight to global placement instead.
+place-run:
 	$(ORFS) clean_place
-	$(ORFS) place
-	cp $(FLOW_RESULTS)/3_place.odb $@
+	cp $(FLOW_BUILD)/floorplan.odb $(FLOW_RESULTS)/2_floorplan.odb
+	cp $(FLOW_BUILD)/floorplan.sdc $(FLOW_RESULTS)/2_floorplan.sdc
+	cp $(FLOW_BUILD)/floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) SKIP_REPORT_METRICS=1 do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp \
+	  do-3_place do-3_place.sdc
 	cp $(FLOW_RESULTS)/3_place.sdc $(FLOW_BUILD)/placed.sdc
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/placed.odb
 
-$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/placed.odb flow/pre_cts.tcl flow/post_cts.tcl
+# The stock report at the tree shows slack from before post_cts.tcl repairs it
+cts-run:
 	$(ORFS) clean_cts
-	$(ORFS) cts
-	cp $(FLOW_RESULTS)/4_cts.odb $@
+	cp $(FLOW_BUILD)/placed.odb $(FLOW_RESULTS)/3_place.odb
+	cp $(FLOW_BUILD)/placed.sdc $(FLOW_RESULTS)/3_place.sdc
+	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
+	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
+	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 
-$(FLOW_BUILD)/routed.odb: $(FLOW_BUILD)/cts.odb
+route-run:
 	$(ORFS) clean_route
-	$(ORFS) route
-	cp $(FLOW_RESULTS)/5_route.odb $@
+	cp $(FLOW_BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
+	cp $(FLOW_BUILD)/cts.sdc $(FLOW_RESULTS)/4_cts.sdc
+	$(ORFS) do-route
+	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/routed.odb
+final-run:
 	$(ORFS) clean_finish
-	$(ORFS) finish
-	cp $(FLOW_RESULTS)/6_final.odb $@
+	cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/routed.sdc $(FLOW_RESULTS)/5_route.sdc
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
+
+# Picture of the placed database for the README and the run records
+PICTURE_PNG ?= $(FLOW_BUILD)/placed.png
+.PHONY: picture
+picture:
+	PICTURE_DB=$(PLACED_ODB) PICTURE_PNG=$(PICTURE_PNG) openroad -exit -no_init scripts/layout_picture.tcl
+
+# Placed cells, area, Vt mix, timing and congestion, read from the database as it stands
+.PHONY: report-placed
+report-placed:
+	set -o pipefail; FLOW_HOME=$(FLOW_HOME) DB=$(PLACED_ODB) openroad -exit -no_init -threads $(NUM_CORES) scripts/report_placed.tcl \
+	  | tee $(FLOW_BUILD)/report_placed.log
 
 # Floorplan and scan targets on the floorplan and placed databases
 .PHONY: check-floorplan check-floorplan-faults
