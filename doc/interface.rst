@@ -664,6 +664,18 @@ verification, not figures of merit.
      - an open bank is closed within IDLE_TIMEOUT x 16 + 100 cycles after the
        last request to it completes
      - every run
+   * - lone request
+     - with refresh off, IDLE_TIMEOUT 0 and no other request pending on the
+       channel, each ACT, PRE, RD or WR of a request is registered at its E6
+       or in the first cycle that every timing rule allows, whichever is
+       later, where commands to one bank are taken to need at least 3 cycles
+       between them
+     - ``latency``
+   * - ACT pair
+     - two reads to closed banks of one rank, accepted on consecutive edges
+       with nothing else pending, have their ACTs registered at the E6 of
+       each, or for the second at T_RRD after the first if that is later
+     - ``latency``
 
 Data-path port
 ==============

@@ -200,6 +200,7 @@ module lodwar_mcs_tb;
   logic [ROW_W-1:0]      command_row [2];
   logic [COL_W-1:0]      command_column [2];
   longint                command_cycle [2];
+  longint                command_earliest [2];
   logic [BANKS-1:0]      bank_open [2];
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_monitor
@@ -225,6 +226,7 @@ module lodwar_mcs_tb;
       .command_row     (command_row[ch]),
       .command_column  (command_column[ch]),
       .command_cycle   (command_cycle[ch]),
+      .command_earliest(command_earliest[ch]),
       .bank_open       (bank_open[ch])
     );
   end
@@ -565,6 +567,9 @@ module lodwar_mcs_tb;
   bit      idle_reported [2][BANKS];
   bit      check_outputs = 0;
   bit      reset_applied = 0;
+  bit      exact_timing = 0;
+  int      exact_checked = 0;
+  longint  act_cycle [2][BANKS];
 
   initial
     for (int ch = 0; ch < 2; ch++) begin
@@ -588,6 +593,28 @@ module lodwar_mcs_tb;
     tag.source = dp_tag_source[ch];
     tag.qos = dp_tag_qos[ch];
     return tag;
+  endfunction
+
+  // A lone request's command goes at its E6 or at the first cycle the timing rules allow, whichever is later.
+  // The monitor stamps each command one edge after it was registered, so E6 shows as accept + 7.
+  function automatic void check_lone_command(int ch, dram_address_t target);
+    longint expected;
+    if (model.outstanding_count() != 1)
+      return;
+    foreach (model.outstanding[id]) begin
+      request_t request = model.outstanding[id];
+      if (request.target.channel != 1'(ch) || request.target.rank != target.rank ||
+          request.target.bank_group != target.bank_group || request.target.bank != target.bank)
+        return;
+      expected = request.accept_cycle + 7;
+      if (command_earliest[ch] > expected)
+        expected = command_earliest[ch];
+      exact_checked++;
+      if (command_cycle[ch] != expected)
+        fail($sformatf("cycle %0d ch%0d: %s of lone id 0x%0h (%s, accepted at %0d) registered at %0d, expected %0d",
+                       command_cycle[ch], ch, command_name(command_kind[ch]), id, bank_name(target),
+                       request.accept_cycle, command_cycle[ch] - 1, expected - 1));
+    end
   endfunction
 
   function automatic void scoreboard_step(int ch, longint e);
@@ -619,6 +646,10 @@ module lodwar_mcs_tb;
       end
       if (command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
         bank_activity[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
+      if (command_kind[ch] == CMD_ACT)
+        act_cycle[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
+      if (exact_timing && command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
+        check_lone_command(ch, target);
       if (command_kind[ch] == CMD_RD || command_kind[ch] == CMD_WR) begin
         column_t column;
         column.cycle = command_cycle[ch];
@@ -1011,9 +1042,101 @@ module lodwar_mcs_tb;
             wait_drain();
             wait_cycles(40);
           end
-    register_write(REG_IDLE_TIMEOUT, 8);
     $display("latency: %0d requests measured", measured);
     $display("FIGURE idle_latency_cycles %0d", worst);
+
+    exact_timing_sweep();
+    register_write(REG_IDLE_TIMEOUT, 8);
+  endtask
+
+  task automatic wait_command(int ch, int kind, int limit = 400);
+    int seen = command_count[ch];
+    repeat (limit) begin
+      @(posedge mclk);
+      #(period_ns * 0.1);
+      if (command_count[ch] != seen && last_kind[ch] == kind)
+        return;
+      seen = command_count[ch];
+    end
+    fail($sformatf("cycle %0d ch%0d: no %s within %0d cycles", cycle, ch, command_name(kind), limit));
+  endtask
+
+  // Two reads to closed banks of one rank, accepted on consecutive edges
+  task automatic act_pair(int ch, int first_bank, int second_bank, int gap);
+    host_item_t first = make_request(0, bank_line(ch, first_bank, 4, 50), 0);
+    host_item_t second = make_request(0, bank_line(ch, second_bank, 4, 51), 0);
+    longint first_expected;
+    longint second_expected;
+    request_queue.push_back(first);
+    request_queue.push_back(second);
+    wait_drain();
+    first_expected = model.accept_cycle_of[int'(first.id)] + 7;
+    second_expected = model.accept_cycle_of[int'(second.id)] + 7;
+    if (first_expected + gap > second_expected)
+      second_expected = first_expected + gap;
+    $display("latency: ch%0d ACTs to banks %0d and %0d at cycles %0d and %0d, T_RRD %0d", ch, first_bank,
+             second_bank, act_cycle[ch][first_bank] - 1, act_cycle[ch][second_bank] - 1, gap);
+    if (act_cycle[ch][first_bank] != first_expected || act_cycle[ch][second_bank] != second_expected)
+      fail($sformatf("latency: ch%0d ACTs to banks %0d and %0d registered at %0d and %0d, expected %0d and %0d", ch,
+                     first_bank, second_bank, act_cycle[ch][first_bank] - 1, act_cycle[ch][second_bank] - 1,
+                     first_expected - 1, second_expected - 1));
+  endtask
+
+  function automatic logic [LINE_W-1:0] bank_line(int ch, int b, int row, int column);
+    return stream_line(ch, b / 16, (b / 4) % 4, b % 4, row, column);
+  endfunction
+
+  // Row conflicts in every bank, one request at a time. Each request after the first arrives while the
+  // previous one still holds its row, so its PRE waits on T_RAS, T_WR or T_RTP and its ACT on T_RP or T_RC.
+  task automatic exact_timing_pass();
+    for (int ch = 0; ch < 2; ch++)
+      for (int b = 0; b < BANKS; b++) begin
+        send(0, bank_line(ch, b, 2, 40));
+        wait_drain();
+        wait_cycles(60);
+        send(0, bank_line(ch, b, 3, 41));
+        wait_command(ch, CMD_ACT);
+        send(1, bank_line(ch, b, 2, 42));
+        wait_command(ch, CMD_WR);
+        send(0, bank_line(ch, b, 3, 43));
+        wait_drain();
+      end
+  endtask
+
+  task automatic exact_timing_sweep();
+    int checked_before = exact_checked;
+    program_stream_region(8);
+    register_write(REG_CTRL, 0);
+    register_write(REG_IDLE_TIMEOUT, 0);
+
+    // ACT pairs to banks that the latency cases left closed
+    for (int ch = 0; ch < 2; ch++) begin
+      act_pair(ch, 1, 2, 4);
+      act_pair(ch, 3, 5, 2);
+    end
+    register_write(REG_TIMING1, {4'd0, 4'd3, 4'd4, 4'd2, 2'b0, 6'd17, 4'd1, 4'd1});
+    for (int ch = 0; ch < 2; ch++) begin
+      act_pair(ch, 16, 17, 1);
+      act_pair(ch, 18, 30, 1);
+    end
+    register_write(REG_TIMING1, 32'h0342_1142);
+
+    exact_timing = 1;
+    exact_timing_pass();
+
+    // short bank timings, several under three cycles
+    exact_timing = 0;
+    register_write(REG_TIMING0, {8'd5, 8'd3, 8'd2, 8'd1});
+    register_write(REG_TIMING2, {8'd1, 8'd6, 8'd16, 8'd12});
+    register_write(REG_TIMING3, {6'd0, 10'd280, 10'd0, 6'd2});
+    exact_timing = 1;
+    exact_timing_pass();
+    exact_timing = 0;
+    register_write(REG_TIMING0, 32'h251A_0B0B);
+    register_write(REG_TIMING2, 32'h0606_100C);
+    register_write(REG_TIMING3, 32'h0118_0016);
+    register_write(REG_CTRL, 1);
+    $display("latency: %0d commands of lone requests checked for exact timing", exact_checked - checked_before);
   endtask
 
   task automatic run_same_line();
@@ -1198,6 +1321,52 @@ module lodwar_mcs_tb;
     end
     wait_drain(30000);
     check_wait(row_write.id, bound, "starvation: write to another row under row-hit reads");
+
+    // Age cap on channel 1, in rank 1. The read just ahead of the other-rank read opens its row, so that
+    // one becomes an over-age row hit that waits only on the rank turnaround.
+    for (int i = 0; i < 700; i++) begin
+      send(0, stream_line(1, 1, i % 4, 2, 0, (i / 4) % 128));
+      if (i == 150) begin
+        victim_write = make_request(1, stream_line(1, 1, 1, 3, 0, 5), 0);
+        request_queue.push_back(victim_write);
+      end
+      if (i == 398)
+        send(0, stream_line(1, 0, 3, 1, 0, 6));
+      if (i == 400) begin
+        other_rank = make_request(0, stream_line(1, 0, 3, 1, 0, 7), 0);
+        request_queue.push_back(other_rank);
+      end
+    end
+    wait_drain(30000);
+    check_wait(victim_write.id, bound, "starvation: ch1 write under a read stream");
+    check_wait(other_rank.id, bound, "starvation: ch1 read to the other rank");
+
+    // Reads go first, and T_RTW keeps a WR out while RDs go every two cycles, so with no cap a write
+    // that no read waits on stays behind every older read of a row-hit stream
+    register_write(REG_AGE_CAP, 0);
+    for (int ch = 0; ch < 2; ch++) begin
+      int older_reads [$];
+      longint last_older_rd = 0;
+      host_item_t lone_write;
+      for (int i = 0; i < 300; i++) begin
+        host_item_t read = make_request(0, stream_line(ch, 0, i % 4, 1, 0, (i / 4) % 128), 0);
+        request_queue.push_back(read);
+        if (i <= 100)
+          older_reads.push_back(int'(read.id));
+        if (i == 100) begin
+          lone_write = make_request(1, stream_line(ch, 0, 2, 3, 0, 9), 0);
+          request_queue.push_back(lone_write);
+        end
+      end
+      wait_drain(30000);
+      foreach (older_reads[k])
+        if (model.issue_cycle.exists(older_reads[k]) && model.issue_cycle[older_reads[k]] > last_older_rd)
+          last_older_rd = model.issue_cycle[older_reads[k]];
+      check_wait(lone_write.id, 2000, $sformatf("starvation: ch%0d write behind a read stream", ch));
+      if (model.issue_cycle.exists(int'(lone_write.id)) && model.issue_cycle[int'(lone_write.id)] < last_older_rd)
+        fail($sformatf("starvation: ch%0d write id 0x%0h issued at %0d, ahead of an older read issued at %0d", ch,
+                       lone_write.id, model.issue_cycle[int'(lone_write.id)], last_older_rd));
+    end
     register_write(REG_AGE_CAP, 32);
   endtask
 
@@ -1274,6 +1443,18 @@ module lodwar_mcs_tb;
       send(i % 3 == 0, stream_line(i % 2, (i / 2) % 2, (i / 4) % 4, i % 4, 0, i));
     wait_drain();
     check_rows_close();
+
+    // Row-hit reads to the rank being refreshed keep arriving, so some request is in its compare stage
+    // when the PRE all and the REF go out
+    register_write(REG_TIMING3, {6'd0, 10'd40, 10'd0, 6'd22});
+    register_write(REG_TIMING4, 200);
+    for (int ch = 0; ch < 2; ch++)
+      for (int r = 0; r < RANKS; r++)
+        for (int i = 0; i < 450; i++)
+          send(0, stream_line(ch, r, i % 4, i % 3, 0, (i / 4) % 128), $urandom_range(2));
+    wait_drain(30000);
+    register_write(REG_TIMING4, 6240);
+    register_write(REG_TIMING3, 32'h0118_0016);
   endtask
 
   task automatic check_unmapped_status(logic [LINE_W-1:0] line, host_item_t item);
@@ -1633,12 +1814,12 @@ module lodwar_mcs_tb;
     case (test_name)
       "workload": watchdog_cycles = 8000;
       "random": watchdog_cycles = 10000;
-      "latency": watchdog_cycles = 5000;
+      "latency": watchdog_cycles = 30000;
       "same_line": watchdog_cycles = 16000;
       "pool_full": watchdog_cycles = 5000;
       "row_conflict": watchdog_cycles = 7000;
-      "starvation": watchdog_cycles = 8000;
-      "drain_refresh": watchdog_cycles = 16000;
+      "starvation": watchdog_cycles = 12000;
+      "drain_refresh": watchdog_cycles = 24000;
       "unmapped": watchdog_cycles = 7000;
       "registers": watchdog_cycles = 30000;
       "reset_mclk": watchdog_cycles = 6000;

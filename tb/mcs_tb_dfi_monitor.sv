@@ -27,6 +27,7 @@ module mcs_tb_dfi_monitor
   output logic [ROW_W-1:0]      command_row,
   output logic [COL_W-1:0]      command_column,
   output longint                command_cycle,
+  output longint                command_earliest,
   output logic [BANKS-1:0]      bank_open
 );
 
@@ -59,12 +60,20 @@ module mcs_tb_dfi_monitor
   longint last_column = LONG_AGO;
   longint last_rd_any = LONG_AGO;
 
+  // First cycle that every rule checked so far allows, for the command being decoded
+  longint earliest_allowed = LONG_AGO;
+
+  // Commands to one bank are at least three cycles apart, whatever shorter rule is programmed
+  localparam int BANK_TURNAROUND = 3;
+  longint last_bank_command [BANKS];
+
   initial begin
     for (int b = 0; b < BANKS; b++) begin
       last_act[b] = LONG_AGO;
       last_pre[b] = LONG_AGO;
       last_rd[b] = LONG_AGO;
       last_wr[b] = LONG_AGO;
+      last_bank_command[b] = LONG_AGO;
       open_row[b] = '0;
     end
     for (int r = 0; r < RANKS; r++) begin
@@ -89,6 +98,7 @@ module mcs_tb_dfi_monitor
     command_row = '0;
     command_column = '0;
     command_cycle = 0;
+    command_earliest = 0;
   end
 
   function automatic void rule(bit ok, string name, longint t, string detail);
@@ -97,6 +107,8 @@ module mcs_tb_dfi_monitor
   endfunction
 
   function automatic void spacing(longint earlier, int minimum, string name, longint t, string detail);
+    if (earlier + minimum > earliest_allowed)
+      earliest_allowed = earlier + minimum;
     if (t - earlier < minimum)
       fail($sformatf("cycle %0d ch%0d: %s violated, %0d cycles after the earlier command, needs %0d (%s)", t,
                      CHANNEL, name, t - earlier, minimum, detail));
@@ -176,6 +188,7 @@ module mcs_tb_dfi_monitor
     end
 
     if (kind != CMD_NONE) begin
+      earliest_allowed = LONG_AGO;
 
       // no command before init_complete, in reset, or before the rank's PRE all
       if (init_high_edges < 2)
@@ -290,6 +303,15 @@ module mcs_tb_dfi_monitor
         default: ;
       endcase
 
+      if (kind == CMD_ACT || kind == CMD_PRE || kind == CMD_RD || kind == CMD_WR) begin
+        if (last_bank_command[index] + BANK_TURNAROUND > earliest_allowed)
+          earliest_allowed = last_bank_command[index] + BANK_TURNAROUND;
+        last_bank_command[index] = t;
+      end else begin
+        for (int k = 0; k < BANK_GROUPS * BANKS_PER_GROUP; k++)
+          last_bank_command[r * BANK_GROUPS * BANKS_PER_GROUP + k] = t;
+      end
+
       command_valid <= 1'b1;
       command_kind <= kind;
       command_rank <= 1'(r);
@@ -298,6 +320,7 @@ module mcs_tb_dfi_monitor
       command_row <= (kind == CMD_ACT) ? address[ROW_W-1:0] : open_row[index];
       command_column <= address[9:3];
       command_cycle <= t;
+      command_earliest <= earliest_allowed;
     end
 
     // refresh interval
