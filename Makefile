@@ -16,7 +16,8 @@ help:
 	@echo "make model          Murphi models of the ordering protocol (rumur)"
 	@echo "make xcheck         four-state simulation: no control output unknown after reset"
 	@echo "make synth floorplan place cts route final   the physical flow, stage by stage"
-	@echo "make views          hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC)"
+	@echo "make check-floorplan  floorplan, pin, macro, M7 and scan targets on the databases"
+	@echo "make picture        a PNG of the placed database"
 	@echo "make signoff        everything from a clean checkout to GDS, then signoff and own checks"
 
 # Bench on RTL, run by the sign-off command itself
@@ -44,7 +45,7 @@ include flow/flow.mk
 signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 
-signoff: final views
+signoff: final xcheck check-floorplan
 	signoff run $(CONFIG)
 
 clean:

@@ -58,3 +58,33 @@ uncertainty and 5% derate; hold is at FF.
      - not run
      - 222,778
      - 28,286 after scan swap
+   * - r05
+     - 9d2cda6
+     - one channel, trial placement with repair_timing
+     - +5.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 45,803 (read pool 32)
+     - n/a
+   * - r06
+     - 9d2cda6, read pool 32
+     - detailed placement
+     - -75
+     - -3.15
+     - not run
+     - not completed
+     - not run
+     - 147,523
+     - 19,454
+   * - r07
+     - 8f04b67
+     - detailed placement
+     - -103.5
+     - -4.90
+     - not run
+     - not completed
+     - not run
+     - 135,036
+     - 17,704

@@ -42,4 +42,4 @@ Fix: the channel is restructured so that no pairwise same-bank compare is
 needed (every entry of a bank shares the bank's timing, so the global oldest
 pick already gives the per-bank oldest), the age order is kept per pool as a
 triangle, and reads and writes are picked by two 32-way picks in parallel.
-The result is recorded in r04.
+The result is recorded in r05 and r06.
