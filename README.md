@@ -67,6 +67,8 @@ derate on that view.
   r06 was stopped in its tenth overflow round.
 * Clock tree, routing, GDS, IR drop, the ECO, the hand-off views and a full
   `signoff run` have not been run.
+* CI takes about 45 minutes (the flow to placement alone is 33.5 minutes on
+  8 threads in r07), against an aim of 20.
 * Three mutants survive: an over-age bit of one write entry (needs 29 writes
   in one pool with a forced bank), which forcing write is oldest (the write
   order it changes is free in the interface), and the reset-synchronizer
