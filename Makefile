@@ -25,7 +25,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench
 
 lint:
-	verilator --lint-only -Wall -Irtl --top-module lodwar_mcs $(RTL_FILES) $(wildcard tb/macros/*.sv)
+	verilator --lint-only -Wall -Wno-PINCONNECTEMPTY -Irtl --top-module lodwar_mcs $(RTL_FILES) $(wildcard tb/macros/*.sv)
 
 # Four-state check in Icarus, and the same check on a copy with a planted fault
 xcheck:

@@ -24,11 +24,19 @@ module mcs_ch_bank_pick
   input  logic                               write_forced,
   input  logic [BANK_W-1:0]                  write_forced_bank,
 
-  // Timing flags for the next cycle
-  input  logic [BANKS-1:0]                   act_next,
-  input  logic [BANKS-1:0]                   pre_next,
-  input  logic [BANKS-1:0]                   read_next,
-  input  logic [BANKS-1:0]                   write_next,
+  // Timing for the next cycle: flags from the counts, and what the command in the DFI
+  // register holds by relation to its bank
+  input  logic [BANK_W-1:0]                  registered_bank,
+  input  logic [BANKS-1:0]                   act_base,
+  input  logic [BANKS-1:0]                   pre_base,
+  input  logic [BANKS-1:0]                   read_base,
+  input  logic [BANKS-1:0]                   write_base,
+  input  logic [RANKS-1:0]                   rank_ok_next,
+  input  logic [RANKS-1:0]                   act_rank_ok_next,
+  input  logic [3:0]                         act_relation_hold,
+  input  logic [3:0]                         pre_relation_hold,
+  input  logic [3:0]                         read_relation_hold,
+  input  logic [3:0]                         write_relation_hold,
 
   output logic [ENTRIES-1:0]                 candidate_ready,
 
@@ -68,18 +76,63 @@ module mcs_ch_bank_pick
     end
   end
 
-  // Command timing per bank for a row hit and for a row miss of each pool
+  // Relation of a bank to the one in the DFI register: same bank, same group, same rank or
+  // other rank, one-hot in that bit order
+  function automatic logic [3:0] relation(input logic [BANK_W-1:0] bank, input logic [BANK_W-1:0] registered);
+    logic same_rank;
+    logic same_group;
+    logic same_bank;
+    same_rank = bank[BANK_W-1] == registered[BANK_W-1];
+    same_group = bank[BANK_W-1:2] == registered[BANK_W-1:2];
+    same_bank = bank == registered;
+    return {~same_rank, same_rank & ~same_group, same_group & ~same_bank, same_bank};
+  endfunction
+
+  // Per-bank flags with the rank gates folded in, for a column command and for a row miss
+  // (PRE on an open bank, else ACT). A row miss of an open bank also waits while its pool has
+  // a schedulable row hit there, except for a forcing entry.
+  logic [BANKS-1:0] read_column_ok;
+  logic [BANKS-1:0] write_column_ok;
+  logic [BANKS-1:0] miss_forced_ok;
   logic [BANKS-1:0] read_miss_ok;
   logic [BANKS-1:0] write_miss_ok;
-  logic [BANKS-1:0] miss_forced_ok;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      miss_forced_ok[b] = table_open[b] ? pre_next[b] : act_next[b];
+      logic rank;
+      rank = b >= BANKS / RANKS;
+      read_column_ok[b] = read_base[b] & rank_ok_next[rank];
+      write_column_ok[b] = write_base[b] & rank_ok_next[rank];
+      miss_forced_ok[b] = table_open[b] ? (pre_base[b] & rank_ok_next[rank]) : (act_base[b] & act_rank_ok_next[rank]);
       read_miss_ok[b] = miss_forced_ok[b] & ~(table_open[b] & read_hit_bank[b]);
       write_miss_ok[b] = miss_forced_ok[b] & ~(table_open[b] & write_hit_bank[b]);
     end
   end
+
+  // Next command of a bank meets timing in the next cycle. The flags from the counts are looked
+  // up through the registered one-hot bank, and the DFI register's hold through the relation.
+  function automatic logic timing_met(
+    input logic [BANKS-1:0] bank_hot,
+    input logic [3:0]       bank_relation,
+    input logic             row_hit,
+    input logic [BANKS-1:0] open,
+    input logic [BANKS-1:0] column_ok,
+    input logic [BANKS-1:0] miss_ok,
+    input logic [3:0]       column_hold,
+    input logic [3:0]       pre_hold,
+    input logic [3:0]       act_hold
+  );
+    logic flag;
+    logic [3:0] hold;
+    if (row_hit) begin
+      flag = (bank_hot & column_ok) != '0;
+      hold = column_hold;
+    end else begin
+      flag = (bank_hot & miss_ok) != '0;
+      hold = ((bank_hot & open) != '0) ? pre_hold : act_hold;
+    end
+    return flag & ((bank_relation & hold) == '0);
+  endfunction
 
   // Forcing entries
   logic read_forced_hit;
@@ -99,8 +152,22 @@ module mcs_ch_bank_pick
     end
   end
 
-  assign read_forced_ok = read_forced_hit ? read_next[read_forced_bank] : miss_forced_ok[read_forced_bank];
-  assign write_forced_ok = write_forced_hit ? write_next[write_forced_bank] : miss_forced_ok[write_forced_bank];
+  logic [BANKS-1:0] read_forced_hot;
+  logic [BANKS-1:0] write_forced_hot;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      read_forced_hot[b] = read_forced_bank == BANK_W'(b);
+      write_forced_hot[b] = write_forced_bank == BANK_W'(b);
+    end
+  end
+
+  assign read_forced_ok = timing_met(read_forced_hot, relation(read_forced_bank, registered_bank), read_forced_hit,
+                                     table_open, read_column_ok, miss_forced_ok,
+                                     read_relation_hold, pre_relation_hold, act_relation_hold);
+  assign write_forced_ok = timing_met(write_forced_hot, relation(write_forced_bank, registered_bank), write_forced_hit,
+                                      table_open, write_column_ok, miss_forced_ok,
+                                      write_relation_hold, pre_relation_hold, act_relation_hold);
 
   // Entries in each pool's forced bank, and over-age row hits among them. Those row hits still
   // go ahead of the forcing entry's PRE, so a bank whose entries are all over age serves its open
@@ -128,14 +195,20 @@ module mcs_ch_bank_pick
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
+      logic [3:0] bank_relation;
       logic timing_ok;
       logic forced_ok;
       logic bank_ok;
+      bank_relation = relation(entry_bank[i], registered_bank);
       if (i < READS) begin
-        timing_ok = entry_row_hit[i] ? ((entry_bank_hot[i] & read_next) != '0) : ((entry_bank_hot[i] & read_miss_ok) != '0);
+        timing_ok = timing_met(entry_bank_hot[i], bank_relation, entry_row_hit[i],
+                               table_open, read_column_ok, read_miss_ok,
+                               read_relation_hold, pre_relation_hold, act_relation_hold);
         forced_ok = read_forced_ok & (read_forced_hit | ~read_forced_bank_hit);
       end else begin
-        timing_ok = entry_row_hit[i] ? ((entry_bank_hot[i] & write_next) != '0) : ((entry_bank_hot[i] & write_miss_ok) != '0);
+        timing_ok = timing_met(entry_bank_hot[i], bank_relation, entry_row_hit[i],
+                               table_open, write_column_ok, write_miss_ok,
+                               write_relation_hold, pre_relation_hold, act_relation_hold);
         forced_ok = write_forced_ok & (write_forced_hit | ~write_forced_bank_hit);
       end
       bank_ok = ~in_forced_bank[i] | (entry_row_hit[i] & entry_over_age[i]);

@@ -70,8 +70,6 @@ module mcs_ch_pick
   // Command in the DFI register against each entry. Any command to the entry's bank, a
   // precharge-all or refresh of its rank, any column command before a column command, and an
   // ACT of its rank with tRRD or the four-activate window above one cycle hold it for a cycle.
-  logic act_blocks_group;
-  logic act_blocks_rank;
   logic [ENTRIES-1:0] column;
   logic [ENTRIES-1:0] precharge;
   logic [ENTRIES-1:0] ready;
@@ -79,9 +77,8 @@ module mcs_ch_pick
   assign column = entry_row_hit;
   assign precharge = ~entry_row_hit & entry_bank_open;
 
-  assign act_blocks_group = broadcast_act & (act_gap_same_group | ~faw_after_act_ok[broadcast_bank[BANK_W-1]]);
-  assign act_blocks_rank = broadcast_act & (act_gap_other_group | ~faw_after_act_ok[broadcast_bank[BANK_W-1]]);
-
+  // The four-activate window is looked up by the entry's own rank, which equals the DFI
+  // register's wherever it counts, so the broadcast bank feeds no gate shared by the entries.
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
       logic [BANK_W-1:0] bank;
@@ -89,6 +86,7 @@ module mcs_ch_pick
       logic same_group;
       logic same_rank;
       logic needs_act;
+      logic act_gap;
       logic blocked;
       logic held;
       bank = entry_bank[i];
@@ -96,10 +94,11 @@ module mcs_ch_pick
       same_group = bank[BANK_W-1:2] == broadcast_bank[BANK_W-1:2];
       same_rank = bank[BANK_W-1] == broadcast_bank[BANK_W-1];
       needs_act = ~column[i] & ~precharge[i];
+      act_gap = ~faw_after_act_ok[bank[BANK_W-1]] | (same_group ? act_gap_same_group : act_gap_other_group);
       blocked = (broadcast_valid & same_bank)
               | ((broadcast_pre_all | broadcast_refresh) & same_rank)
               | (column[i] & issue_valid)
-              | (needs_act & same_rank & (same_group ? act_blocks_group : act_blocks_rank));
+              | (needs_act & same_rank & broadcast_act & act_gap);
       held = (i < READS) ? read_held : write_held;
       ready[i] = candidate_ready[i] & ~blocked & ~held & ~(column_hold & ~forced_entry[i] & column[i]);
     end

@@ -9,7 +9,10 @@ module mcs_ch_timer #(
   input  logic                        rst,
   input  logic [LOADS-1:0]            load,
   input  logic [LOADS-1:0][WIDTH-1:0] value,
-  output logic                        ready_next
+  output logic                        ready_next,
+  // Count at zero before this cycle's loads, and which loads hold the flag
+  output logic                        ready_base,
+  output logic [LOADS-1:0]            load_blocks
 );
 
   logic [WIDTH-1:0] count;
@@ -44,7 +47,9 @@ module mcs_ch_timer #(
     end
   end
 
-  assign ready_next = (count_decremented == '0) & ~any_load;
+  assign ready_base = count_decremented == '0;
+  assign ready_next = ready_base & ~any_load;
+  assign load_blocks = blocks;
 
   always_ff @(posedge clk) begin
     if (rst) begin

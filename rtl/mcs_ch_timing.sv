@@ -1,8 +1,10 @@
 // Bank, bank-group, rank and channel timing of one DRAM channel.
 // The timers load from the command in the DFI register, one cycle after it was picked. The
 // flags for the current cycle therefore cover every command but the one in the DFI register,
-// whose effect on the next pick the channel pick applies itself. The next-cycle flags feed
-// the per-entry ready bits that the bank pick registers.
+// whose effect on the next pick the channel pick applies itself. For the per-entry ready bits
+// that the bank pick registers, the next-cycle flags come in two parts: per-bank flags from the
+// counts alone, and what the command in the DFI register holds, by the entry's relation to its
+// bank. The bank decode of that command then stays off the path to the ready bits.
 module mcs_ch_timing
   import lodwar_mcs_pkg::*;
 (
@@ -26,11 +28,20 @@ module mcs_ch_timing
   input  logic [RANKS-1:0]    rank_blocked,
   input  logic [RANKS-1:0]    rank_blocked_next,
 
-  // Flags for the next cycle, for pool entries
-  output logic [BANKS-1:0]    act_next,
-  output logic [BANKS-1:0]    pre_next,
-  output logic [BANKS-1:0]    read_next,
-  output logic [BANKS-1:0]    write_next,
+  // Flags for the next cycle, for pool entries, without the command in the DFI register
+  output logic [BANKS-1:0]    act_base,
+  output logic [BANKS-1:0]    pre_base,
+  output logic [BANKS-1:0]    read_base,
+  output logic [BANKS-1:0]    write_base,
+  output logic [RANKS-1:0]    rank_ok_next,
+  output logic [RANKS-1:0]    act_rank_ok_next,
+
+  // Kinds held by the command in the DFI register, by relation to its bank
+  // (bit 0 same bank, 1 same group, 2 same rank, 3 other rank)
+  output logic [3:0]          act_relation_hold,
+  output logic [3:0]          pre_relation_hold,
+  output logic [3:0]          read_relation_hold,
+  output logic [3:0]          write_relation_hold,
 
   // Flags for this cycle
   output logic [BANKS-1:0]    pre_ok,
@@ -61,78 +72,107 @@ module mcs_ch_timing
   end
 
   // Per-bank timers
-  logic [BANKS-1:0] bank_act_next;
+  logic [BANKS-1:0] bank_act_base;
   logic [BANKS-1:0] bank_column_next;
+  logic [BANKS-1:0] bank_column_base;
   logic [BANKS-1:0] bank_pre_next;
-  logic [BANKS-1:0] row_change;
+  logic [BANKS-1:0] bank_pre_base;
+  // Only the first timer's copy is read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [BANKS-1:0][2:0] bank_pre_blocks;
+  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic act_here;
     logic pre_here;
     assign act_here = registered_act & hit_bank[b];
     assign pre_here = (registered_pre & hit_bank[b]) | (registered_pre_all & hit_rank[b / RANK_BANKS]);
-    assign row_change[b] = act_here | pre_here;
 
+    // Every load of these two timers is an ACT or PRE, which the row change covers
     mcs_ch_timer #(.WIDTH(7), .LOADS(2), .PLAIN(2'b01)) u_act (
-      .clk        (clk),
-      .rst        (rst),
-      .load       ({pre_here, act_here}),
-      .value      ({7'(config_i.t_rp), config_i.t_rc}),
-      .ready_next (bank_act_next[b])
+      .clk         (clk),
+      .rst         (rst),
+      .load        ({pre_here, act_here}),
+      .value       ({7'(config_i.t_rp), config_i.t_rc}),
+      .ready_next  (),
+      .ready_base  (bank_act_base[b]),
+      .load_blocks ()
     );
 
     mcs_ch_timer #(.WIDTH(6), .LOADS(1), .PLAIN(1'b1)) u_column (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (act_here),
-      .value      (config_i.t_rcd),
-      .ready_next (bank_column_next[b])
+      .clk         (clk),
+      .rst         (rst),
+      .load        (act_here),
+      .value       (config_i.t_rcd),
+      .ready_next  (bank_column_next[b]),
+      .ready_base  (bank_column_base[b]),
+      .load_blocks ()
     );
 
     mcs_ch_timer #(.WIDTH(7), .LOADS(3), .PLAIN(3'b001)) u_pre (
-      .clk        (clk),
-      .rst        (rst),
-      .load       ({registered_write & hit_bank[b], registered_read & hit_bank[b], act_here}),
-      .value      ({7'(config_i.t_wr), 7'(config_i.t_rtp), config_i.t_ras}),
-      .ready_next (bank_pre_next[b])
+      .clk         (clk),
+      .rst         (rst),
+      .load        ({registered_write & hit_bank[b], registered_read & hit_bank[b], act_here}),
+      .value       ({7'(config_i.t_wr), 7'(config_i.t_rtp), config_i.t_ras}),
+      .ready_next  (bank_pre_next[b]),
+      .ready_base  (bank_pre_base[b]),
+      .load_blocks (bank_pre_blocks[b])
     );
   end
 
   // Per-group timers
-  logic [GROUPS-1:0] group_act_next;
-  logic [GROUPS-1:0] group_read_next;
-  logic [GROUPS-1:0] group_write_next;
+  logic [GROUPS-1:0] group_act_base;
+  logic [GROUPS-1:0] group_read_base;
+  logic [GROUPS-1:0] group_write_base;
+  // Only the first timer's copy is read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [GROUPS-1:0] group_act_blocks;
+  logic [GROUPS-1:0][1:0] group_read_blocks;
+  logic [GROUPS-1:0] group_write_blocks;
+  // verilator lint_on UNUSEDSIGNAL
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
     mcs_ch_timer #(.WIDTH(4), .LOADS(1), .PLAIN(1'b1)) u_act (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (registered_act & hit_group[g]),
-      .value      (config_i.t_rrd_l),
-      .ready_next (group_act_next[g])
+      .clk         (clk),
+      .rst         (rst),
+      .load        (registered_act & hit_group[g]),
+      .value       (config_i.t_rrd_l),
+      .ready_next  (),
+      .ready_base  (group_act_base[g]),
+      .load_blocks (group_act_blocks[g])
     );
 
     mcs_ch_timer #(.WIDTH(5), .LOADS(2)) u_read (
-      .clk        (clk),
-      .rst        (rst),
-      .load       ({registered_write & hit_group[g], registered_read & hit_group[g]}),
-      .value      ({config_i.t_wtr_l, 5'(config_i.t_ccd_l)}),
-      .ready_next (group_read_next[g])
+      .clk         (clk),
+      .rst         (rst),
+      .load        ({registered_write & hit_group[g], registered_read & hit_group[g]}),
+      .value       ({config_i.t_wtr_l, 5'(config_i.t_ccd_l)}),
+      .ready_next  (),
+      .ready_base  (group_read_base[g]),
+      .load_blocks (group_read_blocks[g])
     );
 
     mcs_ch_timer #(.WIDTH(4), .LOADS(1), .PLAIN(1'b1)) u_write (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (registered_write & hit_group[g]),
-      .value      (config_i.t_ccd_l),
-      .ready_next (group_write_next[g])
+      .clk         (clk),
+      .rst         (rst),
+      .load        (registered_write & hit_group[g]),
+      .value       (config_i.t_ccd_l),
+      .ready_next  (),
+      .ready_base  (group_write_base[g]),
+      .load_blocks (group_write_blocks[g])
     );
   end
 
   // Per-rank timers
-  logic [RANKS-1:0] rank_act_next;
-  logic [RANKS-1:0] rank_read_next;
-  logic [RANKS-1:0] rank_write_next;
+  logic [RANKS-1:0] rank_act_base;
+  logic [RANKS-1:0] rank_read_base;
+  logic [RANKS-1:0] rank_write_base;
+  // Only the first timer's copy is read
+  // verilator lint_off UNUSEDSIGNAL
+  logic [RANKS-1:0] rank_act_blocks;
+  logic [RANKS-1:0][2:0] rank_read_blocks;
+  logic [RANKS-1:0][1:0] rank_write_blocks;
+  // verilator lint_on UNUSEDSIGNAL
   logic [RANKS-1:0] rank_free_next;
   logic [RANKS-1:0] rank_refresh_next;
   logic [RANKS-1:0] faw_next;
@@ -146,43 +186,53 @@ module mcs_ch_timing
     assign pre_in_rank = (registered_pre | registered_pre_all) & hit_rank[r];
 
     mcs_ch_timer #(.WIDTH(4), .LOADS(1), .PLAIN(1'b1)) u_act (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (registered_act & hit_rank[r]),
-      .value      (config_i.t_rrd_s),
-      .ready_next (rank_act_next[r])
+      .clk         (clk),
+      .rst         (rst),
+      .load        (registered_act & hit_rank[r]),
+      .value       (config_i.t_rrd_s),
+      .ready_next  (),
+      .ready_base  (rank_act_base[r]),
+      .load_blocks (rank_act_blocks[r])
     );
 
     mcs_ch_timer #(.WIDTH(5), .LOADS(3)) u_read (
-      .clk        (clk),
-      .rst        (rst),
-      .load       ({column_other, registered_write & hit_rank[r], registered_read & hit_rank[r]}),
-      .value      ({5'(config_i.t_rtr), config_i.t_wtr_s, 5'(config_i.t_ccd_s)}),
-      .ready_next (rank_read_next[r])
+      .clk         (clk),
+      .rst         (rst),
+      .load        ({column_other, registered_write & hit_rank[r], registered_read & hit_rank[r]}),
+      .value       ({5'(config_i.t_rtr), config_i.t_wtr_s, 5'(config_i.t_ccd_s)}),
+      .ready_next  (),
+      .ready_base  (rank_read_base[r]),
+      .load_blocks (rank_read_blocks[r])
     );
 
     mcs_ch_timer #(.WIDTH(4), .LOADS(2)) u_write (
-      .clk        (clk),
-      .rst        (rst),
-      .load       ({write_other, registered_write & hit_rank[r]}),
-      .value      ({config_i.t_rtr, config_i.t_ccd_s}),
-      .ready_next (rank_write_next[r])
+      .clk         (clk),
+      .rst         (rst),
+      .load        ({write_other, registered_write & hit_rank[r]}),
+      .value       ({config_i.t_rtr, config_i.t_ccd_s}),
+      .ready_next  (),
+      .ready_base  (rank_write_base[r]),
+      .load_blocks (rank_write_blocks[r])
     );
 
     mcs_ch_timer #(.WIDTH(6), .LOADS(1), .PLAIN(1'b1)) u_refresh (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (pre_in_rank),
-      .value      (config_i.t_rp),
-      .ready_next (rank_refresh_next[r])
+      .clk         (clk),
+      .rst         (rst),
+      .load        (pre_in_rank),
+      .value       (config_i.t_rp),
+      .ready_next  (rank_refresh_next[r]),
+      .ready_base  (),
+      .load_blocks ()
     );
 
     mcs_ch_timer #(.WIDTH(10), .LOADS(1), .PLAIN(1'b1)) u_busy (
-      .clk        (clk),
-      .rst        (rst),
-      .load       (registered_refresh & hit_rank[r]),
-      .value      (config_i.t_rfc),
-      .ready_next (rank_free_next[r])
+      .clk         (clk),
+      .rst         (rst),
+      .load        (registered_refresh & hit_rank[r]),
+      .value       (config_i.t_rfc),
+      .ready_next  (rank_free_next[r]),
+      .ready_base  (),
+      .load_blocks ()
     );
 
     // Four-activate window. The slot at the pointer holds the oldest of the last four ACTs
@@ -221,28 +271,62 @@ module mcs_ch_timing
   end
 
   // Channel timer
-  logic channel_write_next;
+  logic channel_write_base;
+  logic channel_write_blocks;
 
   mcs_ch_timer #(.WIDTH(5), .LOADS(1), .PLAIN(1'b1)) u_read_to_write (
-    .clk        (clk),
-    .rst        (rst),
-    .load       (registered_read),
-    .value      (config_i.t_rtw),
-    .ready_next (channel_write_next)
+    .clk         (clk),
+    .rst         (rst),
+    .load        (registered_read),
+    .value       (config_i.t_rtw),
+    .ready_next  (),
+    .ready_base  (channel_write_base),
+    .load_blocks (channel_write_blocks)
   );
 
-  // Next-cycle flags. A bank that has just seen ACT or PRE in the DFI register stays out of
-  // the next cycle too, because its row-hit bits only change at the edge that ends this one.
+  // Next-cycle flags from the counts
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic rank_open;
-      rank_open = rank_free_next[b / RANK_BANKS] & ~rank_blocked_next[b / RANK_BANKS] & ~row_change[b];
-      act_next[b] = bank_act_next[b] & group_act_next[b / BANKS_PER_GROUP] & rank_act_next[b / RANK_BANKS] & faw_next[b / RANK_BANKS] & rank_open;
-      pre_next[b] = bank_pre_next[b] & rank_open;
-      read_next[b] = bank_column_next[b] & group_read_next[b / BANKS_PER_GROUP] & rank_read_next[b / RANK_BANKS] & rank_open;
-      write_next[b] = bank_column_next[b] & group_write_next[b / BANKS_PER_GROUP] & rank_write_next[b / RANK_BANKS] & channel_write_next & rank_open;
+      act_base[b] = bank_act_base[b] & group_act_base[b / BANKS_PER_GROUP] & rank_act_base[b / RANK_BANKS];
+      pre_base[b] = bank_pre_base[b];
+      read_base[b] = bank_column_base[b] & group_read_base[b / BANKS_PER_GROUP] & rank_read_base[b / RANK_BANKS];
+      write_base[b] = bank_column_base[b] & group_write_base[b / BANKS_PER_GROUP] & rank_write_base[b / RANK_BANKS] & channel_write_base;
+    end
+    for (int r = 0; r < RANKS; r++) begin
+      rank_ok_next[r] = rank_free_next[r] & ~rank_blocked_next[r];
+      act_rank_ok_next[r] = rank_ok_next[r] & faw_next[r];
     end
   end
+
+  // What the command in the DFI register holds, by relation. A bank that sees ACT or PRE
+  // there stays out of the next cycle too, because its row-hit bits only change at the edge
+  // that ends this one. Which loads hold a flag depends only on the settings, so the first
+  // bank, group and rank timers stand for all.
+  localparam logic [3:0] SAME_GROUP = 4'b0011;
+  localparam logic [3:0] SAME_RANK = 4'b0111;
+  localparam logic [3:0] OTHER_RANK = 4'b1000;
+  logic [3:0] row_change;
+  logic read_group_load;
+  logic read_rank_load;
+
+  assign row_change = {1'b0, {2{registered_pre_all}}, registered_act | registered_pre | registered_pre_all};
+  assign read_group_load = (registered_write & group_read_blocks[0][1]) | (registered_read & group_read_blocks[0][0]);
+  assign read_rank_load = (registered_write & rank_read_blocks[0][1]) | (registered_read & rank_read_blocks[0][0]);
+
+  assign act_relation_hold = row_change
+                  | ({4{registered_act & group_act_blocks[0]}} & SAME_GROUP)
+                  | ({4{registered_act & rank_act_blocks[0]}} & SAME_RANK);
+  assign pre_relation_hold = row_change
+                  | {3'b000, (registered_write & bank_pre_blocks[0][2]) | (registered_read & bank_pre_blocks[0][1])};
+  assign read_relation_hold = row_change
+                   | ({4{read_group_load}} & SAME_GROUP)
+                   | ({4{read_rank_load}} & SAME_RANK)
+                   | ({4{(registered_read | registered_write) & rank_read_blocks[0][2]}} & OTHER_RANK);
+  assign write_relation_hold = row_change
+                    | ({4{registered_write & group_write_blocks[0]}} & SAME_GROUP)
+                    | ({4{registered_write & rank_write_blocks[0][0]}} & SAME_RANK)
+                    | ({4{registered_write & rank_write_blocks[0][1]}} & OTHER_RANK)
+                    | {4{registered_read & channel_write_blocks}};
 
   // Flags for this cycle
   logic [BANKS-1:0] bank_column_ready;

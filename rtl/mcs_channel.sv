@@ -96,10 +96,16 @@ module mcs_channel
   // Candidates and flags
   logic [ENTRIES-1:0] candidate_ready;
   logic [BANKS-1:0] bank_pending;
-  logic [BANKS-1:0] act_next;
-  logic [BANKS-1:0] pre_next;
-  logic [BANKS-1:0] read_next;
-  logic [BANKS-1:0] write_next;
+  logic [BANKS-1:0] act_base;
+  logic [BANKS-1:0] pre_base;
+  logic [BANKS-1:0] read_base;
+  logic [BANKS-1:0] write_base;
+  logic [RANKS-1:0] rank_ok_next;
+  logic [RANKS-1:0] act_rank_ok_next;
+  logic [3:0] act_relation_hold;
+  logic [3:0] pre_relation_hold;
+  logic [3:0] read_relation_hold;
+  logic [3:0] write_relation_hold;
   logic [BANKS-1:0] pre_ok;
   logic [BANKS-1:0] column_bank_ok;
   logic [RANKS-1:0] pre_all_ok;
@@ -207,25 +213,32 @@ module mcs_channel
   mcs_ch_bank_pick #(
     .READ_POOL_DEPTH (READ_POOL_DEPTH)
   ) u_bank_pick (
-    .clk               (clk),
-    .rst               (rst),
-    .entry_schedulable (entry_schedulable),
-    .entry_bank        (entry_bank),
-    .entry_row_hit     (entry_row_hit),
-    .entry_over_age    (entry_over_age),
-    .table_open        (table_open),
-    .forced_entry      (forced_entry),
-    .read_forced       (read_forced),
-    .read_forced_bank  (read_forced_bank),
-    .write_forced      (write_forced),
-    .write_forced_bank (write_forced_bank),
-    .act_next          (act_next),
-    .pre_next          (pre_next),
-    .read_next         (read_next),
-    .write_next        (write_next),
-    .candidate_ready   (candidate_ready),
-    .entry_valid       (entry_valid),
-    .bank_pending      (bank_pending)
+    .clk                 (clk),
+    .rst                 (rst),
+    .entry_schedulable   (entry_schedulable),
+    .entry_bank          (entry_bank),
+    .entry_row_hit       (entry_row_hit),
+    .entry_over_age      (entry_over_age),
+    .table_open          (table_open),
+    .forced_entry        (forced_entry),
+    .read_forced         (read_forced),
+    .read_forced_bank    (read_forced_bank),
+    .write_forced        (write_forced),
+    .write_forced_bank   (write_forced_bank),
+    .registered_bank     (broadcast_bank),
+    .act_base            (act_base),
+    .pre_base            (pre_base),
+    .read_base           (read_base),
+    .write_base          (write_base),
+    .rank_ok_next        (rank_ok_next),
+    .act_rank_ok_next    (act_rank_ok_next),
+    .act_relation_hold   (act_relation_hold),
+    .pre_relation_hold   (pre_relation_hold),
+    .read_relation_hold  (read_relation_hold),
+    .write_relation_hold (write_relation_hold),
+    .candidate_ready     (candidate_ready),
+    .entry_valid         (entry_valid),
+    .bank_pending        (bank_pending)
   );
 
   mcs_ch_mode #(
@@ -260,27 +273,33 @@ module mcs_channel
   );
 
   mcs_ch_timing u_timing (
-    .clk                (clk),
-    .rst                (rst),
-    .config_i           (config_i),
-    .registered_act     (broadcast_act),
-    .registered_pre     (broadcast_pre),
-    .registered_pre_all (broadcast_pre_all),
-    .registered_read    (issue_valid & ~issue_write),
-    .registered_write   (issue_write),
-    .registered_refresh (broadcast_refresh),
-    .registered_bank    (broadcast_bank),
-    .rank_blocked       (rank_blocked),
-    .rank_blocked_next  (rank_blocked_next),
-    .act_next           (act_next),
-    .pre_next           (pre_next),
-    .read_next          (read_next),
-    .write_next         (write_next),
-    .pre_ok             (pre_ok),
-    .column_bank_ok     (column_bank_ok),
-    .pre_all_ok         (pre_all_ok),
-    .refresh_ok         (refresh_ok),
-    .faw_after_act_ok   (faw_after_act_ok)
+    .clk                 (clk),
+    .rst                 (rst),
+    .config_i            (config_i),
+    .registered_act      (broadcast_act),
+    .registered_pre      (broadcast_pre),
+    .registered_pre_all  (broadcast_pre_all),
+    .registered_read     (issue_valid & ~issue_write),
+    .registered_write    (issue_write),
+    .registered_refresh  (broadcast_refresh),
+    .registered_bank     (broadcast_bank),
+    .rank_blocked        (rank_blocked),
+    .rank_blocked_next   (rank_blocked_next),
+    .act_base            (act_base),
+    .pre_base            (pre_base),
+    .read_base           (read_base),
+    .write_base          (write_base),
+    .rank_ok_next        (rank_ok_next),
+    .act_rank_ok_next    (act_rank_ok_next),
+    .act_relation_hold   (act_relation_hold),
+    .pre_relation_hold   (pre_relation_hold),
+    .read_relation_hold  (read_relation_hold),
+    .write_relation_hold (write_relation_hold),
+    .pre_ok              (pre_ok),
+    .column_bank_ok      (column_bank_ok),
+    .pre_all_ok          (pre_all_ok),
+    .refresh_ok          (refresh_ok),
+    .faw_after_act_ok    (faw_after_act_ok)
   );
 
   mcs_ch_refresh u_refresh (
