@@ -26,11 +26,11 @@ set_input_delay {*}$at_cfg_clk -max $mclk_scan_delay -add_delay $test_inputs
 set_input_delay {*}$at_cfg_clk -min 0 -add_delay $test_inputs
 
 # scan_en and test_mode change only in scan test, where mclk runs at the 10 ns shift period and
-# sign-off times them in mode shift. Here they would be timed against 1.25 ns and steer the
-# timing-driven placer toward the scan-enable tree, so setup gets eight mclk cycles and hold
-# stays on the launch edge.
-set_multicycle_path -setup 8 -from $test_inputs -to [get_clocks mclk]
-set_multicycle_path -hold 7 -from $test_inputs -to [get_clocks mclk]
+# sign-off times them in mode shift. Here they would be timed against 1.25 ns, or against the
+# one-period bound between the clocks when launched by cfg_clk, and steer the timing-driven
+# placer and the repair toward the scan-enable tree. Their paths into mclk registers get eight
+# mclk periods instead, and hold stays on the launch edge.
+set_max_delay [expr {8 * $mclk_period}] -ignore_clock_latency -from $test_inputs -to [get_clocks mclk]
 
 # Asynchronous inputs.
 # Both resets are asserted asynchronously and released through their own synchronizers,

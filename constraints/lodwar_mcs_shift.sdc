@@ -22,6 +22,12 @@ set_input_delay {*}$at_mclk -min 0 [get_ports scan_en]
 set_input_delay {*}$at_cfg_clk -max 4000 -add_delay [get_ports scan_en]
 set_input_delay {*}$at_cfg_clk -min 0 -add_delay [get_ports scan_en]
 
+# The tester drives scan enable once for both domains and holds it through the shift period,
+# so its paths into either clock's registers are bounded by that period, in place of the
+# one-period bound of functional crossings between the clocks
+set_max_delay $mclk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks mclk]
+set_max_delay $cfg_clk_period -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks cfg_clk]
+
 # In test mode the resets bypass their synchronizers, and the tester drives them and the
 # DFI init inputs like any other input of their clock
 set_input_delay {*}$at_mclk -max 4000 [get_ports {mclk_rst_n dfi0_init_complete dfi1_init_complete}]
