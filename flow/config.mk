@@ -80,6 +80,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/post_resize.tcl
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Clock tree

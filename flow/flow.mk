@@ -14,6 +14,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/lodwar_mcs/base
+FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/lodwar_mcs/base
 PLACED_ODB = $(FLOW_BUILD)/placed.odb
 
 # Inputs of each stage
@@ -22,7 +23,7 @@ FLOW_SDC = constraints/lodwar_mcs_flow.sdc constraints/lodwar_mcs_common.sdc
 SYNTH_FILES = $(FLOW_RTL) $(FLOW_SDC) flow/synth_clock_gate.tcl
 FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
   flow/pdn.tcl flow/post_pdn.tcl
-PLACE_FILES = flow/scan_stitch.tcl flow/parasitics.tcl
+PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
@@ -32,9 +33,11 @@ FLOORPLAN_SETTINGS = LODWAR_% REMOVE_ABC_BUFFERS %FLOORPLAN_TCL FOOTPRINT_TCL MA
 PLACE_SETTINGS = PLACE_DENSITY GPL_% %GLOBAL_PLACE_TCL %DETAIL_PLACE_TCL %RESIZE_TCL \
   LAYER_PARASITICS_FILE
 CTS_SETTINGS = CTS_% %CTS_TCL SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
-ROUTE_SETTINGS = %GLOBAL_ROUTE_TCL %DETAIL_ROUTE_TCL DETAILED_ROUTE_% FASTROUTE_TCL
-FINAL_SETTINGS = %FINAL_REPORT_TCL FILL_%
-LATER_SETTINGS = $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
+GROUTE_SETTINGS = %GLOBAL_ROUTE_TCL FASTROUTE_TCL SKIP_INCREMENTAL_REPAIR %_ANTENNAS_%
+ROUTE_SETTINGS = %DETAIL_ROUTE_TCL DETAILED_ROUTE_% FILL_% %FILLCELL_TCL
+FINAL_SETTINGS = %FINAL_REPORT_TCL %FINAL_TCL
+LATER_SETTINGS = $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CTS_SETTINGS) $(GROUTE_SETTINGS) \
+  $(ROUTE_SETTINGS) $(FINAL_SETTINGS)
 
 # Stages named here are taken as they stand while their database exists, for example to go on
 # from a kept netlist while the RTL moves (make place FLOW_KEEP=synth)
@@ -76,11 +79,12 @@ SYNTH_KEY = $(call stage_key,,$(SYNTH_FILES),,$(LATER_SETTINGS),$(FLOW_DONT_USE)
 FLOORPLAN_KEY = $(call stage_key,synth,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
 PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
 CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS))
-ROUTE_KEY = $(call stage_key,cts,,$(ROUTE_SETTINGS))
+GROUTE_KEY = $(call stage_key,cts,,$(GROUTE_SETTINGS))
+ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FINAL_KEY = $(call stage_key,route,,$(FINAL_SETTINGS))
 
-.PHONY: synth floorplan place cts route final flow-status flow-clean
-.PHONY: synth-run floorplan-run place-run cts-run route-run final-run
+.PHONY: synth floorplan place cts groute route final flow-status flow-clean
+.PHONY: synth-run floorplan-run place-run cts-run groute-run route-run final-run
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/synth.odb,$(SYNTH_KEY))
@@ -94,7 +98,10 @@ place: floorplan
 cts: place
 	$(call flow_stage,cts,$(FLOW_BUILD)/cts.odb,$(CTS_KEY))
 
-route: cts
+groute: cts
+	$(call flow_stage,groute,$(FLOW_BUILD)/grouted.odb,$(GROUTE_KEY))
+
+route: groute
 	$(call flow_stage,route,$(FLOW_BUILD)/routed.odb,$(ROUTE_KEY))
 
 final: route
@@ -103,13 +110,14 @@ final: route
 # Each stage's key now against the one it was built with, without running anything
 flow-status:
 	@set -o pipefail; \
-	for stage in synth floorplan place cts route final; do \
+	for stage in synth floorplan place cts groute route final; do \
 	  [ -f $(FLOW_BUILD)/$$stage.stamp ] || { echo "$$stage: not built"; break; }; \
 	  case $$stage in \
 	    synth) key=$$($(SYNTH_KEY)) ;; \
 	    floorplan) key=$$($(FLOORPLAN_KEY)) ;; \
 	    place) key=$$($(PLACE_KEY)) ;; \
 	    cts) key=$$($(CTS_KEY)) ;; \
+	    groute) key=$$($(GROUTE_KEY)) ;; \
 	    route) key=$$($(ROUTE_KEY)) ;; \
 	    final) key=$$($(FINAL_KEY)) ;; \
 	  esac; \
@@ -161,11 +169,22 @@ cts-run:
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 
-route-run:
+# Global routing with its repairs. Congestion is read here, before detailed routing starts.
+groute-run:
 	$(ORFS) clean_route
 	cp $(FLOW_BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
 	cp $(FLOW_BUILD)/cts.sdc $(FLOW_RESULTS)/4_cts.sdc
-	$(ORFS) do-route
+	$(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
+	rm -f $(FLOW_BUILD)/congestion.rpt
+	[ ! -f $(FLOW_REPORTS)/congestion.rpt ] || cp $(FLOW_REPORTS)/congestion.rpt $(FLOW_BUILD)/congestion.rpt
+	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grouted.sdc
+	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grouted.odb
+
+route-run:
+	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
+	cp $(FLOW_BUILD)/grouted.odb $(FLOW_RESULTS)/5_1_grt.odb
+	cp $(FLOW_BUILD)/grouted.sdc $(FLOW_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
@@ -176,7 +195,23 @@ final-run:
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
+	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
+	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
+
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty and SDC of each corner
+VIEWS ?= $(BUILD)/views
+.PHONY: views
+views: final
+	mkdir -p $(VIEWS)
+	for corner in slow fast; do \
+	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) FINAL_DB=$(FLOW_BUILD)/final.odb FINAL_SPEF=$(FLOW_BUILD)/final.spef \
+	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/write_views.tcl \
+	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_BUILD)/final.gds $(VIEWS)/lodwar_mcs.gds
+	cp $(FLOW_BUILD)/final.spef $(VIEWS)/lodwar_mcs.spef
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
@@ -201,7 +236,7 @@ check-floorplan:
 	CHECK_DB=$(FLOW_BUILD)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Each faulty copy of the placed database must be rejected
-FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap open_chain
+FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap open_chain slvt
 check-floorplan-faults:
 	@for fault in $(FLOORPLAN_FAULTS); do \
 	  CHECK_DB=$(FLOW_BUILD)/placed.odb FAULT=$$fault FAULTY_DB=$(FLOW_BUILD)/fault_$$fault.odb \

@@ -369,6 +369,47 @@ if {[dict get $supply_straps VDD] > 0 && [dict get $supply_straps VSS] > 0} {
   fail "M7 straps: [dict get $supply_straps VDD] on VDD, [dict get $supply_straps VSS] on VSS"
 }
 
+# Vt mix: SLVT at most a quarter of the cells, flops and clock buffers in LVT
+set flavours {L 0 R 0 SL 0}
+set non_lvt_flops 0
+set non_lvt_clock 0
+foreach inst $cells {
+  set master [[$inst getMaster] getName]
+  if {![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    continue
+  }
+  dict incr flavours $flavour
+  if {$flavour ne "L" && [regexp {^(SDFH|DFFH|DFFL|ICG)} $master]} {
+    incr non_lvt_flops
+  }
+  if {$flavour ne "L" && [regexp {^(BUF|INV|CLK)} $master] && [string match "clkbuf*" [$inst getName]]} {
+    incr non_lvt_clock
+  }
+}
+set counted [expr {[dict get $flavours L] + [dict get $flavours R] + [dict get $flavours SL]}]
+if {$counted == 0} {
+  fail "no standard cell with a Vt suffix found"
+} else {
+  set slvt_share [expr {100.0 * [dict get $flavours SL] / $counted}]
+  set mix [format "LVT %d, RVT %d, SLVT %d (%.1f%%)" [dict get $flavours L] [dict get $flavours R] \
+    [dict get $flavours SL] $slvt_share]
+  if {$slvt_share <= 25.0} {
+    pass "Vt mix $mix"
+  } else {
+    fail "Vt mix $mix, over the 25% SLVT limit"
+  }
+}
+if {$non_lvt_flops == 0} {
+  pass "flops and clock gates in LVT"
+} else {
+  fail "$non_lvt_flops flops or clock gates not in LVT"
+}
+if {$non_lvt_clock == 0} {
+  pass "clock tree buffers in LVT"
+} else {
+  fail "$non_lvt_clock clock tree buffers not in LVT"
+}
+
 # Scan chains: eight, from scan_in[k] to scan_out[k] through buffers, covering every scan flop
 if {$stage eq "placed"} {
   proc loads_of {net} {

@@ -43,6 +43,27 @@ switch $::env(FAULT) {
       }
     }
   }
+  slvt {
+    # Enough cells swapped to their SLVT twins to pass a quarter of the cells
+    set db [ord::get_db]
+    set cells 0
+    foreach inst [$block getInsts] {
+      if {[regexp {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName]]} { incr cells }
+    }
+    set swapped 0
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {$swapped > $cells * 0.3} break
+      if {![regexp {^(INV|BUF|NAND|NOR|AND|OR|AO|OA)} $name]} continue
+      if {[regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base]} {
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+          incr swapped
+        }
+      }
+    }
+  }
   default {
     error "unknown fault $::env(FAULT)"
   }

@@ -1,0 +1,57 @@
+# Hand-off views of one corner: VIEW_CORNER=slow|fast VIEWS=DIR openroad -exit -no_init THIS
+# Each corner needs a session of its own, because with both loaded the fast timing model takes
+# the slow corner's clock-to-output and would hide hold misses at the top level.
+
+set corner $::env(VIEW_CORNER)
+set views $::env(VIEWS)
+set database [expr {[info exists ::env(FINAL_DB)] ? $::env(FINAL_DB) : "build/flow/final.odb"}]
+set spef [expr {[info exists ::env(FINAL_SPEF)] ? $::env(FINAL_SPEF) : "build/flow/final.spef"}]
+foreach file [list $database $spef] {
+  if {![file exists $file]} {
+    puts "FAIL missing input $file"
+    exit 1
+  }
+}
+switch $corner {
+  slow { set process SS }
+  fast { set process FF }
+  default {
+    puts "FAIL unknown corner $corner"
+    exit 1
+  }
+}
+
+# Cell and macro views of the corner. The macros have a typical view only.
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+foreach vt {L R SL} {
+  foreach group {AO INVBUF OA SIMPLE SEQ} {
+    foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*] {
+      read_liberty $lib
+    }
+  }
+}
+read_liberty $lib_dir/fakeregfile_64x64.lib
+read_liberty $lib_dir/fakeregfile_32x46.lib
+
+read_db $database
+read_spef $spef
+set ::clock_tree_built 1
+read_sdc constraints/lodwar_mcs_func.sdc
+
+# write_timing_model counts an input's driving cell into every arc, so the model is written
+# with ideal drivers and the top level adds its own
+set_drive 0 [all_inputs]
+
+file mkdir $views
+write_timing_model -library_name lodwar_mcs_$corner -cell_name lodwar_mcs $views/lodwar_mcs_$corner.lib
+write_sdc -no_timestamp $views/lodwar_mcs_func_$corner.sdc
+report_worst_slack -max
+report_worst_slack -min
+
+# Corner-free views, once
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/lodwar_mcs.lef
+  write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $views/lodwar_mcs.v
+}
+puts "Views of corner $corner in $views"
