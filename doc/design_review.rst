@@ -5,9 +5,11 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and
 worked only from the requirements and the plan. Findings R1 to R11 come from
 that review. Cases 1 to 6 come from a second reading of the fixed plan. S1
-came from the first full synthesis and led to the rework of the channel. Every
-finding was accepted and the design was changed, except where the table says
-otherwise. Runs named in the last column are the testbench's (``+test=NAME``),
+came from the first full synthesis and led to the rework of the channel. C1 to
+C4 come from a review of the reworked channel by a reviewer who had no part in
+it and worked from the requirements and the specification alone. Every
+finding was accepted and the design or the specification was changed, except
+where the table says otherwise. Runs named in the last column are the testbench's (``+test=NAME``),
 and runs with an r number are the flow runs recorded in the project's run
 records.
 
@@ -178,3 +180,42 @@ records.
        One channel fell from 79,820 to 45,803 cells at a read pool of 32,
        and to 41,968 at 24.
      - r05, synthesis cell count
+   * - C1
+     - The specification applied the command in the DFI output register at E5
+       only as the flag drop of an ACT or PRE, so by its text a RD could be
+       ready again for the pick two cycles later, two ACTs of one bank group
+       could fall two cycles apart, and a refresh PRE all could follow a RD of
+       its rank by two cycles.
+     - serious
+     - Specification: the ready bits carry the register's command by relation
+       to the entry's bank (same bank, group, rank or other rank), an issued
+       entry is no longer schedulable, and the side commands look at the
+       register. The RTL already worked so. The ready-bit restructure of
+       commit 8b2a9d6 keeps every bench run's cycle count unchanged.
+     - DDR4 timing and bank-state monitor and tag check in every bench run,
+       ``reset_mclk`` (start-up PRE all), ``drain_refresh``
+   * - C2
+     - The pointer-and-count hazard scheme has bypass actions (a count taken
+       while the counted read issues, entry reuse) that the specification
+       does not time, and the pipeline model still keeps hazard masks, so its
+       results do not carry over to the RTL.
+     - serious
+     - Open for the model: it still checks the mask form. The RTL is
+       covered by the bench.
+     - ``same_line`` (older command's issue swept over the newer request's
+       stages), ``pool_full``, ``random``
+   * - C3
+     - The loop met 1.25 ns by 5.9 ps in the one-channel trial with plain
+       flops, ideal clocks and no OCV, so the scan flops' setup and the
+       clock OCV would use up the margin.
+     - serious
+     - Full-block placement with scan flops, derates and port budgets decides
+       it. The ready bits lost the bank decode of the DFI register's command
+       (commit 8b2a9d6), and setup is repaired at placement.
+     - r08 and later placed and routed runs
+   * - C4
+     - A timer load of T - 2 underflows for T below 2, which the register
+       file allows for T_RTR and T_CCD_S.
+     - minor
+     - Specification: the load is 0 for T below 2, as the RTL already does.
+     - none yet (no bench run programs T below 2)

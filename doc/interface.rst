@@ -920,8 +920,8 @@ events meet on one address or resource.
        arrival order with their byte enables. This holds whatever cycle the
        older command issues in relative to the newer request's pipeline stage.
    * - same bank, different rows
-     - Order free within the scheduling rules (row hits before older misses
-       in a bank, oldest across banks, age cap). Each request returns its own
+     - Order free within the scheduling rules (in a bank, a pool's row hits
+       before that pool's older misses, oldest across banks, age cap). Each request returns its own
        line's data, and every PRE and ACT meets the timing rules.
    * - refresh due while requests are pending to the rank
      - The rank gets no ACT, PRE, RD or WR from the pools from the moment

@@ -353,10 +353,16 @@ below, and the RTL and the specification should state them.
   or WR is reused from the next edge on.
 * A RD or WR clears hazard bits, frees its entry and returns its credit at the
   edge that places it in the DFI output register, not when it reaches the
-  pins.
+  pins. The RTL frees the entry and returns the credit one edge later, while
+  the entry is already not schedulable, which only delays reuse by a cycle.
 * ``host_req_ready`` is loaded from the credit counters as they were before
   the edge, before the request accepted at that edge is counted. With the
-  threshold of 2 this never overfills a pool.
+  threshold of 2 this never overfills a pool. The RTL loads it from the
+  counters as they stand after the edge. The ``pool_full`` bench run holds
+  each pool full with nothing able to issue and sees no overfill.
+* The models keep a hazard mask per entry. The RTL keeps a pointer to the
+  latest older write of the line and a count of older reads, so the models'
+  results do not carry over to those fields (design review C2).
 * A candidate is recomputed at every edge, discard cycles included. Discarding
   means that the channel pick does not see it.
 * A forced mode holds every command of the other kind, ACT and PRE included.

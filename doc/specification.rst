@@ -112,7 +112,8 @@ both channels. The other channel's credit comes back at E2 (both come back for
 an unmapped request). The used one comes back when the entry frees, which is
 one edge after its RD or WR is registered in the DFI output register.
 
-Ready is set only when all four counters hold at least 2. The reason for 2 is
+Ready is set only when all four counters, as they will stand after the edge
+that registers it, hold at least 2. The reason for 2 is
 the lag between the pin and the counters. Ready for the cycle after edge *n*
 is computed before edge *n*, so it cannot see the request accepted at edge *n*,
 and that request is counted only at the edge after. With a threshold of 1 a
@@ -257,9 +258,9 @@ mode chooses between the two winners late in the cycle.
   schedulable write that a read waits on, forces its own kind. A forced mode
   holds all commands of the other kind on the whole channel, ACT and PRE
   included, until no entry forces.
-* While the oldest over-age entry is a row hit whose column command waits only
-  for bus turnaround (RD to WR, WR to RD, or a rank switch), column commands of
-  every other entry are held. Forcing alone does not free a read in the other
+* While the forcing entry that decides the mode is an over-age row hit whose
+  column command waits only for bus turnaround (RD to WR, WR to RD, or a rank
+  switch), column commands of every other entry are held. Forcing alone does not free a read in the other
   rank from a stream of row-hit reads, because every RD in rank 0 restarts its
   T_RTR.
 
@@ -268,8 +269,10 @@ forcing entry decides, by the age matrix. Between the pools the larger age
 counter decides, and the write wins when the counts are equal, because the
 write may be what a read waits on. The oldest forcing entry of a pool takes its
 bank for that pool, so the other entries of that pool in the bank wait for it.
-Over-age row hits of that pool in the bank still go before its PRE, so a bank
-whose entries are all over age serves its open row before it changes rows.
+Schedulable over-age row hits of that pool in the bank still go before its
+PRE, so a bank whose entries are all over age serves its open row before it
+changes rows. A row hit that waits on a write is not schedulable and does not
+hold the PRE back.
 
 A new read marks all older pending writes to its line, not only the latest,
 and each marked write forces once it is schedulable. The mode logic is
@@ -285,8 +288,8 @@ could never issue, which is a deadlock (review case 1). Restricting forcing to
 schedulable entries removes it.
 
 Ages count in units of 16 mclk cycles from allocation (E4) on a free-running
-prescaler, and an entry is over age when its age reaches ``AGE_CAP`` (0
-disables the cap). An entry therefore becomes over age between
+prescaler, in 8 bits that stop at 255 and never wrap, and an entry is over age
+when its age reaches ``AGE_CAP`` (0 disables the cap). An entry therefore becomes over age between
 16 x (AGE_CAP - 1) + 1 and 16 x AGE_CAP cycles after its E4.
 
 Refresh, the start-up precharge and idle closes are decided a cycle ahead and
@@ -323,14 +326,30 @@ on every back-to-back pair, and the read stream below could not reach one RD
 every two cycles. We keep the timers out of that loop.
 
 * The timers load from the DFI output register, one cycle after the pick. A
-  load stores T - 2, so the rules still hold from the cycle of the pick.
+  load stores T - 2, or 0 when T is below 2, so the rules still hold from the
+  cycle of the pick.
 * At E5 the bank pick registers, for each entry, whether its next command
-  meets timing in the following cycle.
+  meets timing in the following cycle. The timers give this in two parts:
+  per-bank flags from their counts alone, and for each command kind what the
+  command in the DFI output register holds, by the entry's relation to its
+  bank (same bank, same bank group, same rank or other rank). The bank pick
+  compares each entry's bank with the register's, as the channel pick does,
+  so no decode of the register's bank lies on the path to the ready bits.
 * The pick applies only its own last command on top of that bit. The command
   in the DFI output register blocks entries of the same bank, entries of the
   same rank after a PRE all or REF, every column command after a column
   command, and ACTs of the same rank after an ACT while T_RRD or T_FAW still
   runs.
+
+Every command therefore reaches each later pick exactly once. Take a command
+registered at edge c. The pick that registers at c + 1 blocks by the terms
+above, the ready bits registered at c + 1 carry its holds by relation, and
+from c + 2 on the timers hold it. An entry whose RD or WR is in the DFI output
+register is no longer schedulable, so its ready bit falls at the next edge and
+it can never issue twice. The side commands (refresh, start-up precharge and
+idle close) are chosen from the registered flags and from the command in the
+DFI output register, and pool commands to a rank with a refresh or start-up
+pending, or to a bank with no entries, cannot fall on the edge in between.
 
 What remains in the loop is the registered ready bit, those block terms and
 the mode holds, the two 32-way age picks, the late choice between their
