@@ -45,8 +45,10 @@ include flow/flow.mk
 signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 
-signoff: final xcheck check-floorplan
-	signoff run $(CONFIG)
+# Everything from a clean checkout: the flow to GDS, the hand-off views, the project's own checks
+# and the full sign-off run on this flow folder
+signoff: final views xcheck check-floorplan check-final scan-shift port-clocks
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD)
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/flow $(BUILD)/signoff

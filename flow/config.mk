@@ -85,6 +85,12 @@ export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
 
 # Clock tree
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# Leaf clusters of at most 12 sinks within 25 um. On the r08 placement the builder's own choice
+# (30 sinks, 50 um) spread the registers' clock arrival at SS from 364 to 472 ps; these give 368
+# to 448 ps.
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 25
 export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl

@@ -8,11 +8,17 @@ FLOW_CONFIG ?= flow/config.mk
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# From the clock tree on, the HB delay cells (HB1xp67 to HB4xp67), which the platform's *xp*
+# pattern bars, are free for hold repair. Every other weak cell stays barred.
+FLOW_DONT_USE_REPAIR = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
+  N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_COMMON = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
-  NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+  NUM_CORES=$(NUM_CORES)
+ORFS = $(ORFS_COMMON) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+ORFS_REPAIR = $(ORFS_COMMON) DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)'
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/lodwar_mcs/base
 FLOW_REPORTS = $(FLOW_BUILD)/reports/asap7/lodwar_mcs/base
 PLACED_ODB = $(FLOW_BUILD)/placed.odb
@@ -78,7 +84,7 @@ FLOW_TOOLS = $(shell yosys -V) $(shell openroad -version)
 SYNTH_KEY = $(call stage_key,,$(SYNTH_FILES),,$(LATER_SETTINGS),$(FLOW_DONT_USE) $(FLOW_TOOLS))
 FLOORPLAN_KEY = $(call stage_key,synth,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
 PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
-CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS))
+CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_REPAIR))
 GROUTE_KEY = $(call stage_key,cts,,$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FINAL_KEY = $(call stage_key,route,,$(FINAL_SETTINGS))
@@ -162,19 +168,19 @@ place-run:
 
 # The stock report at the tree shows slack from before post_cts.tcl repairs it
 cts-run:
-	$(ORFS) clean_cts
+	$(ORFS_REPAIR) clean_cts
 	cp $(FLOW_BUILD)/placed.odb $(FLOW_RESULTS)/3_place.odb
 	cp $(FLOW_BUILD)/placed.sdc $(FLOW_RESULTS)/3_place.sdc
-	$(ORFS) SKIP_REPORT_METRICS=1 do-cts
+	$(ORFS_REPAIR) SKIP_REPORT_METRICS=1 do-cts
 	cp $(FLOW_RESULTS)/4_cts.sdc $(FLOW_BUILD)/cts.sdc
 	cp $(FLOW_RESULTS)/4_cts.odb $(FLOW_BUILD)/cts.odb
 
 # Global routing with its repairs. Congestion is read here, before detailed routing starts.
 groute-run:
-	$(ORFS) clean_route
+	$(ORFS_REPAIR) clean_route
 	cp $(FLOW_BUILD)/cts.odb $(FLOW_RESULTS)/4_cts.odb
 	cp $(FLOW_BUILD)/cts.sdc $(FLOW_RESULTS)/4_cts.sdc
-	$(ORFS) SKIP_REPORT_METRICS=1 do-5_1_grt
+	$(ORFS_REPAIR) SKIP_REPORT_METRICS=1 do-5_1_grt
 	rm -f $(FLOW_BUILD)/congestion.rpt
 	[ ! -f $(FLOW_REPORTS)/congestion.rpt ] || cp $(FLOW_REPORTS)/congestion.rpt $(FLOW_BUILD)/congestion.rpt
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grouted.sdc
@@ -184,16 +190,16 @@ route-run:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
 	cp $(FLOW_BUILD)/grouted.odb $(FLOW_RESULTS)/5_1_grt.odb
 	cp $(FLOW_BUILD)/grouted.sdc $(FLOW_RESULTS)/5_1_grt.sdc
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_REPAIR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
 final-run:
-	$(ORFS) clean_finish
+	$(ORFS_REPAIR) clean_finish
 	cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/routed.sdc $(FLOW_RESULTS)/5_route.sdc
-	$(ORFS) do-finish
-	$(ORFS) do-gds
+	$(ORFS_REPAIR) do-finish
+	$(ORFS_REPAIR) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_BUILD)/final.spef
 	cp $(FLOW_RESULTS)/6_final.v $(FLOW_BUILD)/final.v
@@ -234,6 +240,31 @@ report-placed:
 check-floorplan:
 	CHECK_DB=$(FLOW_BUILD)/floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_BUILD)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# The same targets on the routed database, where the M7 check also covers the signal wires
+.PHONY: check-final
+check-final:
+	CHECK_DB=$(FLOW_BUILD)/final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+# Scan shift through every chain of a database's netlist, and the same check on a copy with two
+# broken chains
+SCAN_DB ?= $(FLOW_BUILD)/final.odb
+.PHONY: scan-shift scan-shift-fault
+scan-shift:
+	scripts/scan_shift.sh $(SCAN_DB) $(BUILD)/scan
+
+scan-shift-fault:
+	tests/cases/scan_fault.sh $(SCAN_DB) $(BUILD)/scan_fault
+
+# Clock insertion delay at the port registers, at each corner, on the routed database
+.PHONY: port-clocks
+port-clocks:
+	for corner in slow fast; do \
+	  DB=$(FLOW_BUILD)/final.odb SPEF=$(FLOW_BUILD)/final.spef CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    openroad -exit -no_init -threads $(NUM_CORES) scripts/report_port_clocks.tcl \
+	    > $(FLOW_BUILD)/port_clocks_$$corner.log 2>&1 || { tail -20 $(FLOW_BUILD)/port_clocks_$$corner.log; exit 1; }; \
+	  grep -v '^\[' $(FLOW_BUILD)/port_clocks_$$corner.log | sed -n '/^Port registers/,$$p'; \
+	done
 
 # Each faulty copy of the placed database must be rejected
 FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap open_chain slvt

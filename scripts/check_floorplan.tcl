@@ -50,7 +50,7 @@ set cells {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } elseif {![string match TAPCELL* [[$inst getMaster] getName]]} {
+  } elseif {![regexp {^(TAPCELL|FILLER|DECAP)} [[$inst getMaster] getName]]} {
     lappend cells $inst
   }
 }
@@ -412,50 +412,68 @@ if {$non_lvt_clock == 0} {
 
 # Scan chains: eight, from scan_in[k] to scan_out[k] through buffers, covering every scan flop
 if {$stage eq "placed"} {
-  proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { lappend loads $iterm }
+  # Scan inputs and the chain's output port reached from a net through buffers and inverters.
+  # Repair may split a flop's output net with buffers, so every branch is followed.
+  proc scan_reach {net port} {
+    set found {}
+    set ended 0
+    set nets [list $net]
+    set seen {}
+    for {set depth 0} {$depth < 12 && [llength $nets] > 0} {incr depth} {
+      set next_nets {}
+      foreach current $nets {
+        if {[dict exists $seen [$current getName]]} continue
+        dict set seen [$current getName] 1
+        foreach bterm [$current getBTerms] {
+          if {[$bterm getName] eq $port} { set ended 1 }
+        }
+        foreach iterm [$current getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            lappend next_nets [[$inst findITerm Y] getNet]
+          }
+        }
+      }
+      set nets $next_nets
     }
-    return $loads
+    return [list $found $ended]
   }
   set exclude [dict get $settings LODWAR_SCAN_EXCLUDE]
   set chained {}
   set chains 0
   for {set index 0} {$index < 8} {incr index} {
+    set port "scan_out\[$index\]"
     set net [[$block findBTerm scan_in\[$index\]] getNet]
     set length 0
     set ended 0
-    while {$net ne "NULL" && $length < 100000} {
-      set next "NULL"
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] eq "scan_out\[$index\]"} { set ended 1 }
+    set broken ""
+    while {$length < 100000} {
+      lassign [scan_reach $net $port] found ended
+      if {$ended && [llength $found] == 0} break
+      if {[llength $found] != 1} {
+        set broken "[llength $found] scan inputs after stage $length"
+        break
       }
-      foreach iterm [loads_of $net] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-          if {[dict exists $chained [$inst getName]]} {
-            fail "flop [$inst getName] sits on two chains"
-          }
-          dict set chained [$inst getName] $index
-          if {[regexp $exclude [$inst getName]]} {
-            fail "synchronizer flop [$inst getName] is on chain $index"
-          }
-          set next [[$inst findITerm QN] getNet]
-          incr length
-        } elseif {[string match BUF* $master] || [string match INV* $master]} {
-          if {$next eq "NULL"} { set next [[$inst findITerm Y] getNet] }
-        }
+      set inst [lindex $found 0]
+      if {[dict exists $chained [$inst getName]]} {
+        set broken "flop [$inst getName] sits on two chains"
+        break
       }
-      if {$ended} break
-      set net $next
+      dict set chained [$inst getName] $index
+      if {[regexp $exclude [$inst getName]]} {
+        fail "synchronizer flop [$inst getName] is on chain $index"
+      }
+      set net [[$inst findITerm QN] getNet]
+      incr length
     }
-    if {$ended && $length > 0} {
+    if {$ended && $broken eq "" && $length > 0} {
       incr chains
       puts "     chain $index: $length flops"
     } else {
-      fail "chain $index does not run from scan_in\[$index\] to scan_out\[$index\]"
+      fail "chain $index does not run from scan_in\[$index\] to $port ($broken)"
     }
   }
   set scan_flops 0

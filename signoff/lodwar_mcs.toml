@@ -2,10 +2,14 @@ include = "signoff/lodwar_mcs.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow's build folder; another run's with -D flow=build/OTHER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/lodwar_mcs/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/lodwar_mcs/base/6_final.odb"
-gds = "build/flow/results/asap7/lodwar_mcs/base/6_final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 # Modes
 [[mode]]

@@ -1,0 +1,19 @@
+// Model of the kit's integrated clock gate (ICGx*), which read_liberty leaves out
+module asap7_clock_gate (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
