@@ -88,3 +88,13 @@ uncertainty and 5% derate; hold is at FF.
      - not run
      - 135,036
      - 17,704
+   * - r08
+     - 8b2a9d6, dd073c0
+     - placement; first tree stopped in hold repair
+     - +7.9 placed (-21.1 before setup repair)
+     - 0 placed
+     - -90.5 at SS after the tree, before repair
+     - 0 (global route of the placement)
+     - not run
+     - 138,581
+     - 17,933

@@ -7,20 +7,8 @@ if {![file exists $database]} {
 }
 
 # Slow corner views, macros included
-if {![info exists ::env(PLATFORM_DIR)]} {
-  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-}
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_SS_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+set library_process SS
+source scripts/read_libraries.tcl
 read_db $database
 read_sdc constraints/lodwar_mcs_func.sdc
 source flow/parasitics.tcl

@@ -18,20 +18,8 @@ switch $corner {
   }
 }
 
-if {![info exists ::env(PLATFORM_DIR)]} {
-  set ::env(PLATFORM_DIR) $::env(FLOW_HOME)/platforms/asap7
-}
-set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+set library_process $process
+source scripts/read_libraries.tcl
 read_db $database
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
@@ -104,7 +92,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(SDFH|DFFH)} [[$inst getMaster] getName]]} continue
   set arrival [clock_arrival $inst]
   if {$arrival eq ""} continue
-  set clock [expr {[regexp {^u_reg_port[.]} [$inst getName]] ? "cfg_clk" : "mclk"}]
+  set clock [expr {[regexp {^(u_reg_port|u_cfg_reset)[.]} [$inst getName]] ? "cfg_clk" : "mclk"}]
   dict lappend clock_arrivals $clock $arrival
 }
 

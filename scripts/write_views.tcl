@@ -21,18 +21,8 @@ switch $corner {
   }
 }
 
-# Cell and macro views of the corner. The macros have a typical view only.
-set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
-foreach vt {L R SL} {
-  foreach group {AO INVBUF OA SIMPLE SEQ} {
-    foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*] {
-      read_liberty $lib
-    }
-  }
-}
-read_liberty $lib_dir/fakeregfile_64x64.lib
-read_liberty $lib_dir/fakeregfile_32x46.lib
+set library_process $process
+source scripts/read_libraries.tcl
 
 read_db $database
 read_spef $spef
