@@ -11,15 +11,15 @@ RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
 The design is **not signed off**. The RTL is at full size, every bench run
-passes and the mutant bars are met, and the block has been placed on its
-designed floorplan. It has not yet been through the clock tree, routing or a
-full `signoff run`, its cell count is well over the plan, and its placed
-timing is short of the period. Every open item stands in `signoff/pending` and
+passes, the mutant and coverage bars are met, and the block meets the 1.25 ns
+period at SS after placement on its designed floorplan. It has not yet been
+through a complete clock tree, routing or a full `signoff run`, and its cell
+count is well over the plan. Every open item stands in `signoff/pending` and
 in the table below.
 
-![Placed layout, run r07](runs/placed_r07.png)
+![Placed layout, run r08](runs/placed_r08.png)
 
-The picture shows the placed block (255.96 x 170.64 um): the 14 SRAM macros in two
+The picture shows the placed block (257.58 x 171.72 um): the 14 SRAM macros in two
 groups of seven in the east, channel 0's in the north-east and channel 1's in
 the south-east, the standard-cell density, and the pins (host on the north
 edge, DFI on the west half of the south edge, data paths on the east edge,
@@ -31,21 +31,22 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS -103.5 ps, TNS -4.90 ns; the trial target is -62 ps (5% of the period) | r07, 8f04b67 |
-| cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes sdc, constrained and exceptions in func and shift | r07, 8f04b67 |
-| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r07, 8f04b67 |
-| host ports, north | 560 ps input delay (ready outputs too) | met at placement | r07, 8f04b67 |
-| DFI ports, south | 500 ps output delay | met at placement | r07, 8f04b67 |
-| data-path ports, east | 500 ps output delay | met at placement | r07, 8f04b67 |
-| register port, west | 4 ns in and out | met at placement | r07, 8f04b67 |
-| outline | 1.5:1, long sides north and south, 47% starting utilization | 255.96 x 170.64 um, 46.9% at floorplan, 49.9% placed | r07, 8f04b67 |
-| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database | r07, 8f04b67 |
-| Vt mix | SLVT at most 25% of cells | 5.3% SLVT | r07, 8f04b67 |
+| mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +7.9 ps, TNS 0 (-21.1 ps before the placement's setup repair); the trial target was -62 ps | r08, dd073c0 |
+| cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
+| uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
+| host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
+| DFI ports, south | 500 ps output delay | met at placement | r08, dd073c0 |
+| data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
+| register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
+| outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.1% at floorplan, 49.8% placed | r08, dd073c0 |
+| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route of the placement on M2 to M7 with no overflow | r08, dd073c0 |
+| Vt mix | SLVT at most 25% of cells | 7.3% SLVT; flops, clock gates and tree in LVT | r08, dd073c0 |
 | static IR drop | 2.5% per rail | not run: no routed database yet | none |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
-| size | about 50,000 cells (limits' ceiling 100,000) | 135,036 synthesized cells at READ_POOL_DEPTH 24 | r07, 8f04b67 |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,581 synthesized cells at READ_POOL_DEPTH 24 | r08, 8b2a9d6 |
 | mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | signoff mutants, 8f04b67 |
+| coverage | 90% of lines and branches | passes; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 8b2a9d6 |
 | sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached placement | none |
 
 
@@ -56,28 +57,31 @@ derate on that view.
 
 ## Open items
 
-* Size: the synthesized netlist is about 2.7 times the planned 50,000 cells
-  and over the limits' ceiling of 100,000 (the sign-off size check allows 1.5
-  times the ceiling). The pools' full-line compares and age order are the
-  floor of the logic, and the area-mapped ABC netlist carries about 17,000
-  inverters and 10,000 buffers.
-* Placed timing misses the trial target of -62 ps. The worst paths are the
-  channel-pick loop and the per-entry ready bit registered at E5.
-* Congestion with `GPL_ROUTABILITY_DRIVEN = 0` is not shown: a global route of
-  r06 was stopped in its tenth overflow round.
-* Clock tree, routing, GDS, IR drop, the ECO, the hand-off views and a full
-  `signoff run` have not been run.
-* CI takes about 45 minutes (the flow to placement alone is 33.5 minutes on
-  8 threads in r07), against an aim of 20.
+* Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
+  and over the limits' setting of 100,000, within the 1.5 times that the
+  sign-off size check allows. The pools' full-line compares, the per-entry
+  lookups of per-bank timing and the age order are the floor of the logic, and
+  each flop brings an inverter, since the kit's scan flops have only QN.
+* The first clock tree (r08) met setup after repair but failed hold at 7,693
+  endpoints at SS, and the repair stalled. The tree's clusters were made
+  smaller and the HB delay cells freed for hold repair; that tree, routing,
+  GDS, IR drop, the hand-off views and a full `signoff run` are still to come.
+* The shift-mode bound on `scan_en` (one 10 ns shift period) breaks the
+  limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
+  period. No bound under the 4 ns shift budget can be met by an input that
+  reaches both clocks' scan flops, so the item stands in `signoff/pending`.
+* CI takes about 40 minutes (the flow to placement alone is 25 minutes on 8
+  threads in r08), against an aim of 20.
 * Three mutants survive: an over-age bit of one write entry (needs 29 writes
   in one pool with a forced bank), which forcing write is oldest (the write
   order it changes is free in the interface), and the reset-synchronizer
   bypass in test mode (no function is specified in scan mode). The broadcast
   of REF into the bank-busy flags survives in control logic, since a REF
   only goes out with every bank of its rank closed.
-* The channel rework changed how modes hold commands and how hazards are
-  stored. It is recorded in the review table but has not had a review round
-  of its own.
+* The Murphi pipeline model still keeps hazard masks, while the RTL keeps a
+  pointer and a count per entry (review finding C2), and no bench run
+  programs a DRAM timing below 2 cycles (C4).
+* The ECO revision has not been started.
 
 ## Using it
 
@@ -91,8 +95,12 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make synth floorplan place cts route final` | the physical flow, one database per stage under `build/flow` |
-| `make check-floorplan` | the project's check of floorplan, pins, macros, M7 reservation and scan chains |
+| `make synth floorplan place cts groute route final` | the physical flow, one database per stage under `build/flow` |
+| `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
+| `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
+| `make scan-shift` | a shift simulation through every scan chain of the final netlist |
+| `make port-clocks` | clock insertion delay at each interface's port registers |
+| `make xcheck` | the four-state simulation: no control output unknown after reset |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` |
 
 `build/` is the only output folder. Point it at a cache with
