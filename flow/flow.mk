@@ -30,7 +30,8 @@ SYNTH_FILES = $(FLOW_RTL) $(FLOW_SDC) flow/synth_clock_gate.tcl
 FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
   flow/pdn.tcl flow/post_pdn.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
-CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl
+CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
+GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
 # counts for synthesis, so a new one restarts the flow rather than being missed.
@@ -85,7 +86,7 @@ SYNTH_KEY = $(call stage_key,,$(SYNTH_FILES),,$(LATER_SETTINGS),$(FLOW_DONT_USE)
 FLOORPLAN_KEY = $(call stage_key,synth,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
 PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
 CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_REPAIR))
-GROUTE_KEY = $(call stage_key,cts,,$(GROUTE_SETTINGS))
+GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FINAL_KEY = $(call stage_key,route,,$(FINAL_SETTINGS))
 

@@ -43,8 +43,10 @@ set ::clock_tree_built 1
 read_sdc $::env(LODWAR_SDC)
 estimate_parasitics -placement
 
-# Setup and hold repair. Hold buffers land mostly on the SRAM inputs in the pin channels.
-repair_timing_helper
+# Setup and hold repair. Hold buffers land mostly on the port inputs, the SRAM inputs in the
+# pin channels and the pools' gated fields.
+source [file join [file dirname [info script]] repair.tcl]
+lodwar_repair
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
