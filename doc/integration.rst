@@ -156,7 +156,8 @@ Hand-off views
 ==============
 
 Both revisions, base and ECO, are handed over with the following views, all
-built by the project's Makefile from a clean checkout.
+built by the project's Makefile from a clean checkout (``make views`` writes
+them to ``build/views``).
 
 .. list-table::
    :header-rows: 1
@@ -170,13 +171,17 @@ built by the project's Makefile from a clean checkout.
      - outline, pins and obstructions, with the reserved M7 tracks left open
    * - Liberty
      - one per corner (SS 0.63 V 100 C, FF 0.77 V 0 C), written with one
-       corner per session and no driving cell on the clock ports
+       corner per session and ideal drivers on every input, since the top
+       level adds its own
    * - netlist
-     - the final Verilog netlist, with scan inserted
+     - the final Verilog netlist, with scan inserted and without tap and
+       filler cells
    * - SPEF
-     - extracted parasitics for each corner
+     - extracted parasitics; the kit has one set of extraction rules, used
+       at both corners
    * - SDC
-     - the block's constraints for ``func`` and ``shift``
+     - the ``func`` constraints as read at each corner, flattened, and the
+       repository's SDC for ``func`` and ``shift``
 
 The macros' Liberty is typical only and is used with a 10% derate, so timing
 through a macro in these views is an estimate. The ECO revision comes with its

@@ -743,15 +743,24 @@ mclk gets one tree. The SRAM clock pins join the register tree after it is
 built rather than getting a tree of their own, because separate macro trees
 spread arrival by more than 150 ps. cfg_clk gets a small tree in the west
 strip. Clock gates are the platform's ICG behind a wrapper, with their test
-enable driven from ``scan_en`` or ``test_mode``.
+enable driven from ``scan_en`` or ``test_mode``. The 176 gates (one per pool
+entry and one per open-row table entry) each drive 19 to 35 flops.
+
+The leaves are clusters of at most 12 sinks within 25 um. With the builder's
+own choice of 30 sinks within 50 um, the registers' clock arrival at SS spread
+from 364 to 472 ps on the r08 placement, and with the smaller clusters from
+368 to 448 ps. The 5% derate, early on one branch and late on the other, adds
+about 40 ps to that spread for hold, so a path between branches that part
+near the root needs about 90 ps of data delay at SS. Port inputs have almost
+none, since every port is registered at the edge, and the pools' gated entry
+fields load from ungated stage registers. Hold repair therefore works from the
+tree on with the platform's HB delay cells, which the stock flow bars.
 
 Scan replaces flops with SDFH cells after the floorplan and stitches seven mclk
 chains (``scan_in[6:0]`` to ``scan_out[6:0]``) and one cfg_clk chain (bit 7)
-by location after global placement. The first full placement had 25,359 scan
-flops, or seven mclk chains of 3,604 flops and a cfg_clk chain of 131 (run
-r04). The reworked block has about a third fewer flops, so its chains are
-shorter in proportion. The reset synchronizers and the clock-domain
-synchronizers stay off the chains.
+by location after global placement. In r08 the seven mclk chains hold 2,397
+or 2,398 flops each and the cfg_clk chain 82, 16,864 scan flops in all. The
+reset synchronizers and the clock-domain synchronizers stay off the chains.
 
 
 Verification plan

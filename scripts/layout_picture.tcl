@@ -3,6 +3,16 @@
 set database [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "build/flow/placed.odb"}]
 set picture [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "runs/placed.png"}]
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 800}]
+# Heat map over the layout: placement density, or the global router's congestion (Routing)
+set heatmap [expr {[info exists ::env(PICTURE_HEATMAP)] ? $::env(PICTURE_HEATMAP) : "Placement"}]
+switch $heatmap {
+  Placement { set heatmap_control "Heat Maps/Placement Density" }
+  Routing { set heatmap_control "Heat Maps/Routing Congestion" }
+  default {
+    puts "FAIL unknown heat map $heatmap"
+    exit 1
+  }
+}
 
 if {![file exists $database]} {
   puts "FAIL missing database $database"
@@ -17,6 +27,8 @@ if {![info exists ::env(DISPLAY)] || $::env(DISPLAY) eq ""} {
 }
 set ::picture_file $picture
 set ::picture_width $width
+set ::picture_heatmap $heatmap
+set ::picture_heatmap_control $heatmap_control
 gui::show {
   gui::fit
 
@@ -31,12 +43,14 @@ gui::show {
   gui::set_display_controls "Shape Types/Pins" visible true
   gui::set_display_controls "Shape Types/Pin Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
-  gui::set_display_controls "Heat Maps/Placement Density" visible true
-  gui::set_heatmap Placement GridX 6
-  gui::set_heatmap Placement GridY 6
-  gui::set_heatmap Placement Alpha 140
-  gui::set_heatmap Placement ShowLegend 1
-  gui::set_heatmap Placement rebuild
+  gui::set_display_controls $::picture_heatmap_control visible true
+  if {$::picture_heatmap eq "Placement"} {
+    gui::set_heatmap Placement GridX 6
+    gui::set_heatmap Placement GridY 6
+  }
+  gui::set_heatmap $::picture_heatmap Alpha 140
+  gui::set_heatmap $::picture_heatmap ShowLegend 1
+  gui::set_heatmap $::picture_heatmap rebuild
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] isBlock]} {
       gui::highlight_inst [$inst getName] 1
