@@ -20,9 +20,12 @@ proc lodwar_repair {parasitics} {
     }
     puts "Repair: round $round, [llength $pins] hold endpoints left"
     if {[llength $pins] == 0} break
+    # Named explicitly: left to insert_buffer, the name of a cell in a flattened module crashed it
+    set index 0
     foreach pin $pins {
-      set net [get_nets -of_objects $pin]
-      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -net [get_full_name $net] -load_pins [get_full_name $pin]
+      insert_buffer -buffer_cell HB2xp67_ASAP7_75t_R -load_pins [get_full_name $pin] \
+        -buffer_name hold_mend_${parasitics}_${round}_$index -net_name hold_mend_${parasitics}_${round}_$index
+      incr index
     }
     estimate_parasitics -$parasitics
   }
