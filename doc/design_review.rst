@@ -218,4 +218,6 @@ records.
        file allows for T_RTR and T_CCD_S.
      - minor
      - Specification: the load is 0 for T below 2, as the RTL already does.
-     - none yet (no bench run programs T below 2)
+     - ``registers`` (T_RTR, T_CCD_S and T_RRD_S at 1 and at 0 under traffic
+       on both ranks, and lone read pairs across ranks and bank groups, each
+       RD at its E6)

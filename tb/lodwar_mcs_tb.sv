@@ -570,6 +570,19 @@ module lodwar_mcs_tb;
   bit      exact_timing = 0;
   int      exact_checked = 0;
   longint  act_cycle [2][BANKS];
+  longint  column_cycle [2][BANKS];
+
+  // Spacing survey of column commands and ACTs
+  bit            spacing_survey = 0;
+  longint        previous_column [2];
+  dram_address_t previous_column_target [2];
+  bit            previous_column_write [2];
+  longint        previous_act [2];
+  dram_address_t previous_act_target [2];
+  longint        closest_columns [2];
+  int            rank_switches_at_two [2];
+  int            group_switches_at_two [2];
+  int            acts_at_one [2];
 
   initial
     for (int ch = 0; ch < 2; ch++) begin
@@ -646,8 +659,14 @@ module lodwar_mcs_tb;
       end
       if (command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
         bank_activity[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
-      if (command_kind[ch] == CMD_ACT)
+      if (command_kind[ch] == CMD_ACT) begin
         act_cycle[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
+        if (spacing_survey && command_cycle[ch] - previous_act[ch] == 1 &&
+            target.rank == previous_act_target[ch].rank && target.bank_group != previous_act_target[ch].bank_group)
+          acts_at_one[ch]++;
+        previous_act[ch] = command_cycle[ch];
+        previous_act_target[ch] = target;
+      end
       if (exact_timing && command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
         check_lone_command(ch, target);
       if (command_kind[ch] == CMD_RD || command_kind[ch] == CMD_WR) begin
@@ -659,6 +678,23 @@ module lodwar_mcs_tb;
         column.lost = 0;
         column_queue[ch].push_back(column);
         column_count[ch]++;
+        column_cycle[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
+
+        // only pairs that T_RTR or T_CCD_S governs count as switches, RD to WR being T_RTW's
+        if (spacing_survey) begin
+          longint spacing = command_cycle[ch] - previous_column[ch];
+          if (spacing < closest_columns[ch])
+            closest_columns[ch] = spacing;
+          if (spacing == 2 && target.rank != previous_column_target[ch].rank &&
+              (previous_column_write[ch] || !column.write))
+            rank_switches_at_two[ch]++;
+          if (spacing == 2 && target.rank == previous_column_target[ch].rank &&
+              target.bank_group != previous_column_target[ch].bank_group && previous_column_write[ch] == column.write)
+            group_switches_at_two[ch]++;
+        end
+        previous_column[ch] = command_cycle[ch];
+        previous_column_target[ch] = target;
+        previous_column_write[ch] = column.write;
         if (column.write)
           write_count[ch]++;
         if (!column.write)
@@ -1626,15 +1662,101 @@ module lodwar_mcs_tb;
 
     // short timings, where the two-cycle column spacing binds
     register_write(REG_TIMING0, {8'd12, 8'd8, 8'd4, 8'd4});
-    register_write(REG_TIMING1, {4'd0, 4'd1, 4'd2, 4'd1, 2'b0, 6'd6, 4'd2, 4'd1});
     register_write(REG_TIMING2, {8'd2, 8'd2, 8'd3, 8'd2});
     register_write(REG_TIMING3, {6'd0, 10'd30, 10'd0, 6'd4});
     register_write(REG_TIMING4, 300);
+    short_turnaround_phase(1);
+
+    // The timers load T - 2 with a floor at 0. Without the floor a setting of 0 or 1 would wrap and
+    // hold the next column command or ACT for many cycles.
+    short_turnaround_phase(0);
+  endtask
+
+  // T_RTR, T_CCD_S and T_RRD_S below two cycles, under traffic on both ranks and for lone requests
+  task automatic short_turnaround_phase(int turnaround);
+    logic [31:0] timing1 = {4'd0, 4'(turnaround), 4'd2, 4'(turnaround), 2'b0, 6'd6, 4'd2, 4'(turnaround)};
+    int pairs = 0;
+    int checked_before;
+    register_write(REG_TIMING1, timing1);
+    register_expect(REG_TIMING1, timing1, 32'hFFFF_FFFF);
+    program_stream_region(2, 4'b1001);
+
+    // traffic
+    for (int ch = 0; ch < 2; ch++) begin
+      closest_columns[ch] = 1000;
+      rank_switches_at_two[ch] = 0;
+      group_switches_at_two[ch] = 0;
+      acts_at_one[ch] = 0;
+    end
+    spacing_survey = 1;
     for (int i = 0; i < 500; i++)
       send($urandom_range(1), stream_line($urandom_range(1), $urandom_range(1), $urandom_range(3),
                                           $urandom_range(3), $urandom_range(1), $urandom_range(15)),
            ($urandom_range(3) == 0) ? 1 : 0);
     wait_drain(30000);
+    spacing_survey = 0;
+    for (int ch = 0; ch < 2; ch++) begin
+      $display("registers: turnaround %0d, ch%0d columns at least %0d apart, %0d rank and %0d bank-group switches at 2 cycles, %0d ACT pairs at 1 cycle",
+               turnaround, ch, closest_columns[ch], rank_switches_at_two[ch], group_switches_at_two[ch],
+               acts_at_one[ch]);
+      if (closest_columns[ch] < 2)
+        fail($sformatf("registers: ch%0d column commands %0d cycles apart", ch, closest_columns[ch]));
+
+      // a setting that the traffic never reached would pass unseen
+      if (rank_switches_at_two[ch] == 0 || group_switches_at_two[ch] == 0 || acts_at_one[ch] == 0)
+        fail($sformatf("registers: turnaround %0d not reached on ch%0d, %0d rank and %0d bank-group switches at 2 cycles, %0d ACT pairs at 1 cycle",
+                       turnaround, ch, rank_switches_at_two[ch], group_switches_at_two[ch], acts_at_one[ch]));
+    end
+
+    // lone requests, once every bank has closed
+    check_rows_close();
+    register_write(REG_CTRL, 0);
+    register_write(REG_IDLE_TIMEOUT, 0);
+    program_stream_region(8);
+    checked_before = exact_checked;
+    exact_timing = 1;
+    for (int ch = 0; ch < 2; ch++) begin
+      act_pair(ch, 17, 21, turnaround);
+      act_pair(ch, 1, 5, turnaround);
+      for (int delay = 0; delay < 3; delay++) begin
+        column_pair(ch, 1, 17, delay);
+        column_pair(ch, 21, 5, delay);
+        column_pair(ch, 1, 5, delay);
+        pairs += 3;
+      end
+    end
+    exact_timing = 0;
+    $display("registers: turnaround %0d, %0d read pairs on open rows and %0d commands of lone requests checked",
+             turnaround, pairs, exact_checked - checked_before);
+    register_write(REG_IDLE_TIMEOUT, 8);
+    register_write(REG_CTRL, 1);
+  endtask
+
+  // Two reads to open rows, the second offered delay cycles after the first is accepted. Each RD goes at its
+  // E6 unless the column spacing of the two banks holds the second later.
+  task automatic column_pair(int ch, int first_bank, int second_bank, int delay);
+    host_item_t first = make_request(0, bank_line(ch, first_bank, 4, 60 + delay), 0);
+    host_item_t second = make_request(0, bank_line(ch, second_bank, 4, 70 + delay), delay);
+    int spacing = timing_config.t_ccd_l;
+    longint first_expected;
+    longint second_expected;
+    if (first_bank / 16 != second_bank / 16)
+      spacing = timing_config.t_rtr;
+    else if (first_bank / 4 != second_bank / 4)
+      spacing = timing_config.t_ccd_s;
+    if (spacing < 2)
+      spacing = 2;
+    request_queue.push_back(first);
+    request_queue.push_back(second);
+    wait_drain();
+    first_expected = model.accept_cycle_of[int'(first.id)] + 7;
+    second_expected = model.accept_cycle_of[int'(second.id)] + 7;
+    if (first_expected + spacing > second_expected)
+      second_expected = first_expected + spacing;
+    if (column_cycle[ch][first_bank] != first_expected || column_cycle[ch][second_bank] != second_expected)
+      fail($sformatf("registers: ch%0d RDs to banks %0d and %0d registered at %0d and %0d, expected %0d and %0d", ch,
+                     first_bank, second_bank, column_cycle[ch][first_bank] - 1, column_cycle[ch][second_bank] - 1,
+                     first_expected - 1, second_expected - 1));
   endtask
 
   task automatic random_traffic(int count, int percent_writes);

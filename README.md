@@ -79,8 +79,7 @@ derate on that view.
   of REF into the bank-busy flags survives in control logic, since a REF
   only goes out with every bank of its rank closed.
 * The Murphi pipeline model still keeps hazard masks, while the RTL keeps a
-  pointer and a count per entry (review finding C2), and no bench run
-  programs a DRAM timing below 2 cycles (C4).
+  pointer and a count per entry (review finding C2).
 * The ECO revision has not been started.
 
 ## Using it
