@@ -1,6 +1,6 @@
-=====================================================
-r08: ready bits off the bank decode, and a first tree
-=====================================================
+===================================================
+r08: ready bits off the bank decode, and the tree
+===================================================
 
 Commits 8b2a9d6 (RTL), 2e152f2 (constraints) and dd073c0 (flow), run from an
 empty build folder with ``make groute THREADS=8``. Func mode at SS with scan
@@ -102,4 +102,48 @@ the tree alone on this placement (``-balance_levels`` changed nothing). The HB
 delay cells, which the platform's ``*xp*`` pattern bars, are freed from the
 tree on, so that hold repair has cells of 30 to 50 ps.
 
-Not run in r08: detailed routing, extraction, GDS and the full sign-off.
+Trees two to four
+=================
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - change
+     - result
+   * - 2
+     - clusters of 12 within 25 um, HB cells free, hold repair with
+       ``-max_iterations 3500``
+     - setup -238 ps to +1.7 ps. Hold from -95.3 ps and -47.7 ns to
+       -11.6 ps and -19.6 ps by about 2,900 iterations, then no gain while
+       buffers were still added (the cap counts per pass). Stopped.
+   * - 3
+     - hold repair stopped at 3% of the instances in buffers, then an HB2
+       cell at each endpoint left
+     - 4,435 hold buffers (+2.1% area), 3 endpoints left, then
+       ``insert_buffer`` crashed on a cell name of its own making
+   * - 4
+     - the HB2 cells named explicitly
+     - 3 endpoints mended in one round; setup +1.0 ps, hold +0.2 ps at
+       placement parasitics; 694 s
+
+The endpoint that repair could not mend was a scan input,
+``u_pool.read_count[110]/SI``, fed straight from
+``u_pool.g_fields[51].pointer[2]``, whose gated clock arrived 68 ps earlier
+(-30.9 ps before repair). One HB2 cell at the pin adds 54 ps at SS.
+
+``scripts/report_port_clocks.tcl`` on the tree of r08, slow corner, placement
+parasitics (insertion delay in ps):
+
+.. code-block:: text
+
+   interface registers      min     mean      max   spread
+   host        360    423.5    437.0    465.2     41.7
+   dfi0         25    418.8    428.6    438.0     19.3
+   dfi1         25    427.1    430.3    438.0     10.9
+   dp0         320    423.4    440.9    465.5     42.1
+   dp1         319    422.1    431.9    496.6     74.5
+   reg          82    110.4    114.6    117.5      7.1
+   mclk      16790    368.2    422.8    496.6    128.3
+
+Global routing of this tree follows in the same run.

@@ -53,7 +53,7 @@ proc port_register {bterm} {
       if {[regexp {^TIE(HI|LO)} $master]} {
         return "constant"
       }
-      if {![regexp {^(BUF|INV)} $master]} {
+      if {![regexp {^(BUF|INV|HB[0-9])} $master]} {
         return "logic [$inst getName] ($master)"
       }
       foreach other [$inst getITerms] {
