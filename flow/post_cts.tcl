@@ -68,7 +68,7 @@ estimate_parasitics -placement
 # Setup and hold repair. Hold buffers land mostly on the port inputs, the SRAM inputs in the
 # pin channels and the pools' gated fields.
 source [file join [file dirname [info script]] repair.tcl]
-lodwar_repair placement
+lodwar_repair placement $::env(HOLD_SLACK_MARGIN) 3
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] repair.tcl]
 estimate_parasitics -global_routing
 repair_design_helper
-lodwar_repair global_routing
+lodwar_repair global_routing 5 1
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt

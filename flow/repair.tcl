@@ -1,12 +1,14 @@
 # Setup and hold repair after the tree and after global routing.
 # On the first trees of this block, hold repair fixed nearly every endpoint within about 3,200
 # buffers (2.3% of the instances), then stalled on a scan input and went on adding buffers
-# without gain. Hold repair therefore stops at 3% of the instances in buffers, and each endpoint
-# that it leaves gets delay cells at its own pin, one more in each round. The argument names the
+# without gain, about one an iteration. Hold repair therefore stops at a share of the instances
+# in buffers (buffer_percent), and each endpoint that it leaves below zero gets delay cells at
+# its own pin, one more in each round. After global routing the same stall began at +6.8 ps,
+# short of the 15 ps margin, so that round aims at a smaller margin and a smaller share.
 # parasitics: placement after the tree, global_routing after global routing.
-proc lodwar_repair {parasitics} {
+proc lodwar_repair {parasitics hold_margin buffer_percent} {
   repair_timing_helper -setup
-  if {[catch {repair_timing_helper -hold -max_buffer_percent 3} message]} {
+  if {[catch {repair_timing_helper -hold -hold_margin $hold_margin -max_buffer_percent $buffer_percent} message]} {
     puts "Repair: hold repair stopped: $message"
   }
 
