@@ -90,11 +90,12 @@ uncertainty and 5% derate; hold is at FF.
      - 17,704
    * - r08
      - 8b2a9d6, dd073c0
-     - placement; first tree stopped in hold repair
-     - +7.9 placed (-21.1 before setup repair)
-     - 0 placed
-     - -90.5 at SS after the tree, before repair
-     - 0 (global route of the placement)
+     - global route; stopped in its hold repair
+     - +7.9 placed (-21.1 before setup repair); +1.0 after the tree; -239.2
+       at global route before repair, +0.02 after
+     - 0 placed and after repair
+     - -90.5 at SS after the tree before repair, +0.2 after
+     - 0 (placement and after the tree)
      - not run
      - 138,581
      - 17,933

@@ -146,4 +146,18 @@ parasitics (insertion delay in ps):
    reg          82    110.4    114.6    117.5      7.1
    mclk      16790    368.2    422.8    496.6    128.3
 
-Global routing of this tree follows in the same run.
+Global routing of the fourth tree finished with no overflow (40.6% of the
+resources, 52.7% on M2 and 50.6% on M3, 11 minutes). On global-route
+parasitics setup read -239.2 ps at 1,209 endpoints (``u_mode.column_hold``
+and the pick's DFI address), against +1.0 ps on placement parasitics, and the
+repair brought it to +0.02 ps in 802 s. Hold repair then stalled at +6.8 ps,
+short of its 15 ps margin, adding about one buffer an iteration, and the run
+was stopped there. The global-route round now aims at 5 ps within 1% of the
+instances in buffers.
+
+Two faults of the tree's SRAM join showed up in r08. Two macros' four clock
+pins landed on one leaf (``clknet_leaf_832``), whose 12 registers, all
+``dp1`` port registers, were clocked up to 74 ps after the mean, and the join
+could take a clock-gated leaf, as it had in an earlier trial. A leaf now
+qualifies only when buffers alone lead back to the mclk pin, and each takes at
+most one macro. Run r09 repeats the tree from r08's placement with both fixes.
