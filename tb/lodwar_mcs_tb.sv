@@ -572,6 +572,24 @@ module lodwar_mcs_tb;
   longint  act_cycle [2][BANKS];
   longint  column_cycle [2][BANKS];
 
+  // Refresh hold, counted from each rank's start-up PRE all
+  typedef struct {
+    longint cycle;
+    int     kind;
+    logic   rank;
+  } issued_t;
+
+  // The counter loads from the DFI output register a cycle after the PRE all, and refresh is decided a
+  // cycle ahead, so the hold starts two cycles after a whole number of T_REFI from the start-up PRE all
+  localparam int REFRESH_DUE_DELAY = 2;
+  bit      hold_check = 0;
+  longint  startup_prea [2][RANKS];
+  longint  refresh_due [2][RANKS];
+  bit      refresh_started [2][RANKS];
+  longint  last_pool_command [2][RANKS];
+  int      hold_exact [2][RANKS];
+  issued_t recent_commands [2][$];
+
   // Spacing survey of column commands and ACTs
   bit            spacing_survey = 0;
   longint        previous_column [2];
@@ -589,8 +607,14 @@ module lodwar_mcs_tb;
       command_count[ch] = 0;
       column_count[ch] = 0;
       write_count[ch] = 0;
-      for (int r = 0; r < RANKS; r++)
+      for (int r = 0; r < RANKS; r++) begin
         ref_count[ch][r] = 0;
+        startup_prea[ch][r] = -1;
+        refresh_due[ch][r] = -1;
+        refresh_started[ch][r] = 0;
+        last_pool_command[ch][r] = -1;
+        hold_exact[ch][r] = 0;
+      end
       for (int b = 0; b < BANKS; b++) begin
         bank_activity[ch][b] = 0;
         idle_reported[ch][b] = 0;
@@ -630,6 +654,76 @@ module lodwar_mcs_tb;
     end
   endfunction
 
+  // First cycle from the given one that a refresh or idle-close command of the other rank leaves free.
+  // Such a command is decided a cycle ahead, so it also takes the cycle after its own.
+  function automatic longint first_free_slot(int ch, logic rank, longint from);
+    longint slot = from;
+    bit taken;
+    do begin
+      taken = 0;
+      foreach (recent_commands[ch][i])
+        if ((recent_commands[ch][i].cycle == slot || recent_commands[ch][i].cycle == slot - 1) &&
+            recent_commands[ch][i].rank != rank && recent_commands[ch][i].kind inside {CMD_PRE, CMD_PREA, CMD_REF})
+          taken = 1;
+      if (taken)
+        slot++;
+    end while (taken);
+    return slot;
+  endfunction
+
+  // From the due point until the REF, the rank gets no pool command, its PRE all goes as soon as the
+  // bank rules allow and the REF T_RP later. The monitor holds the rank for T_RFC after the REF.
+  function automatic void refresh_hold_step(int ch, int kind, logic rank, longint t, longint earliest);
+    longint due = refresh_due[ch][rank];
+    longint expected;
+    longint slot;
+    if (kind == CMD_PREA && startup_prea[ch][rank] < 0)
+      startup_prea[ch][rank] = t;
+    recent_commands[ch].push_back('{t, kind, rank});
+    if (recent_commands[ch].size() > 32)
+      void'(recent_commands[ch].pop_front());
+    if (!hold_check || due < 0)
+      return;
+
+    case (kind)
+      CMD_ACT, CMD_PRE, CMD_RD, CMD_WR: begin
+        if (t >= due)
+          fail($sformatf("cycle %0d ch%0d: %s to rank %0d while its refresh is pending (due at %0d)", t, ch,
+                         command_name(kind), rank, due));
+        last_pool_command[ch][rank] = t;
+      end
+
+      CMD_PREA, CMD_REF: begin
+        if (t < due) begin
+          fail($sformatf("cycle %0d ch%0d: %s to rank %0d before its refresh is due at %0d", t, ch, command_name(kind),
+                         rank, due));
+          return;
+        end
+        expected = earliest;
+        if (kind == CMD_PREA || !refresh_started[ch][rank])
+          expected = (earliest > due) ? earliest : due;
+        slot = first_free_slot(ch, rank, expected);
+        if (kind == CMD_PREA && expected > due)
+          hold_exact[ch][rank]++;
+
+        // a side command is decided a cycle ahead from registered timer flags, so it may take one cycle more
+        if (t > slot + 1)
+          fail($sformatf("cycle %0d ch%0d: %s of rank %0d registered at %0d, the rules allow it from %0d (due at %0d)",
+                         t, ch, command_name(kind), rank, t - 1, slot - 1, due));
+        if (kind == CMD_PREA || !refresh_started[ch][rank])
+          $display("drain_refresh: ch%0d rank %0d due at %0d, last pool command at %0d, %s at %0d, rules allow %0d",
+                   ch, rank, due, last_pool_command[ch][rank], command_name(kind), t, earliest);
+        refresh_started[ch][rank] = 1;
+        if (kind == CMD_REF) begin
+          refresh_due[ch][rank] += longint'(timing_config.t_refi);
+          refresh_started[ch][rank] = 0;
+        end
+      end
+
+      default: ;
+    endcase
+  endfunction
+
   function automatic void scoreboard_step(int ch, longint e);
     tag_t tag = sampled_tag(ch);
     int tag_slot = -1;
@@ -667,6 +761,7 @@ module lodwar_mcs_tb;
         previous_act[ch] = command_cycle[ch];
         previous_act_target[ch] = target;
       end
+      refresh_hold_step(ch, command_kind[ch], command_rank[ch], command_cycle[ch], command_earliest[ch]);
       if (exact_timing && command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
         check_lone_command(ch, target);
       if (command_kind[ch] == CMD_RD || command_kind[ch] == CMD_WR) begin
@@ -1171,8 +1266,57 @@ module lodwar_mcs_tb;
     register_write(REG_TIMING0, 32'h251A_0B0B);
     register_write(REG_TIMING2, 32'h0606_100C);
     register_write(REG_TIMING3, 32'h0118_0016);
-    register_write(REG_CTRL, 1);
     $display("latency: %0d commands of lone requests checked for exact timing", exact_checked - checked_before);
+
+    // four-activate window on every rank, from closed banks
+    register_write(REG_IDLE_TIMEOUT, 1);
+    check_rows_close();
+    register_write(REG_IDLE_TIMEOUT, 0);
+    register_write(REG_TIMING1, {4'd0, 4'd3, 4'd4, 4'd2, 2'b0, 6'd16, 4'd2, 4'd2});
+    for (int ch = 0; ch < 2; ch++)
+      for (int rank = 0; rank < RANKS; rank++)
+        activate_burst(ch, rank);
+    register_write(REG_TIMING1, 32'h0342_1142);
+    register_write(REG_CTRL, 1);
+  endtask
+
+  // Six reads to closed banks of one rank over all four bank groups, accepted on consecutive edges. With
+  // T_RRD at 2 and T_FAW at 16 the fifth ACT waits for the window and nothing else, and the RDs fall in the
+  // odd cycles after the ACTs, so every ACT goes in the first cycle its own rules allow.
+  task automatic activate_burst(int ch, int rank);
+    host_item_t burst [6];
+    int banks [6];
+    longint acts [6];
+    longint expected;
+    longint rrd_bound;
+    for (int i = 0; i < 6; i++) begin
+      banks[i] = 16 * rank + 4 * (i % 4) + i / 4;
+      burst[i] = make_request(0, bank_line(ch, banks[i], 6, 80 + i), 0);
+      request_queue.push_back(burst[i]);
+    end
+    wait_drain();
+
+    for (int i = 0; i < 6; i++) begin
+      acts[i] = act_cycle[ch][banks[i]];
+      expected = model.accept_cycle_of[int'(burst[i].id)] + 7;
+      rrd_bound = expected;
+      if (i > 0 && acts[i - 1] + timing_config.t_rrd_s > rrd_bound)
+        rrd_bound = acts[i - 1] + timing_config.t_rrd_s;
+      expected = rrd_bound;
+      if (i >= 4 && acts[i - 4] + timing_config.t_faw > expected)
+        expected = acts[i - 4] + timing_config.t_faw;
+
+      // a window that never binds would let a two-ACT window pass
+      if (i == 4 && expected <= rrd_bound)
+        fail($sformatf("latency: ch%0d rank %0d fifth ACT not held by T_FAW (E6 or T_RRD allow %0d)", ch, rank,
+                       rrd_bound - 1));
+      if (acts[i] != expected)
+        fail($sformatf("latency: ch%0d rank %0d ACT %0d of the burst (bank %0d) registered at %0d, expected %0d", ch,
+                       rank, i + 1, banks[i], acts[i] - 1, expected - 1));
+    end
+    $display("latency: ch%0d rank %0d burst ACTs at %0d %0d %0d %0d %0d %0d, T_RRD %0d, T_FAW %0d", ch, rank,
+             acts[0] - 1, acts[1] - 1, acts[2] - 1, acts[3] - 1, acts[4] - 1, acts[5] - 1, timing_config.t_rrd_s,
+             timing_config.t_faw);
   endtask
 
   task automatic run_same_line();
@@ -1413,8 +1557,9 @@ module lodwar_mcs_tb;
     int writes_at_high = 0;
     bit drained = 0;
     int refs_before [2][RANKS];
-    bring_up();
+    bring_up(0);
     program_stream_region(2);
+    refresh_hold_phase();
 
     // write drain marks under a read stream
     register_write(REG_AGE_CAP, 0);
@@ -1489,6 +1634,51 @@ module lodwar_mcs_tb;
         for (int i = 0; i < 450; i++)
           send(0, stream_line(ch, r, i % 4, i % 3, 0, (i / 4) % 128), $urandom_range(2));
     wait_drain(30000);
+    register_write(REG_TIMING4, 6240);
+    register_write(REG_TIMING3, 32'h0118_0016);
+  endtask
+
+  // Row-hit writes, then row-hit reads, to one rank of each channel across that rank's refresh due point.
+  // The counters take T_REFI at their start-up PRE all, so it is programmed before training ends.
+  task automatic refresh_hold_phase();
+    int interval = 600;
+    longint due;
+    register_write(REG_TIMING3, {6'd0, 10'd100, 10'd0, 6'd22});
+    register_write(REG_TIMING4, interval);
+    dfi_init_complete = 2'b11;
+    wait_cycles(RESET_T_RFC);
+    for (int ch = 0; ch < 2; ch++)
+      for (int r = 0; r < RANKS; r++) begin
+        if (startup_prea[ch][r] < 0)
+          fail($sformatf("drain_refresh: ch%0d rank %0d has no start-up PRE all", ch, r));
+        refresh_due[ch][r] = startup_prea[ch][r] + interval + REFRESH_DUE_DELAY;
+        hold_exact[ch][r] = 0;
+      end
+    $display("drain_refresh: start-up PRE alls at %0d and %0d on ch0, %0d and %0d on ch1, T_REFI %0d",
+             startup_prea[0][0], startup_prea[0][1], startup_prea[1][0], startup_prea[1][1], interval);
+    hold_check = 1;
+
+    for (int step = 0; step < 4; step++) begin
+      bit write = step < 2;
+      int rank = step % 2;
+      int count = write ? 70 : 130;
+      due = startup_prea[0][rank] + (step + 1) * interval;
+      while (cycle < due - 130)
+        @(posedge mclk);
+      for (int i = 0; i < count; i++) begin
+        send(write, stream_line(0, rank, i % 4, 0, 0, (i / 4) % 128));
+        send(write, stream_line(1, 1 - rank, i % 4, 0, 0, (i / 4) % 128));
+      end
+      wait_drain(3000);
+      for (int ch = 0; ch < 2; ch++) begin
+        int target = (ch == 0) ? rank : 1 - rank;
+        if (hold_exact[ch][target] == 0)
+          fail($sformatf("drain_refresh: ch%0d rank %0d refresh under row-hit %s never met a bank rule", ch, target,
+                         write ? "writes" : "reads"));
+        hold_exact[ch][target] = 0;
+      end
+    end
+    hold_check = 0;
     register_write(REG_TIMING4, 6240);
     register_write(REG_TIMING3, 32'h0118_0016);
   endtask
