@@ -296,12 +296,15 @@ Refresh, the start-up precharge and idle closes are decided a cycle ahead and
 take their cycle from the pools. Each rank has a refresh counter of ``T_REFI``
 cycles, enabled by ``CTRL.REFRESH_ENABLE``, which starts at the rank's start-up
 PRE all. The two counters run in step, apart from the three cycles between
-the ranks' start-up PRE alls, and rank 0 goes first when both are due. While
-a rank's refresh is pending, all pool commands to that rank (ACT, PRE, RD and
-WR) are held. Its open banks are closed by one PRE with A10 high as
-soon as T_RAS, T_RTP and T_WR of the commands already issued allow, REF follows
-once T_RP has passed, and the rank gets nothing for T_RFC. Refresh is never
-postponed for more traffic.
+the ranks' start-up PRE alls, and rank 0 goes first when both are due. With
+the start-up PRE all of a rank registered in the DFI output register at edge P,
+its refresh falls due at P + k x T_REFI. While a rank's refresh is pending, all
+pool commands to that rank (ACT, PRE, RD and WR) are held, from the edge two
+after the due point, since the ready bits are registered a cycle ahead. Its
+open banks are closed by one PRE with A10 high one cycle after T_RAS, T_RTP and
+T_WR of the commands already issued allow, because the side command is chosen
+a cycle ahead, REF follows one cycle after T_RP has passed, and the rank gets
+nothing for T_RFC. Refresh is never postponed for more traffic.
 
 A bank whose row has seen no command and no pending request for
 ``IDLE_TIMEOUT`` units of 16 cycles is precharged (0 disables this). The units
