@@ -32,6 +32,7 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
 GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl
+FIX_FILES = flow/fix_timing.tcl flow/parasitics.tcl $(FLOW_SDC)
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
 # counts for synthesis, so a new one restarts the flow rather than being missed.
@@ -88,10 +89,11 @@ PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
 CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_REPAIR))
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
-FINAL_KEY = $(call stage_key,route,,$(FINAL_SETTINGS))
+FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR))
+FINAL_KEY = $(call stage_key,fix,,$(FINAL_SETTINGS))
 
-.PHONY: synth floorplan place cts groute route final flow-status flow-clean
-.PHONY: synth-run floorplan-run place-run cts-run groute-run route-run final-run
+.PHONY: synth floorplan place cts groute route fix final flow-status flow-clean
+.PHONY: synth-run floorplan-run place-run cts-run groute-run route-run fix-run final-run
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/synth.odb,$(SYNTH_KEY))
@@ -111,13 +113,16 @@ groute: cts
 route: groute
 	$(call flow_stage,route,$(FLOW_BUILD)/routed.odb,$(ROUTE_KEY))
 
-final: route
+fix: route
+	$(call flow_stage,fix,$(FLOW_BUILD)/fixed.odb,$(FIX_KEY))
+
+final: fix
 	$(call flow_stage,final,$(FLOW_BUILD)/final.odb,$(FINAL_KEY))
 
 # Each stage's key now against the one it was built with, without running anything
 flow-status:
 	@set -o pipefail; \
-	for stage in synth floorplan place cts groute route final; do \
+	for stage in synth floorplan place cts groute route fix final; do \
 	  [ -f $(FLOW_BUILD)/$$stage.stamp ] || { echo "$$stage: not built"; break; }; \
 	  case $$stage in \
 	    synth) key=$$($(SYNTH_KEY)) ;; \
@@ -126,6 +131,7 @@ flow-status:
 	    cts) key=$$($(CTS_KEY)) ;; \
 	    groute) key=$$($(GROUTE_KEY)) ;; \
 	    route) key=$$($(ROUTE_KEY)) ;; \
+	    fix) key=$$($(FIX_KEY)) ;; \
 	    final) key=$$($(FINAL_KEY)) ;; \
 	  esac; \
 	  if [ "$$key" = "$$(cat $(FLOW_BUILD)/$$stage.stamp)" ]; then \
@@ -195,9 +201,19 @@ route-run:
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
+# Timing ECO on the routed database, on extracted parasitics
+FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
+fix-run:
+	mkdir -p $(FLOW_REPORTS)
+	rm -f $(FLOW_BUILD)/fixed.odb
+	set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/routed.odb FIX_DB_OUT=$(FLOW_BUILD)/fixed.odb FIX_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix.log
+
 final-run:
 	$(ORFS_REPAIR) clean_finish
-	cp $(FLOW_BUILD)/routed.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/fixed.odb $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/routed.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS_REPAIR) do-finish
 	$(ORFS_REPAIR) do-gds

@@ -1,4 +1,5 @@
-# Layout picture of a flow database: PICTURE_DB=X.odb PICTURE_PNG=Y.png openroad -exit -no_init THIS
+# Layout picture of a flow database: PICTURE_DB=X.odb PICTURE_PNG=Y.png openroad -exit -no_init THIS,
+# or sourced with PICTURE_DB=current in a session that holds the database
 
 set database [expr {[info exists ::env(PICTURE_DB)] ? $::env(PICTURE_DB) : "build/flow/placed.odb"}]
 set picture [expr {[info exists ::env(PICTURE_PNG)] ? $::env(PICTURE_PNG) : "runs/placed.png"}]
@@ -14,11 +15,14 @@ switch $heatmap {
   }
 }
 
-if {![file exists $database]} {
-  puts "FAIL missing database $database"
-  exit 1
+# PICTURE_DB=current draws the database already loaded, as a flow hook does
+if {$database ne "current"} {
+  if {![file exists $database]} {
+    puts "FAIL missing database $database"
+    exit 1
+  }
+  read_db $database
 }
-read_db $database
 file delete -force $picture
 
 # save_image draws only from inside the GUI's own event loop, which runs offscreen without a display
