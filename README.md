@@ -45,7 +45,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,581 synthesized cells at READ_POOL_DEPTH 24 | r08, 8b2a9d6 |
-| mutants | 85% of 30, 70% of 20 in control logic | 90% and 90% | signoff mutants, 8f04b67 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 (90%) | signoff mutants, a006c9a |
 | coverage | 90% of lines and branches | passes; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 8b2a9d6 |
 | sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached placement | none |
 
@@ -72,12 +72,15 @@ derate on that view.
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
 * CI takes about 40 minutes (the flow to placement alone is 25 minutes on 8
   threads in r08), against an aim of 20.
-* Three mutants survive: an over-age bit of one write entry (needs 29 writes
-  in one pool with a forced bank), which forcing write is oldest (the write
-  order it changes is free in the interface), and the reset-synchronizer
-  bypass in test mode (no function is specified in scan mode). The broadcast
-  of REF into the bank-busy flags survives in control logic, since a REF
-  only goes out with every bank of its rank closed.
+* Four mutants survive in the draw of a006c9a: the rank gate of channel 0's
+  rank-0 write column commands (a row-hit WR let through while the rank's
+  refresh is pending, which the bench's refresh-hold check does not reach), one
+  bit of the age order among forcing writes (an order the interface leaves
+  free), an over-age bit of one write entry (needs 29 writes in one pool with
+  a forced bank), and the reset-synchronizer bypass in test mode (no function
+  is specified in scan mode). In control logic the cfg_clk reset bypass and the
+  broadcast of REF into the bank-busy flags survive; a REF only goes out with
+  every bank of its rank closed.
 * The Murphi pipeline model still keeps hazard masks, while the RTL keeps a
   pointer and a count per entry (review finding C2).
 * The ECO revision has not been started.
@@ -94,7 +97,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make synth floorplan place cts groute route final` | the physical flow, one database per stage under `build/flow` |
+| `make synth floorplan place cts groute route fix final` | the physical flow, one database per stage under `build/flow`; `fix` is the timing ECO on the routed database |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
