@@ -273,6 +273,12 @@ scan-shift:
 scan-shift-fault:
 	tests/cases/scan_fault.sh $(SCAN_DB) $(BUILD)/scan_fault
 
+# Global-route usage map by tiles, from the route guides of the global-route database
+.PHONY: congestion
+congestion:
+	set -o pipefail; DB=$(FLOW_BUILD)/grouted.odb openroad -exit -no_init scripts/report_congestion.tcl \
+	  | sed -n '/^Global-route usage/,$$p' | tee $(FLOW_BUILD)/congestion_map.txt
+
 # Clock insertion delay at the port registers, at each corner, on the routed database
 .PHONY: port-clocks
 port-clocks:
