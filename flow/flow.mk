@@ -90,7 +90,11 @@ CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_R
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR))
-FINAL_KEY = $(call stage_key,fix,,$(FINAL_SETTINGS))
+# FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO
+FIX_TIMING ?= 1
+FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),fix,route)
+FINAL_DB_IN = $(if $(filter 1,$(FIX_TIMING)),fixed.odb,routed.odb)
+FINAL_KEY = $(call stage_key,$(FINAL_FROM),,$(FINAL_SETTINGS))
 
 .PHONY: synth floorplan place cts groute route fix final flow-status flow-clean
 .PHONY: synth-run floorplan-run place-run cts-run groute-run route-run fix-run final-run
@@ -116,7 +120,7 @@ route: groute
 fix: route
 	$(call flow_stage,fix,$(FLOW_BUILD)/fixed.odb,$(FIX_KEY))
 
-final: fix
+final: $(FINAL_FROM)
 	$(call flow_stage,final,$(FLOW_BUILD)/final.odb,$(FINAL_KEY))
 
 # Each stage's key now against the one it was built with, without running anything
@@ -213,7 +217,7 @@ fix-run:
 
 final-run:
 	$(ORFS_REPAIR) clean_finish
-	cp $(FLOW_BUILD)/fixed.odb $(FLOW_RESULTS)/5_route.odb
+	cp $(FLOW_BUILD)/$(FINAL_DB_IN) $(FLOW_RESULTS)/5_route.odb
 	cp $(FLOW_BUILD)/routed.sdc $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS_REPAIR) do-finish
 	$(ORFS_REPAIR) do-gds
