@@ -99,3 +99,15 @@ uncertainty and 5% derate; hold is at FF.
      - not run
      - 138,581
      - 17,933
+   * - r09
+     - 0dfc09a, 441dccf
+     - detailed routing, stopped at 70% of its first iteration
+     - +1.0 after the tree; at global route 0 after repair, -108.8 once the
+       repair's nets were routed
+     - -0.74 at global route
+     - +0.2 after the tree, +5.0 at global route
+     - 0 (after the tree); macro region's busiest tile 74%
+     - 42,733 open in the first iteration of detailed routing
+     - 138,581
+     - not measured
+

@@ -77,5 +77,32 @@ layer, against 94% in the logic area, where M3 peaks in most tiles.
    highest tile 94%, highest in the macro region 74%; 1176220 guides
    layer that peaks in each tile: M4 118 M5 14 M2 35 M3 243 M6 40
 
-Detailed routing was started on this database, and these misses are left to
-the timing ECO stage on the routed database (``make fix``).
+Detailed routing was started on this database, and these misses were left to
+the timing ECO stage on the routed database (``make fix``). The flow now
+repairs in two rounds after global routing, the second on the routes of the
+first.
+
+Detailed routing, stopped
+=========================
+
+Detailed routing ran at 12 threads. Pin access took about 6 minutes, and the
+first iteration was still at 70% after 50 minutes, with 42,733 violations
+open and the router's resident size at 44.6 GB of the machine's 47 GB:
+
+.. code-block:: text
+
+    Completing 30% with 21940 violations.
+    elapsed time = 00:10:52, memory = 32166.11 (MB).
+    Completing 60% with 42733 violations.
+    elapsed time = 00:31:12, memory = 37246.75 (MB).
+    Completing 70% with 42733 violations.
+    elapsed time = 00:49:55, memory = 39313.84 (MB).
+
+It was stopped there, because it could not finish before this round of work
+had to end, and the memory left no room for anything else. Detailed routing of
+the block needs fewer threads (the router's memory grows with them) and, at
+about 50% use of M2 and M3 in global routing, probably more room for pin
+access than the stock 0.25 adjustment leaves. Neither has been tried.
+
+Not run in r09: the rest of detailed routing, the timing ECO, fill, GDS, the
+hand-off views, the scan shift on the final netlist and the full sign-off.
