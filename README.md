@@ -12,10 +12,11 @@ the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
 The design is **not signed off**. The RTL is at full size, every bench run
 passes, the mutant and coverage bars are met, and the block meets the 1.25 ns
-period at SS after placement on its designed floorplan. It has not yet been
-through a complete clock tree, routing or a full `signoff run`, and its cell
-count is well over the plan. Every open item stands in `signoff/pending` and
-in the table below.
+period at SS after placement and after its clock tree on its designed
+floorplan, and routes globally with no overflow. Detailed routing has not yet
+been completed (r09 was stopped in its first iteration), so there is no GDS and
+no full `signoff run`, and the cell count is well over the plan. Every open
+item stands in `signoff/pending` and in the table below.
 
 ![Placed layout, run r08](runs/placed_r08.png)
 
@@ -32,6 +33,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +7.9 ps, TNS 0 (-21.1 ps before the placement's setup repair); the trial target was -62 ps | r08, dd073c0 |
+| mclk after the tree | the same, propagated clock | +1.0 ps setup, +0.2 ps hold on placement parasitics; on global-route parasitics -239 ps before repair, 0 after it, -108.8 ps once the repair's own nets were routed | r09, 441dccf |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -39,7 +41,8 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.1% at floorplan, 49.8% placed | r08, dd073c0 |
-| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route of the placement on M2 to M7 with no overflow | r08, dd073c0 |
+| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 40.6% of the resources | r09, 441dccf |
+| macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 74%, of the logic area 94% (`make congestion`) | r09, 441dccf |
 | Vt mix | SLVT at most 25% of cells | 7.3% SLVT; flops, clock gates and tree in LVT | r08, dd073c0 |
 | static IR drop | 2.5% per rail | not run: no routed database yet | none |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
@@ -47,7 +50,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,581 synthesized cells at READ_POOL_DEPTH 24 | r08, 8b2a9d6 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 (90%) | signoff mutants, a006c9a |
 | coverage | 90% of lines and branches | passes; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 8b2a9d6 |
-| sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached placement | none |
+| sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached global routing; early sign-off ends PARTIAL with sdc open (the `scan_en` shift bound) | r08, 2cfc667 |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -62,10 +65,19 @@ derate on that view.
   sign-off size check allows. The pools' full-line compares, the per-entry
   lookups of per-bank timing and the age order are the floor of the logic, and
   each flop brings an inverter, since the kit's scan flops have only QN.
-* The first clock tree (r08) met setup after repair but failed hold at 7,693
-  endpoints at SS, and the repair stalled. The tree's clusters were made
-  smaller and the HB delay cells freed for hold repair; that tree, routing,
-  GDS, IR drop, the hand-off views and a full `signoff run` are still to come.
+* Detailed routing has not been completed. In r09 its first iteration was at
+  70% after 50 minutes at 12 threads, with 42,733 violations open and 44.6 GB
+  resident, and it was stopped. It needs fewer threads and probably more
+  room for pin access on M2 and M3. The timing ECO stage on the routed
+  database (`make fix`), GDS, IR drop, the hand-off views and a full
+  `signoff run` have not been run, and `flow/fix_timing.tcl` has run only up to
+  its first extraction.
+* Setup on global-route parasitics read -108.8 ps once the repair's own nets
+  were routed (r09); the flow now repairs in two rounds there, which has not
+  been run yet.
+* The hold repair after the tree needs about 4,400 buffers (3% of the
+  instances), since the tree's arrivals at SS spread over 80 ps or more and the
+  5% derate adds about 40 ps between branches.
 * The shift-mode bound on `scan_en` (one 10 ns shift period) breaks the
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
@@ -102,6 +114,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
 | `make port-clocks` | clock insertion delay at each interface's port registers |
+| `make congestion` | the global router's usage by tiles of 10 um, from the route guides |
 | `make xcheck` | the four-state simulation: no control output unknown after reset |
 | `make signoff` | everything from a clean checkout to GDS, then `signoff run` |
 
