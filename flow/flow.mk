@@ -197,11 +197,14 @@ groute-run:
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grouted.sdc
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grouted.odb
 
+# Detailed routing at 12 threads reached 44.6 GB of the machine's 47 in r09 before its first
+# iteration was done, and the router's memory grows with its threads
+ROUTE_THREADS ?= 6
 route-run:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
 	cp $(FLOW_BUILD)/grouted.odb $(FLOW_RESULTS)/5_1_grt.odb
 	cp $(FLOW_BUILD)/grouted.sdc $(FLOW_RESULTS)/5_1_grt.sdc
-	$(ORFS_REPAIR) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS_REPAIR) NUM_CORES=$(ROUTE_THREADS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
@@ -213,7 +216,7 @@ fix-run:
 	set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/routed.odb FIX_DB_OUT=$(FLOW_BUILD)/fixed.odb FIX_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_init -threads $(NUM_CORES) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix.log
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix.log
 
 final-run:
 	$(ORFS_REPAIR) clean_finish

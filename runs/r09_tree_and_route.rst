@@ -102,7 +102,9 @@ It was stopped there, because it could not finish before this round of work
 had to end, and the memory left no room for anything else. Detailed routing of
 the block needs fewer threads (the router's memory grows with them) and, at
 about 50% use of M2 and M3 in global routing, probably more room for pin
-access than the stock 0.25 adjustment leaves. Neither has been tried.
+access than the stock 0.25 adjustment leaves. The flow now routes at 6
+threads unless ``ROUTE_THREADS`` says otherwise; neither change has been
+tried.
 
 Not run in r09: the rest of detailed routing, the timing ECO, fill, GDS, the
 hand-off views, the scan shift on the final netlist and the full sign-off.
