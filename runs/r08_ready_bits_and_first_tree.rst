@@ -48,7 +48,7 @@ setup once after ``repair_design`` at placement (``flow/post_resize.tcl``).
      - -103.5 ps, -4.90 ns
      - +7.9 ps, 0
    * - worst port budget slack
-     - 424 ps
+     - 432 ps
      - 424 ps (``host_wd_ready``)
    * - synthesis, floorplan, placement
      - 569 s, 192 s, 1,250 s
