@@ -395,9 +395,14 @@ without timing repair, the first RTL form with the timers in the loop was
 the reworked channel it met 1.25 ns with 5.9 ps to spare after repair, at a
 read pool of 32 (run r05). The worst path is still this loop, from the ACT
 broadcast to the picked entry and from the broadcast bank to the DFI address.
-That trial had no scan swap, clock tree or hold repair, so the placement of
-the full block decides whether the loop holds. SLVT may be used on the loop
-within the cell limit below.
+That trial had no scan swap, clock tree or hold repair. In the full block the
+ready bits first missed by 75 to 104 ps (runs r06 and r07), until they stopped
+going through the timers' bank decode. The full block then met the period
+after placement with scan flops, clock gates and the derates (+7.9 ps, run
+r08) and after the clock tree (+1.0 ps, r09). On global-route parasitics the
+same loop read -239 ps before repair, so the wires of the 56-entry fan-outs,
+not the logic depth, now set the margin. SLVT may be used on the loop within
+the cell limit below.
 
 
 Bandwidth
