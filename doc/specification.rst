@@ -400,8 +400,9 @@ ready bits first missed by 75 to 104 ps (runs r06 and r07), until they stopped
 going through the timers' bank decode. The full block then met the period
 after placement with scan flops, clock gates and the derates (+7.9 ps, run
 r08) and after the clock tree (+1.0 ps, r09). On global-route parasitics the
-same loop read -239 ps before repair, so the wires of the 56-entry fan-outs,
-not the logic depth, now set the margin. SLVT may be used on the loop within
+loop's endpoints (the ready bits, the DFI address and the mode's column hold)
+read up to -239 ps before repair, so the wires of the fan-outs to all 56
+entries, more than the logic depth, now set the margin. SLVT may be used on the loop within
 the cell limit below.
 
 
