@@ -82,8 +82,9 @@ derate on that view.
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
-* CI takes about 40 minutes (the flow to placement alone is 25 minutes on 8
-  threads in r08), against an aim of 20.
+* CI takes about 47 minutes from an empty build folder (the flow to
+  placement is 38 minutes of it, on 8 threads beside the function sign-off),
+  against an aim of 20.
 * Four mutants survive in the draw of a006c9a: the rank gate of channel 0's
   rank-0 write column commands (a row-hit WR let through while the rank's
   refresh is pending, which the bench's refresh-hold check does not reach), one
