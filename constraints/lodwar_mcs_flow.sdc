@@ -29,8 +29,10 @@ set_input_delay {*}$at_cfg_clk -min 0 -add_delay $test_inputs
 # sign-off times them in mode shift. Here they would be timed against 1.25 ns, or against the
 # one-period bound between the clocks when launched by cfg_clk, and steer the timing-driven
 # placer and the repair toward the scan-enable tree. Their paths into mclk registers get eight
-# mclk periods instead, and hold stays on the launch edge.
+# mclk periods instead, and hold stays on the launch edge. The same holds for their paths into
+# cfg_clk registers, which the one-period bound between the clocks would otherwise catch.
 set_max_delay [expr {8 * $mclk_period}] -ignore_clock_latency -from $test_inputs -to [get_clocks mclk]
+set_max_delay [expr {8 * $mclk_period}] -ignore_clock_latency -from $test_inputs -to [get_clocks cfg_clk]
 
 # Asynchronous inputs.
 # Both resets are asserted asynchronously and released through their own synchronizers,

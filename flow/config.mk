@@ -70,8 +70,12 @@ export MACRO_ROWS_HALO_Y = 1.0
 export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/post_pdn.tcl
 
-# Placement
-export PLACE_DENSITY = 0.62
+# Placement.
+# At a density of 0.62 the placer packed the logic into the centre, where global routing used up
+# to 94% of a tile, while the west columns stood at 20 to 50% (r09), and detailed routing crawled
+# through the packed tiles. The cells and taps fill about 46% of the core left beside the macros,
+# so 0.52 spreads the logic nearly evenly and keeps a little room for the placer to cluster.
+export PLACE_DENSITY = 0.52
 export GPL_TIMING_DRIVEN = 1
 
 # The placer's routability mode spent 35 of 42 minutes on the first full netlist in rounds that
@@ -102,3 +106,4 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_groute.tcl
+export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl

@@ -53,6 +53,7 @@ foreach net [$block getNets] {
 
 # Fill cells leave room for the repair and come back afterwards
 remove_fillers
+source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 
 set_placement_padding -global -left 0 -right 0

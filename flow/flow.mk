@@ -31,8 +31,8 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/
   flow/pdn.tcl flow/post_pdn.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
-GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl
-FIX_FILES = flow/fix_timing.tcl flow/parasitics.tcl $(FLOW_SDC)
+GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl
+FIX_FILES = flow/fix_timing.tcl flow/parasitics.tcl flow/fastroute.tcl $(FLOW_SDC)
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
 # counts for synthesis, so a new one restarts the flow rather than being missed.
@@ -216,6 +216,7 @@ fix-run:
 	set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/routed.odb FIX_DB_OUT=$(FLOW_BUILD)/fixed.odb FIX_REPORTS=$(abspath $(FLOW_REPORTS)) \
 	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix.log
 
 final-run:
