@@ -49,7 +49,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,581 synthesized cells at READ_POOL_DEPTH 24 | r08, 8b2a9d6 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 (90%) | signoff mutants, a006c9a |
-| coverage | 90% of lines and branches | passes; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 8b2a9d6 |
+| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 2ee1268 (RTL 8b2a9d6) |
 | sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached global routing; early sign-off ends PARTIAL with sdc open (the `scan_en` shift bound) | r08, 2cfc667 |
 
 
@@ -57,6 +57,13 @@ Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
 lock,design,bench,mutants`. The SRAM macros have a typical-only Liberty view,
 so every timing figure that crosses a macro is an estimate with the 10%
 derate on that view.
+
+## RTL freeze
+
+The RTL is frozen at commit 8b2a9d6, the RTL of every physical run from r08
+on. From here an RTL change needs a reason from a report, a review finding or a
+failing test, and the run record in `runs/` that gives it. CI runs coverage
+from the freeze on.
 
 ## Open items
 
@@ -107,7 +114,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make synth floorplan place cts groute route fix final` | the physical flow, one database per stage under `build/flow`; `fix` is the timing ECO on the routed database |
