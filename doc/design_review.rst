@@ -200,10 +200,14 @@ records.
        does not time, and the pipeline model still keeps hazard masks, so its
        results do not carry over to the RTL.
      - serious
-     - Open for the model: it still checks the mask form. The RTL is
-       covered by the bench.
-     - ``same_line`` (older command's issue swept over the newer request's
-       stages), ``pool_full``, ``random``
+     - The pipeline model now keeps a pointer and a count per entry with the
+       RTL's timing, and the specification times the bypass actions (the
+       pointer at E3, the count at E4, the free edge and entry reuse). The
+       model found no counterexample.
+     - ``make model`` (``pipeline`` and ``pipeline_nocap``, with the faults
+       ``fault_count_issue`` and ``fault_count_once``); bench ``same_line``
+       (older command's issue swept over the newer request's stages),
+       ``pool_full``, ``random``
    * - C3
      - The loop met 1.25 ns by 5.9 ps in the one-channel trial with plain
        flops, ideal clocks and no OCV, so the scan flops' setup and the

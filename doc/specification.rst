@@ -173,7 +173,7 @@ planned 50,000 cells, and the block stays well above that count even at 24 (see
 bit, its hazard state and an age. The tag fields (ID, source, QoS, critical
 half) only leave with the command, so they sit in the payload SRAMs, indexed by
 entry number. A write takes its entry from the channel's free list at E2, and a
-read takes the lowest free read entry in the same stage.
+read takes the lowest free read entry at E3.
 
 At E3 a new request is compared with every entry of its channel on the full
 line (rank, bank group, bank, row, column). It waits behind every older write
@@ -196,6 +196,27 @@ DFI output register at edge *c*, at edge *c* + 1 the entry's valid bit clears,
 the pointers to it clear, the count of the write that counted it (for a
 read) drops by one, a write entry returns to the free list, and its credit
 returns.
+
+The pointer is found at E3. Each write entry has a latest flag, set when it is
+allocated and cleared when a younger write to its line is allocated, and the
+pointer names the one matching write whose flag is set, or the write in
+allocate when that matches, because it is younger than every entry. The count
+is taken at E4, not at E3, because only the counted flags in the pool tell
+which older reads an older write already counts. A write allocated at edge *n*
+counts every matching read that is neither counted nor in the DFI output
+register at *n*.
+
+For a RD or WR registered at edge *c*, bypass 2 below acts at *c* + 1 only. The
+request registered in compare at *c* + 1 leaves the entry out of its match
+vector and pointer search, and the request allocated at *c* + 1 drops a pointer
+to it and does not count it. A write allocated at *c* still counts a read whose
+RD is registered at *c*, and that count drops again at *c* + 1. The entry is
+not schedulable from *c* on. A read takes the lowest read entry that is neither
+valid nor held by the read in allocate when it is registered at E3, so a freed
+read entry is taken at *c* + 2 at the earliest and allocated at *c* + 3. A
+freed write entry is on the free list after *c* + 1 and is taken at E2 at
+*c* + 2 at the earliest. A read allocated at E4 marks every older write to its
+line as waited on, including one allocated at the edge before.
 
 Four bypasses make the pipeline correct, and there are no others.
 
@@ -226,8 +247,8 @@ programmed timings it can delay a command by a cycle, which is legal.
 
 The compare stage, the allocate stage, the pool and all four bypasses are
 covered cycle by cycle by the pipeline model (see *Protocol models*). The
-models keep the hazard masks of the plan. Since the pointers and counts give
-the same waits, the models' results carry over.
+pipeline model keeps the RTL's pointers and counts with their timing, and the
+message model keeps masks, which give the same waits.
 
 
 Scheduler
@@ -831,9 +852,10 @@ gathered.
 Two small Murphi models were written before the pool and scheduler RTL. One
 covers the request messages and the other the compare and allocate pipeline
 with the four bypasses above, cycle by cycle. They check order, data and
-deadlock. Both keep the hazard masks of the plan rather than the pointers and
-counts of the RTL, which give the same waits. Their results, what they leave
-out and the counterexamples that became runs are in *Protocol models*.
+deadlock. The pipeline model keeps the pointers and counts of the RTL, and the
+message model keeps the masks of the plan, which give the same waits. Their
+results, what they leave out and the counterexamples that became runs are in
+*Protocol models*.
 
 Sign-off is the ``signoff`` command on ``signoff/lodwar_mcs.toml`` for the base
 and ``signoff/lodwar_mcs_eco.toml`` for the ECO, both with the specification's
