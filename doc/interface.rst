@@ -994,4 +994,22 @@ is in reset.
   does not clear ``STATUS.UNMAPPED`` across a cfg_clk reset.
 * The cfg_clk side leaves reset at the fourth rising cfg_clk edge after
   ``cfg_rst_n`` rises. A ``reg_req`` raised in the first cycle after
-  ``cfg_rst_n`` rises, or later, is served normally.
+  ``cfg_rst_n`` rises, or later, is served normally. A read whose ``reg_req``
+  stays high through the reset is acknowledged at the fifth edge after
+  ``cfg_rst_n`` rises, with the register's value.
+
+Resets in test mode
+-------------------
+
+With ``test_mode`` high, each reset pin drives its internal reset directly,
+past the synchronizer and the two plain flops, so that scan capture controls
+reset. ``host_req_ready`` and ``host_wd_ready`` are then low from the first
+rising mclk edge after ``mclk_rst_n`` falls and high again at the first edge
+after it rises. ``reg_ack`` is low from the first rising cfg_clk edge after
+``cfg_rst_n`` falls, and a read held through the reset is acknowledged at the
+first edge after ``cfg_rst_n`` rises. The DFI and data-path outputs are idle
+while either reset is in effect.
+
+Test mode is for scan only. It opens every clock gate, so the pools' gated
+fields load every cycle, and requests sent in test mode are not scheduled
+correctly.

@@ -826,19 +826,24 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - row conflicts in one bank, including the stale row-hit cases
    * - ``starvation``
      - a waiting write under a row-hit read stream, the read-write-read forcing
-       case, and a read in the other rank under a row-hit stream
+       case, and a read in the other rank under a row-hit stream; the same
+       cases with the write pool nearly full, and a second forcing chain
+       behind a held write
    * - ``drain_refresh``
-     - write drain marks, refresh under load, idle-row close
+     - write drain marks, refresh under load, idle-row close, and row-hit
+       writes to every bank of a rank across its refresh due point
    * - ``unmapped``
      - requests in no region, alone and under a read stream on channel 0
    * - ``registers``
      - register reads and writes during traffic
    * - ``reset_mclk``
      - mclk reset alone in mid-traffic with writes and a register read in
-       flight, then an access in the first cycle after it ends
+       flight, then an access in the first cycle after it ends, and idle
+       reset pulses checked edge by edge, in use and in test mode
    * - ``reset_cfg``
-     - cfg_clk reset alone in mid-traffic, an access right after it, and
-       ``dfiN_init_complete`` held low and then raised
+     - cfg_clk reset alone in mid-traffic, an access right after it,
+       ``dfiN_init_complete`` held low and then raised, and a read held
+       across a cfg_clk reset, in use and in test mode
 
 All twelve runs pass on the RTL. The workload run prints
 ``FIGURE read_gbps 25.60``, the channel's peak, and the latency run prints

@@ -243,9 +243,11 @@ package lodwar_mcs_ref_pkg;
     endfunction
 
     function logic [LINE_BITS-1:0] image(bit [30:0] key, bit from_dram);
-      if (from_dram)
-        return dram.exists(key) ? dram[key] : initial_line(key);
-      return shadow.exists(key) ? shadow[key] : initial_line(key);
+      if (from_dram && dram.exists(key))
+        return dram[key];
+      if (!from_dram && shadow.exists(key))
+        return shadow[key];
+      return initial_line(key);
     endfunction
 
     function void accept(host_item_t item, longint cycle);

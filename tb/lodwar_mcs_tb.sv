@@ -31,8 +31,11 @@ module lodwar_mcs_tb;
   real cfg_period_ns = 10.0;
   logic mclk = 1'b0;
   logic cfg_clk = 1'b0;
-  logic mclk_rst_n = 1'b0;
-  logic cfg_rst_n = 1'b0;
+  // The resets start high so that bring_up gives them a falling edge at time 0. An event-driven
+  // simulator applies the asynchronous assertion only on that edge, not on a pin that is low from the start.
+  logic mclk_rst_n = 1'b1;
+  logic cfg_rst_n = 1'b1;
+  logic test_mode = 1'b0;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -97,7 +100,7 @@ module lodwar_mcs_tb;
     .mclk_rst_n         (mclk_rst_n),
     .cfg_clk            (cfg_clk),
     .cfg_rst_n          (cfg_rst_n),
-    .test_mode          (1'b0),
+    .test_mode          (test_mode),
     .scan_en            (1'b0),
     .scan_in            (8'h00),
     .scan_out           (scan_out),
@@ -528,7 +531,7 @@ module lodwar_mcs_tb;
       // nothing to judge before the first reset has acted
     end else if (reg_ack && held_ack && held_rdata !== reg_rdata)
       fail($sformatf("reg_rdata changed from 0x%08h to 0x%08h while reg_ack was high", held_rdata, reg_rdata));
-    if (reg_ack && !held_ack && !held_req)
+    if (cfg_reset_applied && reg_ack && !held_ack && !held_req)
       fail("reg_ack rose with no request");
     if (cfg_reset_edges >= 4 && reg_ack)
       fail("reg_ack high while the cfg_clk side is in reset");
@@ -1452,6 +1455,7 @@ module lodwar_mcs_tb;
     host_item_t other_rank;
     host_item_t older_read;
     host_item_t row_write;
+    host_item_t second_chain [3];
     bring_up();
     program_stream_region(2);
 
@@ -1485,10 +1489,24 @@ module lodwar_mcs_tb;
         request_queue.push_back(forcing_write);
         request_queue.push_back(forced_read);
       end
+
+      // the same chain in bank group 0, behind a lone write that the stream holds, so the forcing write
+      // is not alone in the write pool
+      if (i == 450)
+        send(1, stream_line(0, 0, 3, 3, 0, 9));
+      if (i == 460) begin
+        second_chain[0] = make_request(0, stream_line(0, 0, 0, 0, 0, 60), 0);
+        second_chain[1] = make_request(1, stream_line(0, 0, 0, 0, 0, 60), 0);
+        second_chain[2] = make_request(0, stream_line(0, 0, 0, 0, 0, 60), 0);
+        foreach (second_chain[k])
+          request_queue.push_back(second_chain[k]);
+      end
     end
     wait_drain(30000);
     check_wait(forcing_write.id, 200, "starvation: write that a read waits on");
     check_wait(forced_read.id, 400, "starvation: read behind that write");
+    check_wait(second_chain[1].id, 200, "starvation: write that a read waits on, behind another write");
+    check_wait(second_chain[2].id, 400, "starvation: read behind that write");
 
     // age cap: a write to another row of a bank whose row-hit reads arrive one at a time
     register_write(REG_AGE_CAP, age_cap);
@@ -1521,33 +1539,156 @@ module lodwar_mcs_tb;
     check_wait(victim_write.id, bound, "starvation: ch1 write under a read stream");
     check_wait(other_rank.id, bound, "starvation: ch1 read to the other rank");
 
-    // Reads go first, and T_RTW keeps a WR out while RDs go every two cycles, so with no cap a write
-    // that no read waits on stays behind every older read of a row-hit stream
-    register_write(REG_AGE_CAP, 0);
+    // the same age cap for writes that find the write pool nearly full
     for (int ch = 0; ch < 2; ch++) begin
-      int older_reads [$];
-      longint last_older_rd = 0;
+      crowded_write_age(ch, bound);
+      crowded_bank_age(ch, bound);
+    end
+
+    // Reads go first, and T_RTW keeps a WR out while RDs go every two cycles, so with no cap a write
+    // that no read waits on stays behind a row-hit stream for as long as the stream runs. Refresh is off,
+    // so the stream never pauses, and the write must also wait for the reads accepted well after it.
+    register_write(REG_AGE_CAP, 0);
+    register_write(REG_CTRL, 0);
+    for (int ch = 0; ch < 2; ch++) begin
+      int stream_reads [$];
+      longint last_stream_rd = 0;
       host_item_t lone_write;
       for (int i = 0; i < 300; i++) begin
         host_item_t read = make_request(0, stream_line(ch, 0, i % 4, 1, 0, (i / 4) % 128), 0);
         request_queue.push_back(read);
-        if (i <= 100)
-          older_reads.push_back(int'(read.id));
+        if (i <= 250)
+          stream_reads.push_back(int'(read.id));
         if (i == 100) begin
           lone_write = make_request(1, stream_line(ch, 0, 2, 3, 0, 9), 0);
           request_queue.push_back(lone_write);
         end
       end
       wait_drain(30000);
-      foreach (older_reads[k])
-        if (model.issue_cycle.exists(older_reads[k]) && model.issue_cycle[older_reads[k]] > last_older_rd)
-          last_older_rd = model.issue_cycle[older_reads[k]];
+      foreach (stream_reads[k])
+        if (model.issue_cycle.exists(stream_reads[k]) && model.issue_cycle[stream_reads[k]] > last_stream_rd)
+          last_stream_rd = model.issue_cycle[stream_reads[k]];
       check_wait(lone_write.id, 2000, $sformatf("starvation: ch%0d write behind a read stream", ch));
-      if (model.issue_cycle.exists(int'(lone_write.id)) && model.issue_cycle[int'(lone_write.id)] < last_older_rd)
-        fail($sformatf("starvation: ch%0d write id 0x%0h issued at %0d, ahead of an older read issued at %0d", ch,
-                       lone_write.id, model.issue_cycle[int'(lone_write.id)], last_older_rd));
+      if (model.issue_cycle.exists(int'(lone_write.id)) && model.issue_cycle[int'(lone_write.id)] < last_stream_rd)
+        fail($sformatf("starvation: ch%0d write id 0x%0h issued at %0d with no age cap, while the read stream ran until %0d",
+                       ch, lone_write.id, model.issue_cycle[int'(lone_write.id)], last_stream_rd));
     end
+    register_write(REG_CTRL, 1);
     register_write(REG_AGE_CAP, 32);
+  endtask
+
+  // A write allocated behind 28 older writes, so into one of the last free entries, then left alone under
+  // a row-hit read stream. The first write's beats are held until all 29 are in, which keeps every later
+  // beat back, and the victim's own beats are held until the others have issued. Its WR must then come
+  // within the age-cap bound of its second beat, since a write waits for late beats.
+  task automatic crowded_write_age(int ch, int bound);
+    host_item_t blocker = make_request(1, stream_line(ch, 0, 1, 2, 1, 0), 0);
+    host_item_t victim = make_request(1, stream_line(ch, 0, 0, 1, 0, 5), 0);
+    int accepted = accept_count;
+    int waited = 0;
+    longint released;
+    longint waited_for_write;
+
+    blocker.hold_beats = 1;
+    victim.hold_beats = 1;
+    beats_held = 1;
+    request_queue.push_back(blocker);
+    for (int i = 1; i < 28; i++)
+      send(1, stream_line(ch, 0, i % 4, 2, 1, i));
+    request_queue.push_back(victim);
+    wait_accepted(accepted + 29);
+    wait_cycles(10);
+
+    // the other 28 writes go out with no read in the way
+    beat_queue[0].hold = 0;
+    while (model.pending_writes(ch) > 1 && waited < 2000) begin
+      @(posedge mclk);
+      waited++;
+    end
+    if (model.pending_writes(ch) != 1)
+      fail($sformatf("starvation: ch%0d %0d writes pending ahead of the crowded write", ch, model.pending_writes(ch)));
+
+    for (int i = 0; i < 700; i++)
+      send(0, stream_line(ch, 0, i % 4, 0, 0, (i / 4) % 128));
+    wait_accepted(accept_count + 100);
+    beats_held = 0;
+    while (beat_queue.size() > 0)
+      @(posedge mclk);
+    released = last_beat_cycle;
+    wait_drain(30000);
+
+    if (!model.issue_cycle.exists(int'(victim.id))) begin
+      fail($sformatf("starvation: ch%0d crowded write id 0x%0h never issued", ch, victim.id));
+      return;
+    end
+    waited_for_write = model.issue_cycle[int'(victim.id)] - released;
+    $display("starvation: ch%0d crowded write id 0x%0h issued %0d cycles after its second beat (bound %0d)", ch,
+             victim.id, waited_for_write, bound);
+    if (waited_for_write > bound)
+      fail($sformatf("starvation: ch%0d crowded write id 0x%0h waited %0d cycles after its second beat, bound %0d", ch,
+                     victim.id, waited_for_write, bound));
+  endtask
+
+  // An over-age row miss and a younger over-age row hit of one bank, both writes, allocated behind 27
+  // older writes so that the pool is nearly full. The bank serves its open row first, so the row hit's
+  // WR goes before the miss. All 29 writes are held by the first one's beats until they are in, and the
+  // row hit's own beats are held until the 27 older ones have issued. A long T_WR from the last of those,
+  // to the same bank, keeps the miss's PRE back meanwhile, so the miss is the oldest forcing write when
+  // the row hit becomes schedulable.
+  task automatic crowded_bank_age(int ch, int bound);
+    host_item_t blocker = make_request(1, stream_line(ch, 1, 0, 2, 0, 0), 0);
+    host_item_t miss = make_request(1, stream_line(ch, 0, 1, 1, 1, 30), 0);
+    host_item_t hit = make_request(1, stream_line(ch, 0, 1, 1, 0, 31), 0);
+    int accepted = accept_count;
+    int waited = 0;
+    longint released;
+    longint waited_for_write;
+
+    // no refresh, whose PRE all would turn the row hit into a miss
+    register_write(REG_CTRL, 0);
+    register_write(REG_TIMING3, {6'd0, 10'd280, 10'd0, 6'd50});
+    blocker.hold_beats = 1;
+    hit.hold_beats = 1;
+    beats_held = 1;
+    request_queue.push_back(blocker);
+    for (int i = 1; i < 27; i++)
+      if (i < 24)
+        send(1, stream_line(ch, 1, i % 4, 2, 0, i));
+      else
+        send(1, stream_line(ch, 0, 1, 1, 0, i));
+    request_queue.push_back(miss);
+    request_queue.push_back(hit);
+    wait_accepted(accepted + 29);
+    wait_cycles(16 * int'(timing_config.age_cap) + 20);
+
+    beat_queue[0].hold = 0;
+    while (model.pending_writes(ch) > 2 && waited < 2000) begin
+      @(posedge mclk);
+      waited++;
+    end
+    if (model.outstanding.exists(int'(miss.id)) == 0)
+      fail($sformatf("starvation: ch%0d row miss id 0x%0h issued ahead of the older writes to its bank", ch, miss.id));
+    beats_held = 0;
+    while (beat_queue.size() > 0)
+      @(posedge mclk);
+    released = last_beat_cycle;
+    wait_drain();
+    register_write(REG_TIMING3, 32'h0118_0016);
+    register_write(REG_CTRL, 1);
+
+    if (!model.issue_cycle.exists(int'(hit.id)) || !model.issue_cycle.exists(int'(miss.id))) begin
+      fail($sformatf("starvation: ch%0d crowded bank writes never issued", ch));
+      return;
+    end
+    waited_for_write = model.issue_cycle[int'(hit.id)] - released;
+    $display("starvation: ch%0d crowded row hit id 0x%0h issued %0d cycles after its second beat, row miss id 0x%0h %0d cycles after it",
+             ch, hit.id, waited_for_write, miss.id, model.issue_cycle[int'(miss.id)] - model.issue_cycle[int'(hit.id)]);
+    if (waited_for_write > bound)
+      fail($sformatf("starvation: ch%0d crowded row hit id 0x%0h waited %0d cycles after its second beat, bound %0d",
+                     ch, hit.id, waited_for_write, bound));
+    if (model.issue_cycle[int'(miss.id)] < model.issue_cycle[int'(hit.id)])
+      fail($sformatf("starvation: ch%0d over-age row miss id 0x%0h went before the over-age row hit id 0x%0h of its bank",
+                     ch, miss.id, hit.id));
   endtask
 
   task automatic run_drain_refresh();
@@ -1678,6 +1819,46 @@ module lodwar_mcs_tb;
         hold_exact[ch][target] = 0;
       end
     end
+
+    // Row-hit writes to every bank of the rank, all becoming schedulable after the due point. A long
+    // T_RAS from an ACT just before it keeps the rows open until the last of them is in.
+    register_write(REG_IDLE_TIMEOUT, 0);
+    register_write(REG_TIMING0, {8'd37, 8'd120, 8'd11, 8'd11});
+    for (int step = 4; step < 6; step++) begin
+      int rank = step % 2;
+      due = startup_prea[0][rank] + (step + 1) * interval;
+      while (cycle < due - 150)
+        @(posedge mclk);
+      for (int b = 1; b < 16; b++) begin
+        send(0, stream_line(0, rank, b / 4, b % 4, 0, b));
+        send(0, stream_line(1, 1 - rank, b / 4, b % 4, 0, b));
+      end
+      while (cycle < due - 30)
+        @(posedge mclk);
+      send(0, stream_line(0, rank, 0, 0, 0, 0));
+      send(0, stream_line(1, 1 - rank, 0, 0, 0, 0));
+      for (int b = 0; b < 16; b++) begin
+        host_item_t first = make_request(1, stream_line(0, rank, b / 4, b % 4, 0, 20 + b), 0);
+        first.hold_beats = b == 0;
+        request_queue.push_back(first);
+        send(1, stream_line(1, 1 - rank, b / 4, b % 4, 0, 20 + b));
+      end
+      beats_held = 1;
+      while (cycle < due + REFRESH_DUE_DELAY)
+        @(posedge mclk);
+      beats_held = 0;
+      wait_drain(3000);
+      for (int ch = 0; ch < 2; ch++) begin
+        int target = (ch == 0) ? rank : 1 - rank;
+        if (hold_exact[ch][target] == 0)
+          fail($sformatf("drain_refresh: ch%0d rank %0d refresh after row-hit writes to every bank never met a bank rule",
+                         ch, target));
+        hold_exact[ch][target] = 0;
+      end
+    end
+    register_write(REG_TIMING0, 32'h251A_0B0B);
+    register_write(REG_IDLE_TIMEOUT, 8);
+
     hold_check = 0;
     register_write(REG_TIMING4, 6240);
     register_write(REG_TIMING3, 32'h0118_0016);
@@ -2050,6 +2231,57 @@ module lodwar_mcs_tb;
     wait_drain();
     if (model.unmapped_queue.size() != 0)
       fail("reset_mclk: error tags still owed");
+
+    // idle reset pulses edge by edge, in use and then in test mode
+    reset_pulse_edges(0);
+    @(negedge mclk);
+    test_mode = 1'b1;
+    reset_pulse_edges(1);
+    @(negedge mclk);
+    test_mode = 1'b0;
+  endtask
+
+  // An mclk reset with nothing in flight. In test mode the pin bypasses the synchronizer and the two
+  // plain flops, so the readies fall one edge sooner and rise four edges sooner than in use.
+  task automatic reset_pulse_edges(bit bypass);
+    string mode = bypass ? "test mode" : "in use";
+    int low_from = bypass ? 1 : 2;
+    int high_at = bypass ? 1 : 5;
+    int accepted;
+    host_item_t probe = make_request(0, {28'h0000_555, 12'h0C3}, 0);
+
+    @(negedge mclk);
+    mclk_rst_n = 1'b0;
+    model.reset_begin();
+    timing_config = reset_config();
+    for (int k = 1; k <= 6; k++) begin
+      @(posedge mclk);
+      #(period_ns * 0.1);
+      if (host_req_ready !== 1'(k < low_from) || host_wd_ready !== 1'(k < low_from))
+        fail($sformatf("reset_mclk, %s: readies %b%b at edge %0d after mclk_rst_n fell, expected low from edge %0d",
+                       mode, host_req_ready, host_wd_ready, k, low_from));
+      if (k >= low_from && (dfi_cs_n[0] !== 2'b11 || dfi_cs_n[1] !== 2'b11 || dp_tag_valid[0] || dp_tag_valid[1]))
+        fail($sformatf("reset_mclk, %s: DFI or tag output active at edge %0d of the reset", mode, k));
+    end
+
+    // no region survives the reset, so the probe read leaves as an error tag
+    @(negedge mclk);
+    model.reset_end();
+    mclk_rst_n = 1'b1;
+    accepted = accept_count;
+    request_queue.push_back(probe);
+    for (int k = 1; k <= high_at + 1; k++) begin
+      @(posedge mclk);
+      #(period_ns * 0.1);
+      if (k <= high_at && host_req_ready !== 1'(k == high_at))
+        fail($sformatf("reset_mclk, %s: host_req_ready %b at edge %0d after mclk_rst_n rose, expected to rise at edge %0d",
+                       mode, host_req_ready, k, high_at));
+    end
+    if (accept_count != accepted + 1)
+      fail($sformatf("reset_mclk, %s: the probe read was not taken at edge %0d after the release", mode, high_at + 1));
+    wait_drain();
+    $display("reset_mclk, %s: readies low from edge %0d of the reset, high again at edge %0d after it", mode, low_from,
+             high_at);
   endtask
 
   task automatic run_reset_cfg();
@@ -2099,6 +2331,71 @@ module lodwar_mcs_tb;
     register_write(REG_IDLE_TIMEOUT, 6);
     register_expect(REG_IDLE_TIMEOUT, 6, 32'hFFFF_FFFF);
     wait_drain();
+
+    // a read held across a cfg_clk reset, in use and then in test mode
+    held_request_reset(0);
+    @(negedge cfg_clk);
+    test_mode = 1'b1;
+    held_request_reset(1);
+    @(negedge cfg_clk);
+    test_mode = 1'b0;
+    register_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF);
+  endtask
+
+  // A read of ID whose reg_req stays high through a cfg_clk reset. The mclk side has already answered,
+  // so reg_ack returns at the first edge after the cfg_clk side leaves reset. In test mode the pin
+  // bypasses the synchronizer and the two plain flops, so both counts start from the pin itself.
+  task automatic held_request_reset(bit bypass);
+    string mode = bypass ? "test mode" : "in use";
+    int low_from = bypass ? 1 : 2;
+    int high_at = bypass ? 1 : 5;
+    int waited = 0;
+
+    @(negedge cfg_clk);
+    reg_write <= 1'b0;
+    reg_addr <= REG_ID;
+    reg_wdata <= '0;
+    reg_req <= 1'b1;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (!reg_ack && waited < 100);
+    if (!reg_ack)
+      fail($sformatf("reset_cfg, %s: no acknowledge for the ID read", mode));
+
+    cfg_rst_n = 1'b0;
+    for (int k = 1; k <= 6; k++) begin
+      @(posedge cfg_clk);
+      #(1.0);
+      if (reg_ack !== 1'(k < low_from))
+        fail($sformatf("reset_cfg, %s: reg_ack %b at edge %0d after cfg_rst_n fell, expected low from edge %0d", mode,
+                       reg_ack, k, low_from));
+    end
+
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+    for (int k = 1; k <= high_at; k++) begin
+      @(posedge cfg_clk);
+      #(1.0);
+      if (reg_ack !== 1'(k == high_at))
+        fail($sformatf("reset_cfg, %s: reg_ack %b at edge %0d after cfg_rst_n rose, expected to rise at edge %0d", mode,
+                       reg_ack, k, high_at));
+    end
+    if (reg_ack && reg_rdata !== ID_VALUE)
+      fail($sformatf("reset_cfg, %s: held ID read returned 0x%08h", mode, reg_rdata));
+
+    @(negedge cfg_clk);
+    reg_req <= 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack && waited < 100);
+    if (reg_ack)
+      fail($sformatf("reset_cfg, %s: reg_ack stayed high after the request fell", mode));
+    reg_addr <= '0;
+    $display("reset_cfg, %s: reg_ack low from edge %0d of the reset, high again at edge %0d after it", mode, low_from,
+             high_at);
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -2130,7 +2427,7 @@ module lodwar_mcs_tb;
       "same_line": watchdog_cycles = 16000;
       "pool_full": watchdog_cycles = 5000;
       "row_conflict": watchdog_cycles = 7000;
-      "starvation": watchdog_cycles = 12000;
+      "starvation": watchdog_cycles = 16000;
       "drain_refresh": watchdog_cycles = 24000;
       "unmapped": watchdog_cycles = 7000;
       "registers": watchdog_cycles = 30000;
