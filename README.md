@@ -32,23 +32,23 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +7.9 ps, TNS 0 (-21.1 ps before the placement's setup repair); the trial target was -62 ps | r08, dd073c0 |
-| mclk after the tree | the same, propagated clock | +1.0 ps setup, +0.2 ps hold on placement parasitics; on global-route parasitics -239 ps before repair, 0 after it, -108.8 ps once the repair's own nets were routed | r09, 441dccf |
+| mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
+| mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
 | DFI ports, south | 500 ps output delay | met at placement | r08, dd073c0 |
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
-| outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.1% at floorplan, 49.8% placed | r08, dd073c0 |
-| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 40.6% of the resources | r09, 441dccf |
-| macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 74%, of the logic area 94% (`make congestion`) | r09, 441dccf |
-| Vt mix | SLVT at most 25% of cells | 7.3% SLVT; flops, clock gates and tree in LVT | r08, dd073c0 |
+| outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan, 50.0% placed | r10, 2ee1268 |
+| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 45.5% of the resources left by the layer adjustments | r10, 2ee1268 |
+| macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 75%, of the logic area 93% (`make congestion`) | r10, 2ee1268 |
+| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed; flops, clock gates and tree in LVT | r10, 2ee1268 |
 | static IR drop | 2.5% per rail | not run: no routed database yet | none |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
-| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,581 synthesized cells at READ_POOL_DEPTH 24 | r08, 8b2a9d6 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 26 of 30 (86.7%) and 18 of 20 (90%) | signoff mutants, a006c9a |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,570 synthesized cells at READ_POOL_DEPTH 24 (sign-off's size check passes) | r10, 2ee1268 |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 (100%) and 19 of 20 (95%) | signoff mutants, b165595 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 2ee1268 (RTL 8b2a9d6) |
 | sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached global routing; early sign-off ends PARTIAL with sdc open (the `scan_en` shift bound) | r08, 2cfc667 |
 
@@ -92,17 +92,10 @@ from the freeze on.
 * CI takes about 47 minutes from an empty build folder (the flow to
   placement is 38 minutes of it, on 8 threads beside the function sign-off),
   against an aim of 20.
-* Four mutants survive in the draw of a006c9a: the rank gate of channel 0's
-  rank-0 write column commands (a row-hit WR let through while the rank's
-  refresh is pending, which the bench's refresh-hold check does not reach), one
-  bit of the age order among forcing writes (an order the interface leaves
-  free), an over-age bit of one write entry (needs 29 writes in one pool with
-  a forced bank), and the reset-synchronizer bypass in test mode (no function
-  is specified in scan mode). In control logic the cfg_clk reset bypass and the
-  broadcast of REF into the bank-busy flags survive; a REF only goes out with
-  every bank of its rank closed.
-* The Murphi pipeline model still keeps hazard masks, while the RTL keeps a
-  pointer and a count per entry (review finding C2).
+* One control mutant survives in the draw of b165595: the REF term of a
+  channel's bank-busy flags stuck at 0. A REF only goes out with every bank of
+  its rank closed and the rank still blocked in the cycle of its broadcast, so
+  the term changes nothing at the ports, and no bench check can see it.
 * The ECO revision has not been started.
 
 ## Using it
