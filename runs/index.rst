@@ -111,3 +111,14 @@ uncertainty and 5% derate; hold is at FF.
      - 138,581
      - not measured
 
+   * - r10
+     - 2ee1268 (RTL 8b2a9d6)
+     - GDS, without the timing ECO stage; first full sign-off run
+     - +3.2 placed; +0.4 after the tree; -22.1 at global route after two
+       repair rounds; -100.7 on extracted parasitics (flow report)
+     - -8.75 on extracted parasitics (219 endpoints)
+     - +0.8 after the tree, +5.0 at global route, -1.5 extracted (3 endpoints)
+     - 0 (after extra iterations); macro region's busiest tile 75%
+     - 0 after 2 h 35 min of detailed routing
+     - 138,570
+     - 18,020 placed

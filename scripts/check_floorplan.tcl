@@ -69,16 +69,24 @@ if {[dict get $settings MIN_ROUTING_LAYER] eq "M2" && [dict get $settings MAX_RO
 } else {
   fail "signal routing set to [dict get $settings MIN_ROUTING_LAYER] to [dict get $settings MAX_ROUTING_LAYER], not M2 to M7"
 }
+# A wire segment is two points in a row on one layer of the decoded wire
 set stray 0
+set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  foreach shape [[$net getWire] getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getType] eq "ROUTING" && ([$layer getRoutingLevel] < 2 || [$layer getRoutingLevel] > 7)} {
-      incr stray
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  set previous -1
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $point_ops && $previous in $point_ops} {
+      set level [[$decoder getLayer] getRoutingLevel]
+      if {$level < 2 || $level > 7} {
+        incr stray
+      }
     }
+    set previous $op
   }
 }
 if {$stray == 0} {
@@ -298,6 +306,40 @@ if {$stage eq "placed"} {
   }
 }
 
+# x extents of a routed wire's M7 segments and of its vias' M7 enclosures
+proc m7_wire_shapes {wire m7} {
+  set point_ops [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+  set half_width [expr {[$m7 getWidth] / 2}]
+  set shapes {}
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous -1
+  set last_x 0
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $point_ops} {
+      set x [lindex [$decoder getPoint] 0]
+      if {$previous in $point_ops && [$decoder getLayer] eq $m7} {
+        lappend shapes [list [expr {min($x, $last_x) - $half_width}] [expr {max($x, $last_x) + $half_width}]]
+      }
+      set last_x $x
+    } elseif {$op == $odb::dbWireDecoder_TECH_VIA} {
+      foreach box [[$decoder getTechVia] getBoxes] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend shapes [list [expr {$last_x + [$box xMin]}] [expr {$last_x + [$box xMax]}]]
+        }
+      }
+    } elseif {$op == $odb::dbWireDecoder_VIA} {
+      foreach box [[$decoder getVia] getBoxes] {
+        if {[$box getTechLayer] eq $m7} {
+          lappend shapes [list [expr {$last_x + [$box xMin]}] [expr {$last_x + [$box xMax]}]]
+        }
+      }
+    }
+    set previous $op
+  }
+  return $shapes
+}
+
 # M7: every third track from the die's west edge carries no block metal and no block track
 set m7 [$tech findLayer M7]
 set pitch [expr {round(0.064 * $dbu)}]
@@ -315,8 +357,8 @@ foreach net [$block getNets] {
     }
   }
   if {[$net getWire] ne "NULL"} {
-    foreach box [[$net getWire] getShapes] {
-      if {[$box getTechLayer] eq $m7} { lappend shapes [list [$box xMin] [$box xMax] [$net getName]] }
+    foreach shape [m7_wire_shapes [$net getWire] $m7] {
+      lappend shapes [list {*}$shape [$net getName]]
     }
   }
 }
@@ -412,7 +454,8 @@ if {$non_lvt_clock == 0} {
 
 # Scan chains: eight, from scan_in[k] to scan_out[k] through buffers, covering every scan flop
 if {$stage eq "placed"} {
-  # Scan inputs and the chain's output port reached from a net through buffers and inverters.
+  # Scan inputs and the chain's output port reached from a net through buffers, inverters and
+  # the HB delay cells of hold repair.
   # Repair may split a flop's output net with buffers, so every branch is followed.
   proc scan_reach {net port} {
     set found {}
@@ -432,7 +475,7 @@ if {$stage eq "placed"} {
           set inst [$iterm getInst]
           if {[[$iterm getMTerm] getName] eq "SI"} {
             lappend found $inst
-          } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          } elseif {[regexp {^(BUF|INV|HB[0-9])} [[$inst getMaster] getName]]} {
             lappend next_nets [[$inst findITerm Y] getNet]
           }
         }
