@@ -133,3 +133,46 @@ buffer that drives 30 loads over 64 fF, whose far end sees 406 ps of slew and
 output nets. These are what the timing ECO stage on the routed database
 (``make fix``: repair on extracted parasitics, then routing only the changed
 nets again) is for, and it is the next run.
+
+Sign-off
+========
+
+``signoff run signoff/lodwar_mcs.toml -D flow=build/flow -j 6`` on the final
+database, GDS and netlists, both modes at SS, TT and FF on extracted
+parasitics:
+
+.. code-block:: text
+
+   PASS  size, equiv, bench, coverage, mutants, gatesim (24 of 24, both netlists, random starts)
+   PASS  placement, macros, grid, lvs, drc, power, ir, parasitics, corners
+   PASS  constrained, exceptions;  N/A antenna (no rules in the kit), frozen, rebuilt
+   FAIL  slack        setup/func/SS: -0.1007 ns ... 219 of 34790 endpoints miss, by 8.748 ns in all
+                      hold/func/FF: -0.000692 ns ... 3 of 34784 endpoints miss
+                      removal/shift/SS: -0.046828 ns, mclk_rst_n to u_mclk_reset.sync_n[0]$_DFF_PN0_/RESETN
+                      hold/shift/SS: -0.036636 ns, dfi1_init_complete to u_init_sync_1.first_stage$_DFF_P_/D
+   FAIL  electrical   slew/func/SS: 319 pins over; worst _189526_/A2 0.4064 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 81.292 ps (at most 60) ... 39 of 16880 pins over
+   OPEN  sdc          limits/shift (pending: the limits' 1.25 ns crossing bound in shift)
+   FAIL  structure    dp1_tag_error constant, host_req_addr[4:0] and reg_wdata[31] unread
+   FAIL  crossings    3 unlisted: u_reg_port.access_address[6] (cfg_clk) to _257779_ (mclk)
+   FAIL  rtl          registers: 1 of 17108 ... differ: g_channel[0].u_datapath.dp_tag[27]
+   ir: VDD 1.97%, VSS 1.46% at the workload's power
+
+Three of the failures were the configuration's. The unread inputs and the
+constant output are the function's (whole-line requests, no register field at
+bit 31, error tags on channel 0 only) and are now listed under ``[[allow]]``.
+The three unlisted crossings end at copies of ``u_reg_file.address[6:4]`` that
+synthesis keeps under names of its own, with the named flops' D inputs, and
+are listed as a qualified crossing of their own. The ``rtl`` difference comes
+from the error-tag FIFO, whose error bit is written 1 in every entry, so
+synthesis removed those eight flops; they are listed under ``[[retimed]]``.
+``--only structure,crossings,rtl`` was run again with these entries and
+passed all three; ``rtl`` proved all but 11 of 53,971 compare points, which
+rest on 20,000 random cycles.
+
+The rest are the design's and stand in ``signoff/pending``. Setup, hold at FF
+and the slew misses are for the timing ECO stage. The shift-mode misses on the
+reset and DFI init inputs come from the flow SDC, which takes the hold checks
+off those inputs as asynchronous inputs of func, while in shift the tester
+drives them as inputs of their clock, so no repair saw them. The clock slew
+misses sit behind the pool entry fields' clock gates.

@@ -68,6 +68,15 @@ from = ["u_reg_port.access_write", "u_reg_port.access_address*", "u_reg_port.acc
 to = ["u_reg_file.*"]
 reason = "register write flag, address and data, held while the request is high and loaded after the request synchronizer"
 
+# Synthesis keeps a second copy of u_reg_file.address[6:4] (the region index) under names of its
+# own, with the same D inputs as the named flops, so they load on the same start pulse. The names
+# hold for this synthesized netlist only, and a new synthesis that renames them fails here.
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_port.access_address"]
+to = ["_257777_", "_257778_", "_257779_"]
+reason = "register address bits 6 to 4, copied by synthesis, held while the request is high and loaded after the request synchronizer"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_reg_file.access_rdata*"]
@@ -85,3 +94,19 @@ scheme = "other"
 from = ["mclk_rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "in test mode each reset bypasses its synchronizer, so that the tester controls reset in capture"
+
+# Ports that the function leaves unused
+[[allow]]
+what = "unread_input"
+names = ["host_req_addr[0]", "host_req_addr[1]", "host_req_addr[2]", "host_req_addr[3]", "host_req_addr[4]", "reg_wdata[31]"]
+reason = "requests are whole lines, so the byte offset below the critical half (bit 5) is not needed, and no register field uses bit 31 of the write data"
+
+[[allow]]
+what = "constant_output"
+names = ["dp1_tag_error"]
+reason = "an unmapped request's error tag always leaves on channel 0's data-path port, so channel 1's error bit is 0"
+
+# Registers that synthesis removed
+[[retimed]]
+registers = ["u_error_tags.fifo[27]", "u_error_tags.fifo[56]", "u_error_tags.fifo[85]", "u_error_tags.fifo[114]", "u_error_tags.fifo[143]", "u_error_tags.fifo[172]", "u_error_tags.fifo[201]", "u_error_tags.fifo[230]"]
+reason = "every error tag is queued with its error bit set, so synthesis keeps that bit of the eight FIFO entries as a constant and removes their flops"

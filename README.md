@@ -10,19 +10,20 @@ command toward the channel's data-path block, and read tags leave with their
 RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
-The design is **not signed off**. The RTL is at full size, every bench run
-passes, the mutant and coverage bars are met, and the block meets the 1.25 ns
-period at SS after placement and after its clock tree on its designed
-floorplan, and routes globally with no overflow. Detailed routing has not yet
-been completed (r09 was stopped in its first iteration), so there is no GDS and
-no full `signoff run`, and the cell count is well over the plan. Every open
-item stands in `signoff/pending` and in the table below.
+The design is **not signed off**. The RTL is at full size and frozen, every
+bench run passes on the RTL and on both netlists from random starts, the
+mutant and coverage bars are met, and the block routes with no violation and
+reaches GDS (r10). The first full `signoff run` on that GDS passes DRC, LVS,
+equivalence, gate-level simulation, power and static IR drop, and fails setup
+by 100.7 ps at SS, with slew misses on the same nets, because the timing ECO
+stage on the routed database has not been run yet. Every open item stands in
+`signoff/pending` and in the table below.
 
-![Placed layout, run r08](runs/placed_r08.png)
+![Placed layout, run r10](runs/placed_r10.png)
 
 The picture shows the placed block (257.58 x 171.72 um): the 14 SRAM macros in two
 groups of seven in the east, channel 0's in the north-east and channel 1's in
-the south-east, the standard-cell density, and the pins (host on the north
+the south-east, the standard-cell density spread evenly over the logic area, and the pins (host on the north
 edge, DFI on the west half of the south edge, data paths on the east edge,
 register, clock, reset and scan pins on the west edge).
 
@@ -34,6 +35,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
 | mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs; no timing ECO yet (`signoff run`) | r10, 2ee1268 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -44,7 +46,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 45.5% of the resources left by the layer adjustments | r10, 2ee1268 |
 | macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 75%, of the logic area 93% (`make congestion`) | r10, 2ee1268 |
 | Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed; flops, clock gates and tree in LVT | r10, 2ee1268 |
-| static IR drop | 2.5% per rail | not run: no routed database yet | none |
+| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r10, 2ee1268 |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,570 synthesized cells at READ_POOL_DEPTH 24 (sign-off's size check passes) | r10, 2ee1268 |
@@ -72,16 +74,21 @@ from the freeze on.
   sign-off size check allows. The pools' full-line compares, the per-entry
   lookups of per-bank timing and the age order are the floor of the logic, and
   each flop brings an inverter, since the kit's scan flops have only QN.
-* Detailed routing has not been completed. In r09 its first iteration was at
-  70% after 50 minutes at 12 threads, with 42,733 violations open and 44.6 GB
-  resident, and it was stopped. It needs fewer threads and probably more
-  room for pin access on M2 and M3. The timing ECO stage on the routed
-  database (`make fix`), GDS, IR drop, the hand-off views and a full
-  `signoff run` have not been run, and `flow/fix_timing.tcl` has run only up to
-  its first extraction.
-* Setup on global-route parasitics read -108.8 ps once the repair's own nets
-  were routed (r09); the flow now repairs in two rounds there, which has not
-  been run yet.
+* Timing on the routed database: setup misses by 100.7 ps at SS (219
+  endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
+  nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO stage on
+  the routed database (`make fix`) exists for these but has not been run; it
+  has run only up to its first extraction.
+* In mode shift, the reset and DFI init inputs miss removal and hold by up to
+  47 ps, because the flow SDC takes their hold checks off as asynchronous
+  inputs of func, while in shift the tester drives them as inputs of their
+  clock. The flow SDC needs those checks, which restarts the flow from
+  synthesis.
+* Clock slew at TT reaches 81 ps against 60 ps at 39 clock pins behind the
+  pool entry fields' clock gates.
+* Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak, on
+  a machine of 47 GB, so r10 ran with a 16 GB swap file made by hand outside
+  the flow. The whole flow to GDS takes about 5 h 20 min.
 * The hold repair after the tree needs about 4,400 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
