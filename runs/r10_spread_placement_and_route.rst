@@ -176,3 +176,17 @@ reset and DFI init inputs come from the flow SDC, which takes the hold checks
 off those inputs as asynchronous inputs of func, while in shift the tester
 drives them as inputs of their clock, so no repair saw them. The clock slew
 misses sit behind the pool entry fields' clock gates.
+
+The whole run took 60.6 minutes at six jobs and ended ``SIGNOFF FAIL`` with
+21 checks passed. Routing passed with no marker (the router's checker run
+afresh took 60 minutes of it), as did goals (25.6 GB/s, 6 cycles). Power at
+the workload is 118.1 mW, of which 89.1 mW is the macros' stated figures,
+and utilization with repair and hold buffers is 52.6%. ``record`` has no row
+in ``runs/signoff.csv`` yet, because the run was not made with ``--record``.
+
+``make views FIX_TIMING=0`` then wrote the GDS, abstract LEF, netlist, SPEF,
+and Liberty and SDC for each corner from this database, one corner a session.
+
+Not run or not checked: the timing ECO stage, an ECO revision, and a routed
+database with a signal wire on a reserved M7 track, so the new routed-wire
+part of the M7 check has not yet been seen to fail.

@@ -52,7 +52,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,570 synthesized cells at READ_POOL_DEPTH 24 (sign-off's size check passes) | r10, 2ee1268 |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 (100%) and 19 of 20 (95%) | signoff mutants, b165595 |
 | coverage | 90% of lines and branches | 100% of lines, 99.4% of branches; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 2ee1268 (RTL 8b2a9d6) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | not run: the flow has reached global routing; early sign-off ends PARTIAL with sdc open (the `scan_en` shift bound) | r08, 2cfc667 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | first full run on r10's GDS (60 min): SIGNOFF FAIL, 21 checks passed (DRC, LVS, routing with no violation, equivalence, gate-level simulation, power 118 mW, IR drop, goals among them); slack, electrical and clocks fail and stand in `signoff/pending`; structure, crossings and rtl failed on the configuration and pass since; record has no row yet; sdc open (the `scan_en` shift bound) | r10, 612e90c |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -89,6 +89,8 @@ from the freeze on.
 * Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak, on
   a machine of 47 GB, so r10 ran with a 16 GB swap file made by hand outside
   the flow. The whole flow to GDS takes about 5 h 20 min.
+* `make views` wrote GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
+  each corner from r10, before the timing ECO, so they are not a hand-off yet.
 * The hold repair after the tree needs about 4,400 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
