@@ -298,7 +298,7 @@ port-clocks:
 	done
 
 # Each faulty copy of the placed database must be rejected
-FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap open_chain slvt
+FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap m7_wire open_chain slvt
 check-floorplan-faults:
 	@for fault in $(FLOORPLAN_FAULTS); do \
 	  CHECK_DB=$(FLOW_BUILD)/placed.odb FAULT=$$fault FAULTY_DB=$(FLOW_BUILD)/fault_$$fault.odb \

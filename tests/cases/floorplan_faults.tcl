@@ -34,6 +34,17 @@ switch $::env(FAULT) {
     set x [expr {16 + 192 * 20}]
     odb::dbSBox_create $swire [$tech findLayer M7] [expr {$x - 16}] [$die yMin] [expr {$x + 16}] [$die yMax] STRIPE
   }
+  m7_wire {
+    # A signal wire routed along the first reserved M7 track
+    set net [odb::dbNet_create $block fault_m7_wire]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin [odb::dbWire_create $net]
+    $encoder newPath [$tech findLayer M7] ROUTED
+    set x [expr {16 + 192 * 20}]
+    $encoder addPoint $x [expr {[$die yMin] + 10000}]
+    $encoder addPoint $x [expr {[$die yMin] + 30000}]
+    $encoder end
+  }
   open_chain {
     # One scan flop taken off its chain
     foreach inst [$block getInsts] {
