@@ -37,12 +37,11 @@ set_max_delay [expr {8 * $mclk_period}] -ignore_clock_latency -from $test_inputs
 # Asynchronous inputs.
 # Both resets are asserted asynchronously and released through their own synchronizers,
 # and dfi0_init_complete and dfi1_init_complete enter through two-flop synchronizers.
-# Each gets a nominal delay on the clock that samples it, a bound of one mclk period from
-# the pin, and no hold check.
+# Each gets a nominal delay on the clock that samples it and a bound of one mclk period from
+# the pin. Their hold and removal checks stay, because in shift the tester drives them on
+# the sampling clock with no delay, and the propagated tree then needs hold buffers there.
 set_input_delay {*}$at_mclk 0 [get_ports {mclk_rst_n dfi0_init_complete dfi1_init_complete}]
 set_input_delay {*}$at_cfg_clk 0 [get_ports cfg_rst_n]
 set async_inputs [get_ports {mclk_rst_n cfg_rst_n dfi0_init_complete dfi1_init_complete}]
 # One mclk period from the pin to the first synchronizer stage
 set_max_delay $crossing_delay -ignore_clock_latency -from $async_inputs
-# No hold check on an input that has no clock outside the block
-set_false_path -hold -from $async_inputs

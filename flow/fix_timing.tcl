@@ -29,9 +29,17 @@ source [file join [file dirname [info script]] parasitics.tcl]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
-# Extracted parasitics of the routed nets
+# Extracted parasitics of the routed nets.
+# extract_parasitics fills the extraction database only, so timing sees the result through a
+# SPEF file, read for each corner on its own.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+proc annotate_extracted {spef} {
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $spef
+  read_spef -corner WC $spef
+  read_spef -corner BC $spef
+}
+annotate_extracted $::env(FIX_REPORTS)/fix_before.spef
 puts "Fix: before repair"
 report_worst_slack -max
 report_worst_slack -min
@@ -56,6 +64,8 @@ remove_fillers
 source [file join [file dirname [info script]] fastroute.tcl]
 global_route -start_incremental
 
+source [file join [file dirname [info script]] split_clock_nets.tcl]
+
 set_placement_padding -global -left 0 -right 0
 repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
@@ -79,7 +89,7 @@ foreach net [$block getNets] {
 puts "Fix: $rerouted nets to route again"
 
 global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
-detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -verbose 1
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
@@ -91,9 +101,10 @@ global_connect
 check_placement
 
 # Timing as the repair left it, on fresh extraction
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+annotate_extracted $::env(FIX_REPORTS)/fix_after.spef
 puts "Fix: after repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 write_db $::env(FIX_DB_OUT)
+write_sdc [file rootname $::env(FIX_DB_OUT)].sdc

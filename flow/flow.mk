@@ -32,7 +32,8 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
 GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl
-FIX_FILES = flow/fix_timing.tcl flow/parasitics.tcl flow/fastroute.tcl $(FLOW_SDC)
+FIX_FILES = flow/fix_timing.tcl flow/split_clock_nets.tcl flow/parasitics.tcl flow/fastroute.tcl \
+  $(FLOW_SDC)
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
 # counts for synthesis, so a new one restarts the flow rather than being missed.
@@ -94,6 +95,7 @@ FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS
 FIX_TIMING ?= 1
 FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),fix,route)
 FINAL_DB_IN = $(if $(filter 1,$(FIX_TIMING)),fixed.odb,routed.odb)
+FINAL_SDC_IN = $(if $(filter 1,$(FIX_TIMING)),fixed.sdc,routed.sdc)
 FINAL_KEY = $(call stage_key,$(FINAL_FROM),,$(FINAL_SETTINGS))
 
 .PHONY: synth floorplan place cts groute route fix final flow-status flow-clean
@@ -222,7 +224,7 @@ fix-run:
 final-run:
 	$(ORFS_REPAIR) clean_finish
 	cp $(FLOW_BUILD)/$(FINAL_DB_IN) $(FLOW_RESULTS)/5_route.odb
-	cp $(FLOW_BUILD)/routed.sdc $(FLOW_RESULTS)/5_route.sdc
+	cp $(FLOW_BUILD)/$(FINAL_SDC_IN) $(FLOW_RESULTS)/5_route.sdc
 	$(ORFS_REPAIR) do-finish
 	$(ORFS_REPAIR) do-gds
 	cp $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/final.gds
