@@ -46,9 +46,11 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 
 # Everything from a clean checkout: the flow to GDS, the hand-off views, the project's own checks
-# and the full sign-off run on this flow folder
+# and the full sign-off run on this flow folder. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_JOBS ?= 6
+SIGNOFF_ARGS ?=
 signoff: final views xcheck check-floorplan check-final scan-shift port-clocks
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD)
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/flow $(BUILD)/signoff
