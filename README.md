@@ -15,9 +15,12 @@ bench run passes on the RTL and on both netlists from random starts, the
 mutant and coverage bars are met, and the block routes with no violation and
 reaches GDS (r10). The first full `signoff run` on that GDS passes DRC, LVS,
 equivalence, gate-level simulation, power and static IR drop, and fails setup
-by 100.7 ps at SS, with slew misses on the same nets, because the timing ECO
-stage on the routed database has not been run yet. Every open item stands in
-`signoff/pending` and in the table below.
+by 100.7 ps at SS, with slew misses on the same nets. The timing ECO stage on
+the routed database now repairs these on extracted parasitics (r11: +0.14 ps
+before its routing), but its detailed routing of the changed nets had not
+ended when this was written, so no routed database with the repair has been
+signed off. Every open item stands in `signoff/pending` and in the table
+below.
 
 ![Placed layout, run r10](runs/placed_r10.png)
 
@@ -35,7 +38,8 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
 | mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs; no timing ECO yet (`signoff run`) | r10, 2ee1268 |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs (`signoff run`) | r10, 2ee1268 |
+| mclk after the timing ECO | the same | repair on extracted parasitics: setup -100.7 ps to +0.14 ps (212 endpoints, 732 cells resized), hold worst +11 ps after 1,539 hold buffers, 52 slew nets mended, 19 clock leaves split; its routing of 13,154 nets not ended, so not measured on a routed database | r11, 46bf3a4 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -76,21 +80,34 @@ from the freeze on.
   each flop brings an inverter, since the kit's scan flops have only QN.
 * Timing on the routed database: setup misses by 100.7 ps at SS (219
   endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
-  nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO stage on
-  the routed database (`make fix`) exists for these but has not been run; it
-  has run only up to its first extraction.
-* In mode shift, the reset and DFI init inputs miss removal and hold by up to
-  47 ps, because the flow SDC takes their hold checks off as asynchronous
-  inputs of func, while in shift the tester drives them as inputs of their
-  clock. The flow SDC needs those checks, which restarts the flow from
-  synthesis.
-* Clock slew at TT reaches 81 ps against 60 ps at 39 clock pins behind the
-  pool entry fields' clock gates.
+  nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO stage
+  (`make fix`) repairs them on extracted parasitics (r11), but routing its
+  13,154 changed nets is as slow as a full detailed route: its first
+  iteration took 45 minutes and left 66,564 violations, mostly shorts and
+  end-of-line spacing among the old wires. It had not ended when this was
+  written.
+* In mode shift, the reset and DFI init inputs missed removal and hold by up
+  to 47 ps (r10), because the flow SDC took their hold checks off as
+  asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
+  timing ECO stage repairs them on r10's database; a clean rebuild applies the
+  SDC from synthesis on and has not been run.
+* Clock slew at TT reached 81 ps against 60 ps at 39 clock pins (r10): 13
+  leaves also drive a write-buffer macro's two clock pins, and 6 leaves behind
+  the pool entry fields' gates spread over long wires. The timing ECO stage
+  splits those leaves (`flow/split_clock_nets.tcl`); not yet measured.
 * Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak, on
-  a machine of 47 GB, so r10 ran with a 16 GB swap file made by hand outside
-  the flow. The whole flow to GDS takes about 5 h 20 min.
+  a machine of 47 GB, and the ECO stage's routing as much memory, so both ran
+  with swap files made by hand outside the flow. The whole flow to GDS takes
+  about 5 h 20 min without the ECO stage, which is longer than one working
+  session, so `make signoff` from a clean checkout has not been run as one
+  command.
 * `make views` wrote GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
   each corner from r10, before the timing ECO, so they are not a hand-off yet.
+* The router stops on one pin of a pool flop with DRT-1231 (no access point)
+  in every attempt of the ECO stage's routing, though the repair leaves that
+  flop and its neighbours as they were and a separate `pin_access` run finds
+  an access point for it. `make fix` takes up that cell's nets and starts the
+  routing again from the saved repaired database; the cause is not known.
 * The hold repair after the tree needs about 4,400 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
@@ -98,8 +115,8 @@ from the freeze on.
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
-* CI takes about 47 minutes from an empty build folder (the flow to
-  placement is 38 minutes of it, on 8 threads beside the function sign-off),
+* CI takes about 28 minutes from an empty build folder (1,661 s on 7fa62dd,
+  with the flow to placement on 8 threads beside the function sign-off),
   against an aim of 20.
 * One control mutant survives in the draw of b165595: the REF term of a
   channel's bank-busy flags stuck at 0. A REF only goes out with every bank of
