@@ -124,13 +124,13 @@ uncertainty and 5% derate; hold is at FF.
      - 18,020 placed
    * - r11
      - 7fa62dd, 46bf3a4 (RTL 8b2a9d6), on r10's routed database
-     - timing ECO stage: repair done, detailed routing of the changed nets
-       not ended (see the record)
+     - timing ECO stage: repair done; routing of the changed nets stopped in
+       its seventh iteration, no longer converging
      - -100.7 on extracted parasitics before repair; +0.14 after repair on
        extraction and estimates, before routing
      - -8.75 before repair, 0 after repair before routing
      - +11 after hold repair (1,539 buffers), before routing
      - n/a (incremental global route of 13,154 nets)
-     - 66,564, 5,119 and 2,975 after the router's first three iterations
+     - 66,564 after the router's first iteration, 1,171 after its sixth
      - r10's and 1,604 new (1,539 hold, 39 repair, 7 clones, 19 clock)
      - not measured

@@ -101,19 +101,37 @@ faster than r10's did:
 
 .. code-block:: text
 
-   iteration     0        1        2       3
-   violations    66,564   5,119    2,975   running
-   minutes       45       47       33
-   r10           60,620   11,675   10,193  382
+   iteration     0        1        2       3       4       5
+   violations    66,564   5,119    2,975   1,356   1,191   1,171
+   minutes       45       47       33      20      14      14
+   r10           60,620   11,675   10,193  382     9       2
 
 The router's resident size reached 47.5 GB, as in
 r10's full route, so the worker data follows the die and not the nets routed.
 A second swap file of 32 GB was added by hand beside r10's 16 GB one, outside
 the flow.
 
-When this record was written the fourth iteration had just started, about
-2 h 20 min into the stage (23 minutes of repair, then routing), and the stage
-had not yet reached fill, its closing extraction or the database it writes.
+From the fourth iteration on the count stopped falling, and the run was
+stopped in its seventh iteration, 3 h 15 min into the stage, before fill, its
+closing extraction or the database it writes. What is left is metal spacing on
+M1 and M2 and did not move between the last two iterations:
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     M3     M4     M5
+   EOL                  0      1      0      5      0
+   Metal Spacing      572    527      0      1      0
+   Short                0     38      2      0      1
+   eolKeepOut           0      9      0     15      0
+
+The router places no wire on M1, so the M1 markers are pin shapes of the cells
+and the landing pads of vias on them. Our reading is that they stand between
+the new or moved cells and the vias of nets that kept their wires: those nets
+gave up their guides, and the router does not rip up a net without guides, so
+it cannot move those vias. The nets of cells that abut a changed cell in its
+row were routed again, but not those of the rows above and below, nor wires
+that only pass over a changed cell. The markers themselves were not read,
+because the router writes its report only at its end.
 
 What we take from this
 ======================
@@ -126,5 +144,11 @@ not prevent it. A smaller ECO needs the route stage to leave less to repair:
 global-route parasitics that read closer to extraction (r10 lost 80 ps
 between them) and a hold margin nearer the 8 ps of uncertainty.
 
-Not run or not checked: the final stage, views and sign-off on the repaired
-database; a clean rebuild with the new flow SDC from synthesis.
+The next attempt should take up every net with a shape over or beside a
+changed cell, found by a query of the routed shapes rather than by the cells'
+rows, and read the router's markers after its second iteration
+(``-drc_report_iter_step``) before it runs on.
+
+Not run or not checked: a routed database with the repair, so the final stage,
+views and sign-off on it; a clean rebuild with the new flow SDC from
+synthesis.

@@ -17,9 +17,9 @@ reaches GDS (r10). The first full `signoff run` on that GDS passes DRC, LVS,
 equivalence, gate-level simulation, power and static IR drop, and fails setup
 by 100.7 ps at SS, with slew misses on the same nets. The timing ECO stage on
 the routed database now repairs these on extracted parasitics (r11: +0.14 ps
-before its routing), but its detailed routing of the changed nets had not
-ended when this was written, so no routed database with the repair has been
-signed off. Every open item stands in `signoff/pending` and in the table
+before its routing), but its detailed routing of the changed nets stopped
+converging at about 1,170 violations and was stopped, so no routed database
+with the repair has been signed off. Every open item stands in `signoff/pending` and in the table
 below.
 
 ![Placed layout, run r10](runs/placed_r10.png)
@@ -39,7 +39,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
 | mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
 | mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs (`signoff run`) | r10, 2ee1268 |
-| mclk after the timing ECO | the same | repair on extracted parasitics: setup -100.7 ps to +0.14 ps (212 endpoints, 732 cells resized), hold worst +11 ps after 1,539 hold buffers, 52 slew nets mended, 19 clock leaves split; its routing of 13,154 nets not ended, so not measured on a routed database | r11, 46bf3a4 |
+| mclk after the timing ECO | the same | repair on extracted parasitics: setup -100.7 ps to +0.14 ps (212 endpoints, 732 cells resized), hold worst +11 ps after 1,539 hold buffers, 52 slew nets mended, 19 clock leaves split; its routing of 13,154 nets stopped at 1,171 violations, so not measured on a routed database | r11, 46bf3a4 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -82,10 +82,11 @@ from the freeze on.
   endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
   nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO stage
   (`make fix`) repairs them on extracted parasitics (r11), but routing its
-  13,154 changed nets is as slow as a full detailed route: its first
-  iteration took 45 minutes and left 66,564 violations, mostly shorts and
-  end-of-line spacing among the old wires. It had not ended when this was
-  written.
+  13,154 changed nets is as slow as a full detailed route (45 minutes and
+  66,564 violations in its first iteration), and from the fourth iteration it
+  stayed at about 1,170 violations, metal spacing on M1 and M2 beside the
+  changed cells, where nets that kept their wires cannot be moved. It was
+  stopped; the next attempt takes up more of the nets around each change.
 * In mode shift, the reset and DFI init inputs missed removal and hold by up
   to 47 ps (r10), because the flow SDC took their hold checks off as
   asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
