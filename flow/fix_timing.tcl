@@ -1,10 +1,7 @@
 # Timing ECO on the routed database: the misses that detailed routing leaves are repaired on
-# extracted parasitics, and only the nets whose pins were added, removed or moved are routed
-# again. Run by flow/flow.mk (make fix) with FIX_DB_IN, FIX_DB_OUT, FIX_REPORTS, LODWAR_SDC,
-# DONT_USE_CELLS, HOLD_SLACK_MARGIN and FLOW_HOME in the environment. With FIX_UNROUTE_PINS
-# set, the run starts again from the repaired database that the first run saved ahead of
-# detailed routing, and also routes again the nets of the cells that own those pins, or with
-# "all" every net on the guides that the database holds.
+# extracted parasitics, and the design is routed again on its guides. Run by flow/flow.mk
+# (make fix). With FIX_RESUME=1 it starts from the repaired database that an earlier run saved
+# ahead of detailed routing.
 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set ::env(PLATFORM_DIR) $platform
@@ -26,7 +23,7 @@ foreach {corner process} {WC SS BC FF} {
 }
 
 set repaired_db [file rootname $::env(FIX_DB_OUT)]_repaired.odb
-set resume [expr {[info exists ::env(FIX_UNROUTE_PINS)] && [string trim $::env(FIX_UNROUTE_PINS)] ne ""}]
+set resume [expr {[info exists ::env(FIX_RESUME)] && $::env(FIX_RESUME) eq "1"}]
 read_db [expr {$resume ? $repaired_db : $::env(FIX_DB_IN)}]
 set ::clock_tree_built 1
 read_sdc $::env(LODWAR_SDC)
@@ -42,54 +39,14 @@ proc annotate_extracted {db spef} {
   read_spef -corner WC $spef
   read_spef -corner BC $spef
 }
-if {$resume && [string trim $::env(FIX_UNROUTE_PINS)] eq "all"} {
-  # Every signal wire taken up, the guides kept: a full detailed route of the repaired cells
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
-  }
-  puts "Fix: all $rerouted routed nets taken up"
-} elseif {$resume} {
-  source [file join [file dirname [info script]] fastroute.tcl]
-  global_route -start_incremental
-  foreach pin [split [string trim $::env(FIX_UNROUTE_PINS)]] {
-    if {$pin eq ""} continue
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "Fix: no cell owns $pin"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-      puts "Fix: [$net getName] of [$inst getName] taken up"
-    }
-  }
-  global_route -end_incremental
-} else {
+
+if {!$resume} {
   annotate_extracted $::env(FIX_DB_IN) $::env(FIX_REPORTS)/fix_before.spef
   puts "Fix: before repair"
   report_worst_slack -max
   report_worst_slack -min
   report_tns
 
-  # Pins of every signal net before the repair, to find the nets to route again. A pin counts
-  # with its cell's master and location, so a resized cell's nets are routed again too.
-  proc net_pins {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
-    return [lsort $pins]
-  }
-  set before {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    dict set before [$net getName] [net_pins $net]
-  }
   set cells_before {}
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
@@ -111,74 +68,38 @@ if {$resume && [string trim $::env(FIX_UNROUTE_PINS)] eq "all"} {
   detailed_placement
   check_placement -verbose
 
-  # Wires of the nets whose pins changed or moved are taken up; new nets have none.
-  # The router takes a pin of an untouched net beside a changed cell for unreachable (DRT-1231),
-  # so the nets of the cells that abut a changed cell in its row are routed again as well.
-  set changed {}
+  set changed 0
   foreach inst [$block getInsts] {
-    if {[string match FILLER* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
-    set state [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
-      lappend changed $inst
+    if {![dict exists $cells_before $name]
+        || [dict get $cells_before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      incr changed
     }
   }
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set near {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    foreach item [dict get $rows [$box yMin]] {
-      lassign $item x0 x1 other
-      if {$x1 >= [$box xMin] - $site_width && $x0 <= [$box xMax] + $site_width} {
-        dict set near [$other getName] $other
-      }
-    }
-  }
-  set unroute {}
-  foreach inst [dict values $near] {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      dict set unroute [$net getName] $net
-    }
-  }
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_pins $net]} continue
-    dict set unroute $name $net
-  }
-  set rerouted 0
-  foreach net [dict values $unroute] {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
-  }
-  puts "Fix: [llength $changed] cells added, moved or resized, [dict size $near] cells beside them,\
-    $rerouted nets to route again"
+  puts "Fix: $changed cells added, moved or resized"
 
+  # New guides for the nets whose pins were added, removed or moved
   global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
   write_db $repaired_db
 }
 
-# The router routes every net that has guides, beside its old wires if it has some, so the nets
-# that keep their wires give up their guides first
-set kept 0
+# Every signal wire is taken up and routed again on the guides, as in the route stage. Routing
+# only the changed nets among the old wires stalled at about 1,200 spacing violations on M1
+# and M2 beside the new cells, whose neighbours' wires the router could not move.
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr kept
-  }
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
 }
-puts "Fix: $kept nets keep their wires"
-detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -verbose 1
+puts "Fix: $rerouted routed nets taken up"
+detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
+  -verbose 1
+if {![design_is_routed]} {
+  error "Fix: nets left unrouted"
+}
+check_antennas -report_file $::env(FIX_REPORTS)/fix_antennas.log
+
 set fill_cells {}
 foreach vt {L R SL} {
   foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {

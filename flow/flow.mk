@@ -213,26 +213,19 @@ route-run:
 
 # Timing ECO on the routed database, on extracted parasitics
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
-# A pin that the router finds no access to (DRT-1231) stops the run. The nets of its cell are
-# then taken up and the run starts again from the repaired database, up to four times. A run
-# can also be resumed from that database with FIX_UNROUTE_PINS in the environment.
+# FIX_RESUME=1 starts again from the repaired database that an earlier run saved ahead of
+# detailed routing
+FIX_RESUME ?= 0
 fix-run:
 	mkdir -p $(FLOW_REPORTS)
-	set -o pipefail; pins="$${FIX_UNROUTE_PINS:-}"; \
-	if [ -z "$$pins" ]; then rm -f $(FLOW_BUILD)/fixed.odb $(FLOW_BUILD)/fixed_repaired.odb $(FLOW_BUILD)/fix_*.log; fi; \
-	attempt=$$(ls $(FLOW_BUILD)/fix_*.log 2>/dev/null | wc -l); last=$$((attempt + 4)); \
-	until FIX_DB_IN=$(FLOW_BUILD)/routed.odb FIX_DB_OUT=$(FLOW_BUILD)/fixed.odb FIX_REPORTS=$(abspath $(FLOW_REPORTS)) \
+	[ "$(FIX_RESUME)" = 1 ] || rm -f $(FLOW_BUILD)/fixed_repaired.odb
+	rm -f $(FLOW_BUILD)/fixed.odb
+	set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/routed.odb FIX_DB_OUT=$(FLOW_BUILD)/fixed.odb \
+	  FIX_REPORTS=$(abspath $(FLOW_REPORTS)) FIX_RESUME=$(FIX_RESUME) \
 	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 FIX_UNROUTE_PINS="$$pins" \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix_$$attempt.log; do \
-	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(FLOW_BUILD)/fix_$$attempt.log | head -1); \
-	  attempt=$$((attempt + 1)); \
-	  if [ -z "$$pin" ] || [ ! -f $(FLOW_BUILD)/fixed_repaired.odb ] || [ $$attempt -gt $$last ]; then exit 1; fi; \
-	  echo "fix: DRT-1231 on $$pin, its nets are routed again"; \
-	  pins="$$pins $$pin"; \
-	done; \
-	cat $(FLOW_BUILD)/fix_*.log > $(FLOW_BUILD)/fix.log
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix.log
 
 final-run:
 	$(ORFS_REPAIR) clean_finish
