@@ -40,6 +40,22 @@ proc annotate_extracted {db spef} {
   read_spef -corner BC $spef
 }
 
+# Wires are routed again either all on their guides (FIX_ROUTE=all), or only for the nets
+# whose pins changed (FIX_ROUTE=changed). A change of Vt alone keeps the cell's layout, so it
+# needs no routing.
+set route_mode $::env(FIX_ROUTE)
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  return [list $name {*}[$inst getLocation]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[footprint [$iterm getInst]]]
+  }
+  return [lsort $pins]
+}
+
 if {!$resume} {
   annotate_extracted $::env(FIX_DB_IN) $::env(FIX_REPORTS)/fix_before.spef
   puts "Fix: before repair"
@@ -48,8 +64,15 @@ if {!$resume} {
   report_tns
 
   set cells_before {}
+  set footprints_before {}
   foreach inst [$block getInsts] {
     dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set footprints_before [$inst getName] [footprint $inst]
+  }
+  set pins_before {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
   }
 
   # Fill cells leave room for the repair and come back afterwards
@@ -59,13 +82,33 @@ if {!$resume} {
 
   source [file join [file dirname [info script]] split_clock_nets.tcl]
 
+  # The HB delay cells serve hold repair only. Taken as wire repeaters in r12, an HB1xp67
+  # drove 32 fF at 520 ps of slew on each of the three worst paths.
   set_placement_padding -global -left 0 -right 0
+  set_dont_use [get_lib_cells HB*]
   repair_design -verbose
-  repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
-  if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -verbose
+  unset_dont_use [get_lib_cells HB*]
+  if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
     puts "Fix: hold repair stopped: $message"
   }
+
+  # Unchanged cells are locked while the new and resized ones are legalized
+  set locked {}
+  if {$route_mode eq "changed"} {
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+          && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   check_placement -verbose
 
   set changed 0
@@ -78,21 +121,75 @@ if {!$resume} {
   }
   puts "Fix: $changed cells added, moved or resized"
 
+  # Only the nets whose pins were added, removed, moved or resized lose their wires. The router
+  # takes a pin of an untouched net beside a changed cell for unreachable (DRT-1231), so the
+  # nets of the cells that abut a changed cell in its row are routed again as well.
+  if {$route_mode eq "changed"} {
+    set unroute {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set name [$net getName]
+      if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+      dict set unroute $name $net
+    }
+    set rows {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} continue
+      set box [$inst getBBox]
+      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[[$inst getMaster] isBlock]
+          || ([dict exists $footprints_before $name] && [dict get $footprints_before $name] eq [footprint $inst])} continue
+      set box [$inst getBBox]
+      foreach item [dict get $rows [$box yMin]] {
+        lassign $item x0 x1 other
+        if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} continue
+        foreach iterm [$other getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+          dict set unroute [$net getName] $net
+        }
+      }
+    }
+    foreach net [dict values $unroute] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "Fix: [dict size $unroute] nets to route again"
+  }
+
   # New guides for the nets whose pins were added, removed or moved
   global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
   write_db $repaired_db
 }
 
-# Every signal wire is taken up and routed again on the guides, as in the route stage. Routing
-# only the changed nets among the old wires stalled at about 1,200 spacing violations on M1
-# and M2 beside the new cells, whose neighbours' wires the router could not move.
-set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  odb::dbWire_destroy [$net getWire]
-  incr rerouted
+if {$route_mode eq "all"} {
+  # Every signal wire is taken up and routed again on the guides, as in the route stage.
+  # Routing only the changed nets of a large repair among the old wires stalled at about
+  # 1,200 spacing violations on M1 and M2 beside the new cells (r11).
+  set rerouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr rerouted
+  }
+  puts "Fix: $rerouted routed nets taken up"
+} else {
+  # The router routes every net that has guides, beside its old wires if it has some, so the
+  # nets that keep their wires give up their guides first
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "Fix: $kept nets keep their wires"
 }
-puts "Fix: $rerouted routed nets taken up"
 detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
   -verbose 1
 if {![design_is_routed]} {

@@ -92,15 +92,16 @@ CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_R
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR))
+MEND_KEY = $(call stage_key,fix,,,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN))
 # FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO
 FIX_TIMING ?= 1
-FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),fix,route)
-FINAL_DB_IN = $(if $(filter 1,$(FIX_TIMING)),fixed.odb,routed.odb)
-FINAL_SDC_IN = $(if $(filter 1,$(FIX_TIMING)),fixed.sdc,routed.sdc)
+FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),mend,route)
+FINAL_DB_IN = $(if $(filter 1,$(FIX_TIMING)),mended.odb,routed.odb)
+FINAL_SDC_IN = $(if $(filter 1,$(FIX_TIMING)),mended.sdc,routed.sdc)
 FINAL_KEY = $(call stage_key,$(FINAL_FROM),,$(FINAL_SETTINGS))
 
-.PHONY: synth floorplan place cts groute route fix final flow-status flow-clean
-.PHONY: synth-run floorplan-run place-run cts-run groute-run route-run fix-run final-run
+.PHONY: synth floorplan place cts groute route fix mend final flow-status flow-clean
+.PHONY: synth-run floorplan-run place-run cts-run groute-run route-run fix-run mend-run final-run
 
 synth:
 	$(call flow_stage,synth,$(FLOW_BUILD)/synth.odb,$(SYNTH_KEY))
@@ -123,13 +124,16 @@ route: groute
 fix: route
 	$(call flow_stage,fix,$(FLOW_BUILD)/fixed.odb,$(FIX_KEY))
 
+mend: fix
+	$(call flow_stage,mend,$(FLOW_BUILD)/mended.odb,$(MEND_KEY))
+
 final: $(FINAL_FROM)
 	$(call flow_stage,final,$(FLOW_BUILD)/final.odb,$(FINAL_KEY))
 
 # Each stage's key now against the one it was built with, without running anything
 flow-status:
 	@set -o pipefail; \
-	for stage in synth floorplan place cts groute route fix final; do \
+	for stage in synth floorplan place cts groute route fix mend final; do \
 	  [ -f $(FLOW_BUILD)/$$stage.stamp ] || { echo "$$stage: not built"; break; }; \
 	  case $$stage in \
 	    synth) key=$$($(SYNTH_KEY)) ;; \
@@ -139,6 +143,7 @@ flow-status:
 	    groute) key=$$($(GROUTE_KEY)) ;; \
 	    route) key=$$($(ROUTE_KEY)) ;; \
 	    fix) key=$$($(FIX_KEY)) ;; \
+	    mend) key=$$($(MEND_KEY)) ;; \
 	    final) key=$$($(FINAL_KEY)) ;; \
 	  esac; \
 	  if [ "$$key" = "$$(cat $(FLOW_BUILD)/$$stage.stamp)" ]; then \
@@ -211,21 +216,34 @@ route-run:
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
-# Timing ECO on the routed database, on extracted parasitics
+# Timing ECO on the routed database, on extracted parasitics, in two rounds. fix repairs the
+# routed database and routes every net again on its guides. Rerouting moves the slack of every
+# path, so mend repairs what that leaves with small margins and routes only the changed nets.
+# FIX_RESUME=1 starts a round again from the repaired database that it saved ahead of
+# detailed routing.
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
-# FIX_RESUME=1 starts again from the repaired database that an earlier run saved ahead of
-# detailed routing
+MEND_SETUP_MARGIN = 5
+MEND_HOLD_MARGIN = 5
 FIX_RESUME ?= 0
+# $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log
+define fix_round
+mkdir -p $(FLOW_REPORTS)
+[ "$(FIX_RESUME)" = 1 ] || rm -f $(FLOW_BUILD)/$(basename $(2))_repaired.odb
+rm -f $(FLOW_BUILD)/$(2)
+set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/$(1) FIX_DB_OUT=$(FLOW_BUILD)/$(2) \
+  FIX_REPORTS=$(abspath $(FLOW_REPORTS)) FIX_RESUME=$(FIX_RESUME) FIX_ROUTE=$(3) \
+  FIX_SETUP_MARGIN=$(4) FIX_HOLD_MARGIN=$(5) \
+  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/$(6)
+endef
+
 fix-run:
-	mkdir -p $(FLOW_REPORTS)
-	[ "$(FIX_RESUME)" = 1 ] || rm -f $(FLOW_BUILD)/fixed_repaired.odb
-	rm -f $(FLOW_BUILD)/fixed.odb
-	set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/routed.odb FIX_DB_OUT=$(FLOW_BUILD)/fixed.odb \
-	  FIX_REPORTS=$(abspath $(FLOW_REPORTS)) FIX_RESUME=$(FIX_RESUME) \
-	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
-	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' HOLD_SLACK_MARGIN=$(FIX_HOLD_MARGIN) FLOW_HOME=$(FLOW_HOME) \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/fix_timing.tcl 2>&1 | tee $(FLOW_BUILD)/fix.log
+	$(call fix_round,routed.odb,fixed.odb,all,0,$(FIX_HOLD_MARGIN),fix.log)
+
+mend-run:
+	$(call fix_round,fixed.odb,mended.odb,changed,$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log)
 
 final-run:
 	$(ORFS_REPAIR) clean_finish
