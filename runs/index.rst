@@ -134,3 +134,18 @@ uncertainty and 5% derate; hold is at FF.
      - 66,564 after the router's first iteration, 1,171 after its sixth
      - r10's and 1,604 new (1,539 hold, 39 repair, 7 clones, 19 clock)
      - not measured
+   * - r12
+     - d8d07c6, b27fd02 (RTL 8b2a9d6), on r10's routed database
+     - timing ECO: r11's repair with every net routed again, final stage and
+       GDS, timing group of sign-off on it; then the mend round's repair,
+       and its routing of the changed nets, stopped in its third iteration
+     - +0.14 after r11's repair; -125.4 once every net was routed again;
+       +5.1 after mend's repair, before its routing
+     - -7.25 after the full reroute (214 endpoints)
+     - -21.6 after the full reroute (5 endpoints at FF), +5.1 after mend's
+       repair
+     - n/a (incremental global route)
+     - 0 after the full reroute (eight iterations, 3 h 2 min); mend:
+       11,997 after its first iteration, 1,477 after its second
+     - r10's, 1,604 of r11 and 40 of mend
+     - not measured

@@ -15,11 +15,13 @@ bench run passes on the RTL and on both netlists from random starts, the
 mutant and coverage bars are met, and the block routes with no violation and
 reaches GDS (r10). The first full `signoff run` on that GDS passes DRC, LVS,
 equivalence, gate-level simulation, power and static IR drop, and fails setup
-by 100.7 ps at SS, with slew misses on the same nets. The timing ECO stage on
-the routed database now repairs these on extracted parasitics (r11: +0.14 ps
-before its routing), but its detailed routing of the changed nets stopped
-converging at about 1,170 violations and was stopped, so no routed database
-with the repair has been signed off. Every open item stands in `signoff/pending` and in the table
+by 100.7 ps at SS, with slew misses on the same nets. The timing ECO on the
+routed database runs in two rounds (r12). The first repairs and routes every
+net again, which converged with no violation but moved every path, so setup
+read -125.4 ps after it. The second (`mend`) repairs what is left, to +5.1 ps
+before routing, and routes only the 633 changed nets, which stalled at about
+1,400 spacing violations on M1 and M2 and was stopped. No routed database with
+the repair meets timing yet. Every open item stands in `signoff/pending` and in the table
 below.
 
 ![Placed layout, run r10](runs/placed_r10.png)
@@ -39,7 +41,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
 | mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
 | mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs (`signoff run`) | r10, 2ee1268 |
-| mclk after the timing ECO | the same | repair on extracted parasitics: setup -100.7 ps to +0.14 ps (212 endpoints, 732 cells resized), hold worst +11 ps after 1,539 hold buffers, 52 slew nets mended, 19 clock leaves split; its routing of 13,154 nets stopped at 1,171 violations, so not measured on a routed database | r11, 46bf3a4 |
+| mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations | r12, b27fd02 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -80,13 +82,15 @@ from the freeze on.
   each flop brings an inverter, since the kit's scan flops have only QN.
 * Timing on the routed database: setup misses by 100.7 ps at SS (219
   endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
-  nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO stage
-  (`make fix`) repairs them on extracted parasitics (r11), but routing its
-  13,154 changed nets is as slow as a full detailed route (45 minutes and
-  66,564 violations in its first iteration), and from the fourth iteration it
-  stayed at about 1,170 violations, metal spacing on M1 and M2 beside the
-  changed cells, where nets that kept their wires cannot be moved. It was
-  stopped; the next attempt takes up more of the nets around each change.
+  nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO's first
+  round (`make fix`) repairs on extracted parasitics and routes every net
+  again, which converges but moves every path (-125.4 ps in r12, partly from
+  HB1xp67 wire repeaters that its repair_design placed, now barred). Its
+  second round (`make mend`) repairs with small margins and routes only the
+  changed nets. Routing a few hundred changed nets among the kept wires stalls
+  as routing 13,154 did in r11: metal spacing on M1 and M2 beside the changed
+  cells, which does not fall after the second iteration. Each attempt costs
+  about an hour of routing at the machine's memory limit.
 * In mode shift, the reset and DFI init inputs missed removal and hold by up
   to 47 ps (r10), because the flow SDC took their hold checks off as
   asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
@@ -97,18 +101,20 @@ from the freeze on.
   the pool entry fields' gates spread over long wires. The timing ECO stage
   splits those leaves (`flow/split_clock_nets.tcl`); not yet measured.
 * Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak, on
-  a machine of 47 GB, and the ECO stage's routing as much memory, so both ran
-  with swap files made by hand outside the flow. The whole flow to GDS takes
-  about 5 h 20 min without the ECO stage, which is longer than one working
-  session, so `make signoff` from a clean checkout has not been run as one
-  command.
+  a machine of 47 GB, the timing ECO's full reroute 3 h 2 min and as much
+  memory, so all ran with swap files made by hand outside the flow. The whole
+  flow to GDS with the timing ECO takes about 9 hours, which is longer than
+  one working session, so `make signoff` from a clean checkout has not been
+  run as one command. A clean rebuild from f5071d6 reached global routing
+  (setup -1.2 ps after its repair, against r10's -22.1 ps) and was not taken
+  further.
 * `make views` wrote GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
   each corner from r10, before the timing ECO, so they are not a hand-off yet.
-* The router stops on one pin of a pool flop with DRT-1231 (no access point)
-  in every attempt of the ECO stage's routing, though the repair leaves that
-  flop and its neighbours as they were and a separate `pin_access` run finds
-  an access point for it. `make fix` takes up that cell's nets and starts the
-  routing again from the saved repaired database; the cause is not known.
+  The final stage has run on r12's first round, which misses setup.
+* In r11 the router stopped on one pin of a pool flop with DRT-1231 (no
+  access point) in every attempt to route the changed nets, though a separate
+  `pin_access` run found an access point for it. The full reroute of r12 and
+  mend's routing did not stop so; the cause is not known.
 * The hold repair after the tree needs about 4,400 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
@@ -137,7 +143,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make synth floorplan place cts groute route fix final` | the physical flow, one database per stage under `build/flow`; `fix` is the timing ECO on the routed database |
+| `make synth floorplan place cts groute route fix mend final` | the physical flow, one database per stage under `build/flow`; `fix` and `mend` are the two rounds of the timing ECO on the routed database |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
