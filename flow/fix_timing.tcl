@@ -57,6 +57,14 @@ proc net_pins {net} {
 }
 
 if {!$resume} {
+  # The nets that the repair changes are estimated from placement, while the others keep their
+  # extraction, so the estimate goes in before the SPEF. Without one the repair saw no wire at
+  # all on a changed net (EST-0027), and r12's routing took back most of what it had gained.
+  # Against r12's extraction the platform's signal wire read 1.20 times too little capacitance
+  # over all nets and 1.25 times on nets of 3 to 10 fF, so the capacitance is raised by 1.25.
+  # With it, estimates of every net read a TNS of -4.08 ns where extraction read -3.06 ns.
+  set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * 1.25}]
+  estimate_parasitics -placement
   annotate_extracted $::env(FIX_DB_IN) $::env(FIX_REPORTS)/fix_before.spef
   puts "Fix: before repair"
   report_worst_slack -max
@@ -87,9 +95,15 @@ if {!$resume} {
   set_placement_padding -global -left 0 -right 0
   set_dont_use [get_lib_cells HB*]
   repair_design -verbose
-  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -verbose
+  set setup_moves {}
+  if {[info exists ::env(FIX_SETUP_MOVES)] && $::env(FIX_SETUP_MOVES) ne ""} {
+    set setup_moves [list -sequence $::env(FIX_SETUP_MOVES)]
+  }
+  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 {*}$setup_moves -verbose
   unset_dont_use [get_lib_cells HB*]
-  if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+  if {$::env(FIX_HOLD_MARGIN) eq "none"} {
+    puts "Fix: no hold repair in this round"
+  } elseif {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
     puts "Fix: hold repair stopped: $message"
   }
 
@@ -124,36 +138,36 @@ if {!$resume} {
   # Only the nets whose pins were added, removed, moved or resized lose their wires. The router
   # takes a pin of an untouched net beside a changed cell for unreachable (DRT-1231), so the
   # nets of the cells that abut a changed cell in its row are routed again as well.
-  if {$route_mode eq "changed"} {
-    set unroute {}
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} continue
-      set name [$net getName]
-      if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
-      dict set unroute $name $net
-    }
-    set rows {}
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] isBlock]} continue
-      set box [$inst getBBox]
-      dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-    }
-    set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[[$inst getMaster] isBlock]
-          || ([dict exists $footprints_before $name] && [dict get $footprints_before $name] eq [footprint $inst])} continue
-      set box [$inst getBBox]
-      foreach item [dict get $rows [$box yMin]] {
-        lassign $item x0 x1 other
-        if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} continue
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-          dict set unroute [$net getName] $net
-        }
+  set unroute {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
+    dict set unroute $name $net
+  }
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] isBlock]
+        || ([dict exists $footprints_before $name] && [dict get $footprints_before $name] eq [footprint $inst])} continue
+    set box [$inst getBBox]
+    foreach item [dict get $rows [$box yMin]] {
+      lassign $item x0 x1 other
+      if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} continue
+      foreach iterm [$other getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        dict set unroute [$net getName] $net
       }
     }
+  }
+  if {$route_mode eq "changed"} {
     foreach net [dict values $unroute] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -164,21 +178,24 @@ if {!$resume} {
 
   # New guides for the nets whose pins were added, removed or moved
   global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
-  write_db $repaired_db
-}
 
-if {$route_mode eq "all"} {
-  # Every signal wire is taken up and routed again on the guides, as in the route stage.
-  # Routing only the changed nets of a large repair among the old wires stalled at about
-  # 1,200 spacing violations on M1 and M2 beside the new cells (r11).
-  set rerouted 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr rerouted
+  if {$route_mode eq "all"} {
+    # Every signal wire is taken up and routed again on the guides, as in the route stage.
+    # Routing only the changed nets of a large repair among the old wires stalled at about
+    # 1,200 spacing violations on M1 and M2 beside the new cells (r11). Clock nets whose pins
+    # did not change keep their wires, because the hold repair was made against the tree's
+    # routed skew. Routed again in r12, one leaf moved by 48 ps against its launching flop.
+    set rerouted 0
+    foreach net [$block getNets] {
+      if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+      set name [$net getName]
+      if {[$net getSigType] eq "CLOCK" && ![dict exists $unroute $name]} continue
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+    }
+    puts "Fix: $rerouted routed nets taken up"
   }
-  puts "Fix: $rerouted routed nets taken up"
-} else {
+
   # The router routes every net that has guides, beside its old wires if it has some, so the
   # nets that keep their wires give up their guides first
   set kept 0
@@ -189,9 +206,21 @@ if {$route_mode eq "all"} {
     }
   }
   puts "Fix: $kept nets keep their wires"
+  write_db $repaired_db
 }
-detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
-  -verbose 1
+
+# A round of Vt swaps alone changes no layout and has nothing to route
+set to_route 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr to_route
+  }
+}
+puts "Fix: $to_route nets to route"
+if {$to_route > 0} {
+  detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
+    -verbose 1
+}
 if {![design_is_routed]} {
   error "Fix: nets left unrouted"
 }

@@ -91,8 +91,8 @@ PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
 CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_REPAIR))
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
-FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR))
-MEND_KEY = $(call stage_key,fix,,,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN))
+FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR) $(FIX_SETUP_MARGIN))
+MEND_KEY = $(call stage_key,fix,,,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN) $(MEND_SETUP_MOVES))
 # FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO
 FIX_TIMING ?= 1
 FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),mend,route)
@@ -221,18 +221,22 @@ route-run:
 # path, so mend repairs what that leaves with small margins and routes only the changed nets.
 # FIX_RESUME=1 starts a round again from the repaired database that it saved ahead of
 # detailed routing.
+# The setup margin of fix covers the change of every path's wires when all nets are routed again.
+FIX_SETUP_MARGIN = 10
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
 MEND_SETUP_MARGIN = 5
 MEND_HOLD_MARGIN = 5
+MEND_SETUP_MOVES ?=
 FIX_RESUME ?= 0
-# $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log
+# $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log,
+# $(7) setup repair moves (all when empty)
 define fix_round
 mkdir -p $(FLOW_REPORTS)
 [ "$(FIX_RESUME)" = 1 ] || rm -f $(FLOW_BUILD)/$(basename $(2))_repaired.odb
 rm -f $(FLOW_BUILD)/$(2)
 set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/$(1) FIX_DB_OUT=$(FLOW_BUILD)/$(2) \
   FIX_REPORTS=$(abspath $(FLOW_REPORTS)) FIX_RESUME=$(FIX_RESUME) FIX_ROUTE=$(3) \
-  FIX_SETUP_MARGIN=$(4) FIX_HOLD_MARGIN=$(5) \
+  FIX_SETUP_MARGIN=$(4) FIX_HOLD_MARGIN=$(5) FIX_SETUP_MOVES='$(7)' \
   LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
   DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
@@ -240,10 +244,10 @@ set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/$(1) FIX_DB_OUT=$(FLOW_BUILD)/$(2) \
 endef
 
 fix-run:
-	$(call fix_round,routed.odb,fixed.odb,all,0,$(FIX_HOLD_MARGIN),fix.log)
+	$(call fix_round,routed.odb,fixed.odb,all,$(FIX_SETUP_MARGIN),$(FIX_HOLD_MARGIN),fix.log)
 
 mend-run:
-	$(call fix_round,fixed.odb,mended.odb,changed,$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log)
+	$(call fix_round,fixed.odb,mended.odb,changed,$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log,$(MEND_SETUP_MOVES))
 
 final-run:
 	$(ORFS_REPAIR) clean_finish
