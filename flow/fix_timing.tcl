@@ -3,24 +3,7 @@
 # (make fix). With FIX_RESUME=1 it starts from the repaired database that an earlier run saved
 # ahead of detailed routing.
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set ::env(PLATFORM_DIR) $platform
-set lib_dir $platform/lib/NLDM
-source $platform/liberty_suppressions.tcl
-
-# Both corners, macros with their typical view in each
-define_corners WC BC
-foreach {corner process} {WC SS BC FF} {
-  foreach vt {L R SL} {
-    foreach group {AO INVBUF OA SIMPLE SEQ} {
-      foreach lib [glob -nocomplain $lib_dir/asap7sc7p5t_${group}_${vt}VT_${process}_nldm_*.lib*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  read_liberty -corner $corner $lib_dir/fakeregfile_64x64.lib
-  read_liberty -corner $corner $lib_dir/fakeregfile_32x46.lib
-}
+source [file join [file dirname [info script]] routed_session.tcl]
 
 set repaired_db [file rootname $::env(FIX_DB_OUT)]_repaired.odb
 set resume [expr {[info exists ::env(FIX_RESUME)] && $::env(FIX_RESUME) eq "1"}]
@@ -36,13 +19,12 @@ set flow_dir [file dirname [info script]]
 proc annotate_extracted {db spef} {
   exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef openroad -exit -no_init $::flow_dir/extract.tcl \
     >@ stdout 2>@ stderr
-  read_spef -corner WC $spef
-  read_spef -corner BC $spef
+  annotate_routed $spef
 }
 
 # Wires are routed again either all on their guides (FIX_ROUTE=all), or only for the nets
 # whose pins changed (FIX_ROUTE=changed). A change of Vt alone keeps the cell's layout, so it
-# needs no routing.
+# needs no routing, and FIX_ROUTE=vt repairs setup by Vt swaps alone.
 set route_mode $::env(FIX_ROUTE)
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
@@ -57,14 +39,6 @@ proc net_pins {net} {
 }
 
 if {!$resume} {
-  # The nets that the repair changes are estimated from placement, while the others keep their
-  # extraction, so the estimate goes in before the SPEF. Without one the repair saw no wire at
-  # all on a changed net (EST-0027), and r12's routing took back most of what it had gained.
-  # Against r12's extraction the platform's signal wire read 1.20 times too little capacitance
-  # over all nets and 1.25 times on nets of 3 to 10 fF, so the capacitance is raised by 1.25.
-  # With it, estimates of every net read a TNS of -4.08 ns where extraction read -3.06 ns.
-  set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * 1.25}]
-  estimate_parasitics -placement
   annotate_extracted $::env(FIX_DB_IN) $::env(FIX_REPORTS)/fix_before.spef
   puts "Fix: before repair"
   report_worst_slack -max
@@ -88,42 +62,26 @@ if {!$resume} {
   source [file join [file dirname [info script]] fastroute.tcl]
   global_route -start_incremental
 
-  source [file join [file dirname [info script]] split_clock_nets.tcl]
-
   # The HB delay cells serve hold repair only. Taken as wire repeaters in r12, an HB1xp67
   # drove 32 fF at 520 ps of slew on each of the three worst paths.
   set_placement_padding -global -left 0 -right 0
   set_dont_use [get_lib_cells HB*]
-  repair_design -verbose
-  set setup_moves {}
-  if {[info exists ::env(FIX_SETUP_MOVES)] && $::env(FIX_SETUP_MOVES) ne ""} {
-    set setup_moves [list -sequence $::env(FIX_SETUP_MOVES)]
-  }
-  repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 {*}$setup_moves -verbose
-  unset_dont_use [get_lib_cells HB*]
-  if {$::env(FIX_HOLD_MARGIN) eq "none"} {
-    puts "Fix: no hold repair in this round"
-  } elseif {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
-    puts "Fix: hold repair stopped: $message"
-  }
-
-  # Unchanged cells are locked while the new and resized ones are legalized
-  set locked {}
-  if {$route_mode eq "changed"} {
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-          && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+  if {$route_mode eq "vt"} {
+    # Vt swaps alone keep every cell's layout, so nothing needs routing. Routing a few hundred
+    # changed nets among the kept wires stalled at M1 and M2 spacing in r11 and r12.
+    repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
+  } else {
+    source [file join [file dirname [info script]] split_clock_nets.tcl]
+    repair_design -verbose
+    repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -verbose
+    unset_dont_use [get_lib_cells HB*]
+    if {[catch {repair_timing -hold -hold_margin $::env(FIX_HOLD_MARGIN) -max_buffer_percent 1 -verbose} message]} {
+      puts "Fix: hold repair stopped: $message"
     }
   }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+
+  # Unchanged cells stay locked unless every net is routed again
+  legalize_new_cells [expr {$route_mode eq "all" ? {} : $cells_before}]
 
   set changed 0
   foreach inst [$block getInsts] {
@@ -145,29 +103,21 @@ if {!$resume} {
     if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} continue
     dict set unroute $name $net
   }
-  set rows {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  }
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set changed_cells {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] isBlock]
         || ([dict exists $footprints_before $name] && [dict get $footprints_before $name] eq [footprint $inst])} continue
-    set box [$inst getBBox]
-    foreach item [dict get $rows [$box yMin]] {
-      lassign $item x0 x1 other
-      if {$x1 < [$box xMin] - $site_width || $x0 > [$box xMax] + $site_width} continue
-      foreach iterm [$other getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        dict set unroute [$net getName] $net
-      }
+    lappend changed_cells $inst
+  }
+  foreach other [row_neighbours $changed_cells] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set unroute [$net getName] $net
     }
   }
-  if {$route_mode eq "changed"} {
+  if {$route_mode ne "all"} {
     foreach net [dict values $unroute] {
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
@@ -226,15 +176,7 @@ if {![design_is_routed]} {
 }
 check_antennas -report_file $::env(FIX_REPORTS)/fix_antennas.log
 
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement
+fill_and_connect
 
 write_db $::env(FIX_DB_OUT)
 write_sdc [file rootname $::env(FIX_DB_OUT)].sdc

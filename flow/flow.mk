@@ -32,7 +32,7 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
 GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl
-FIX_FILES = flow/fix_timing.tcl flow/split_clock_nets.tcl flow/extract.tcl flow/parasitics.tcl \
+FIX_FILES = flow/fix_timing.tcl flow/routed_session.tcl flow/split_clock_nets.tcl flow/extract.tcl flow/parasitics.tcl \
   flow/fastroute.tcl \
   $(FLOW_SDC)
 
@@ -92,7 +92,7 @@ CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_R
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR) $(FIX_SETUP_MARGIN))
-MEND_KEY = $(call stage_key,fix,,,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN) $(MEND_SETUP_MOVES))
+MEND_KEY = $(call stage_key,fix,$(FIX_FILES),,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN) $(MEND_ROUTE))
 # FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO
 FIX_TIMING ?= 1
 FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),mend,route)
@@ -217,26 +217,26 @@ route-run:
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
 # Timing ECO on the routed database, on extracted parasitics, in two rounds. fix repairs the
-# routed database and routes every net again on its guides. Rerouting moves the slack of every
-# path, so mend repairs what that leaves with small margins and routes only the changed nets.
+# routed database and routes every signal net again on its guides, with a setup margin for the
+# change that this brings to every path. mend repairs what is left with small margins.
 # FIX_RESUME=1 starts a round again from the repaired database that it saved ahead of
 # detailed routing.
-# The setup margin of fix covers the change of every path's wires when all nets are routed again.
 FIX_SETUP_MARGIN = 10
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
 MEND_SETUP_MARGIN = 5
 MEND_HOLD_MARGIN = 5
-MEND_SETUP_MOVES ?=
+# mend swaps Vt only (MEND_ROUTE=vt) and routes nothing, or with MEND_ROUTE=changed repairs with
+# every move and routes the changed nets among the kept wires
+MEND_ROUTE ?= vt
 FIX_RESUME ?= 0
-# $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log,
-# $(7) setup repair moves (all when empty)
+# $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log
 define fix_round
 mkdir -p $(FLOW_REPORTS)
 [ "$(FIX_RESUME)" = 1 ] || rm -f $(FLOW_BUILD)/$(basename $(2))_repaired.odb
 rm -f $(FLOW_BUILD)/$(2)
 set -o pipefail; FIX_DB_IN=$(FLOW_BUILD)/$(1) FIX_DB_OUT=$(FLOW_BUILD)/$(2) \
   FIX_REPORTS=$(abspath $(FLOW_REPORTS)) FIX_RESUME=$(FIX_RESUME) FIX_ROUTE=$(3) \
-  FIX_SETUP_MARGIN=$(4) FIX_HOLD_MARGIN=$(5) FIX_SETUP_MOVES='$(7)' \
+  FIX_SETUP_MARGIN=$(4) FIX_HOLD_MARGIN=$(5) \
   LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
   DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \
   MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
@@ -247,7 +247,7 @@ fix-run:
 	$(call fix_round,routed.odb,fixed.odb,all,$(FIX_SETUP_MARGIN),$(FIX_HOLD_MARGIN),fix.log)
 
 mend-run:
-	$(call fix_round,fixed.odb,mended.odb,changed,$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log,$(MEND_SETUP_MOVES))
+	$(call fix_round,fixed.odb,mended.odb,$(MEND_ROUTE),$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log)
 
 final-run:
 	$(ORFS_REPAIR) clean_finish
@@ -262,17 +262,22 @@ final-run:
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
 
 # Hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty and SDC of each corner
+# $(1) folder with final.odb, final.spef and final.gds, $(2) views folder
+define write_views
+mkdir -p $(2)
+for corner in slow fast; do \
+  VIEW_CORNER=$$corner VIEWS=$(2) FINAL_DB=$(1)/final.odb FINAL_SPEF=$(1)/final.spef \
+    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/write_views.tcl \
+    > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
+done
+cp $(1)/final.gds $(2)/lodwar_mcs.gds
+cp $(1)/final.spef $(2)/lodwar_mcs.spef
+endef
+
 VIEWS ?= $(BUILD)/views
 .PHONY: views
 views: final
-	mkdir -p $(VIEWS)
-	for corner in slow fast; do \
-	  VIEW_CORNER=$$corner VIEWS=$(VIEWS) FINAL_DB=$(FLOW_BUILD)/final.odb FINAL_SPEF=$(FLOW_BUILD)/final.spef \
-	    FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/write_views.tcl \
-	    > $(VIEWS)/views_$$corner.log 2>&1 || { tail -20 $(VIEWS)/views_$$corner.log; exit 1; }; \
-	done
-	cp $(FLOW_BUILD)/final.gds $(VIEWS)/lodwar_mcs.gds
-	cp $(FLOW_BUILD)/final.spef $(VIEWS)/lodwar_mcs.spef
+	$(call write_views,$(FLOW_BUILD),$(VIEWS))
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)

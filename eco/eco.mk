@@ -1,0 +1,68 @@
+# ECO revision: a script on the base's routed database, in a folder of its own. Its stages are
+# keyed like the flow's, on the base's final stage and on their own files.
+
+ECO_BUILD ?= $(BUILD)/eco
+ECO_THREADS ?= $(ROUTE_THREADS)
+ECO_RESULTS = $(ECO_BUILD)/results/asap7/lodwar_mcs/base
+ECO_FILES = eco/eco.tcl eco/pins.tcl eco/timing.tcl eco/lodwar_mcs_eco.sdc flow/routed_session.tcl \
+  flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl $(FLOW_SDC)
+
+# ECO_ROUTE=all routes every signal net again on its guides, changed only the nets taken up.
+# ECO_STOP_BEFORE_ROUTE=1 ends after the repair, with the database saved as eco_repaired.odb,
+# and ECO_RESUME=1 goes on from there to detailed routing.
+ECO_ROUTE ?= all
+ECO_STOP_BEFORE_ROUTE ?= 0
+ECO_RESUME ?= 0
+ECO_KEY = $(call stage_key,final,$(ECO_FILES),HOLD_SLACK_MARGIN,,$(FLOW_DONT_USE_REPAIR) $(ECO_ROUTE))
+ECO_FINAL_KEY = $(call stage_key,eco,,$(FINAL_SETTINGS))
+
+.PHONY: eco eco-run eco-final eco-final-run eco-timing eco-views eco-signoff
+
+eco: final
+	$(call flow_stage,eco,$(ECO_BUILD)/eco.odb,$(ECO_KEY))
+
+# Parasitics of the base layout are extracted in a session of their own
+eco-run:
+	mkdir -p $(ECO_BUILD)/reports
+	[ "$(ECO_RESUME)" = 1 ] || rm -f $(ECO_BUILD)/eco_repaired.odb
+	rm -f $(ECO_BUILD)/eco.odb
+	EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(ECO_BUILD)/start.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_BUILD)/extract.log 2>&1
+	set -o pipefail; ECO_DB_IN=$(FLOW_BUILD)/final.odb ECO_DB_OUT=$(ECO_BUILD)/eco.odb \
+	  ECO_SPEF=$(ECO_BUILD)/start.spef ECO_REPORTS=$(abspath $(ECO_BUILD)/reports) ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_STOP_BEFORE_ROUTE=$(ECO_STOP_BEFORE_ROUTE) ECO_RESUME=$(ECO_RESUME) \
+	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
+	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
+	[ -f $(ECO_BUILD)/eco.odb ]
+
+# Mode func with the revision's budgets on one of its databases (by default the repaired one,
+# before the wires of the nets beside the changed cells are taken up); nets without wires are
+# estimated
+ECO_TIMING_DB ?= $(ECO_BUILD)/eco_timing.odb
+eco-timing:
+	set -o pipefail; TIMING_DB=$(ECO_TIMING_DB) TIMING_SPEF=$(ECO_BUILD)/start.spef FLOW_HOME=$(FLOW_HOME) \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+	  openroad -exit -no_init -threads $(ECO_THREADS) eco/report_timing.tcl 2>&1 \
+	  | tee $(ECO_BUILD)/timing_$(notdir $(basename $(ECO_TIMING_DB))).log
+
+# Fill, final report and GDS by ORFS's finish, in the ECO's own work area
+ECO_ORFS = $(ORFS_REPAIR) WORK_HOME=$(abspath $(ECO_BUILD))
+eco-final: eco
+	$(call flow_stage,eco-final,$(ECO_BUILD)/final.odb,$(ECO_FINAL_KEY))
+
+eco-final-run:
+	$(ECO_ORFS) clean_finish
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_BUILD)/eco.odb $(ECO_RESULTS)/5_route.odb
+	cp $(ECO_BUILD)/eco.sdc $(ECO_RESULTS)/5_route.sdc
+	$(ECO_ORFS) do-finish
+	$(ECO_ORFS) do-gds
+	for kind in gds spef v sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_BUILD)/final.$$kind; done
+
+eco-views: eco-final
+	$(call write_views,$(ECO_BUILD),$(ECO_BUILD)/views)
+
+eco-signoff: eco-final eco-views
+	signoff run signoff/lodwar_mcs_eco.toml -D flow=$(ECO_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

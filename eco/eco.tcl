@@ -1,0 +1,319 @@
+# Lodwar-MCS ECO revision on the routed base database
+
+set eco_dir [file dirname [info script]]
+set flow_dir [file join $eco_dir .. flow]
+source $eco_dir/timing.tcl
+source $flow_dir/routed_session.tcl
+
+set reports $::env(ECO_REPORTS)
+set repaired_db [file rootname $::env(ECO_DB_OUT)]_repaired.odb
+set resume [expr {[info exists ::env(ECO_RESUME)] && $::env(ECO_RESUME) eq "1"}]
+read_db [expr {$resume ? $repaired_db : $::env(ECO_DB_IN)}]
+set ::clock_tree_built 1
+read_sdc $::env(LODWAR_SDC)
+read_sdc $eco_dir/lodwar_mcs_eco.sdc
+source $flow_dir/parasitics.tcl
+source $flow_dir/fastroute.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set block [ord::get_db_block]
+
+# Each placed cell's master, place and connections, fill aside
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend pins [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $states
+}
+
+# Changes since the base: counts of cells added, removed, resized and moved, the nets whose
+# connections changed, and every net of a resized or moved cell
+proc compare_cells {before after clock_cells} {
+  set counts {added 0 removed 0 resized 0 moved 0}
+  set connection_nets {}
+  set cell_nets {}
+  dict for {name state} $after {
+    if {![dict exists $before $name]} {
+      dict incr counts added
+      dict for {pin net} [lindex $state 4] { dict set connection_nets $net 1 }
+      continue
+    }
+    set old [dict get $before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+      dict incr counts resized
+    } elseif {[lrange $old 1 3] ne [lrange $state 1 3]} {
+      dict incr counts moved
+    } elseif {[lindex $old 4] ne [lindex $state 4]} {
+      if {[dict exists $clock_cells $name]} {
+        error "ECO: clock cell $name connected differently"
+      }
+      set old_pins [lindex $old 4]
+      set new_pins [lindex $state 4]
+      dict for {pin net} $new_pins {
+        if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
+          dict set connection_nets $net 1
+        }
+      }
+      dict for {pin net} $old_pins {
+        if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
+          dict set connection_nets $net 1
+        }
+      }
+      continue
+    } else {
+      continue
+    }
+    if {[dict exists $clock_cells $name]} {
+      error "ECO: clock cell $name changed"
+    }
+    dict for {pin net} [lindex $old 4] { dict set cell_nets $net 1 }
+    dict for {pin net} [lindex $state 4] { dict set cell_nets $net 1 }
+  }
+  dict for {name state} $before {
+    if {![dict exists $after $name]} {
+      dict incr counts removed
+      if {[dict exists $clock_cells $name]} {
+        error "ECO: clock cell $name removed"
+      }
+      dict for {pin net} [lindex $state 4] { dict set connection_nets $net 1 }
+    }
+  }
+  return [dict merge $counts [dict create connection_nets $connection_nets cell_nets $cell_nets]]
+}
+
+# Wires of the named nets taken up
+proc take_up {names} {
+  set count 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+if {!$resume} {
+  # Pins of channel 1's data path move, and their nets get new guides. The global router sees a
+  # moved pin only when its port is connected again.
+  global_route -start_incremental
+  source $eco_dir/pins.tcl
+  foreach name $moved_ports {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    $bterm disconnect
+    $bterm connect $net
+  }
+  global_route -end_incremental -congestion_report_file $reports/eco_pins_congestion.rpt
+
+  # Clock tree: every clock net, every cell that drives one and the tree's dummy loads. They are
+  # marked dont_touch in the database, because get_cells does not find names with escaped
+  # brackets.
+  set clock_nets {}
+  set clock_cells {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    dict set clock_nets [$net getName] 1
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] || (![[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock])} {
+        dict set clock_cells [$inst getName] 1
+        $inst setDoNotTouch 1
+      }
+    }
+  }
+  puts "ECO: [dict size $clock_nets] clock nets and [dict size $clock_cells] clock cells set dont_touch"
+
+  # SRAMs stay where they are
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      $inst setDoNotTouch 1
+    }
+  }
+
+  # Fill cells leave room for the repair and come back after routing. They go before the
+  # parasitics are read, because the repair stops with EST-0104 (inconsistent parasitics
+  # state) when cells were removed after that.
+  remove_fillers
+
+  annotate_parasitics $::env(ECO_SPEF)
+  report_corners "ECO constraints, dp1 pins moved, before repair"
+
+  set before [cell_states]
+  set standard_cells 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ni {BLOCK CORE_SPACER CORE_WELLTAP}} {
+      incr standard_cells
+    }
+  }
+
+  # Repair on extracted parasitics. The repair estimates every net that it changes, and every
+  # net at a cell that it resizes, by a Steiner tree, which read 38 ps better than extraction of
+  # the unchanged wires on the r10 database. Setup repair therefore runs in rounds, and the
+  # parasitics are read again after each, with the nets whose connections changed taken up.
+  # The margin covers the change that routing every signal net again brings to each path, as
+  # in the base's timing ECO stage.
+  set_placement_padding -global -left 0 -right 0
+  repair_design -verbose
+  set previous -1.0
+  for {set round 1} {$round <= 8} {incr round} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -verbose
+    take_up [dict keys [dict get [compare_cells $before [cell_states] $clock_cells] connection_nets]]
+    annotate_parasitics $::env(ECO_SPEF)
+    set worst [sta::worst_slack_cmd max]
+    puts [format "ECO: setup round %d, worst slack %.2f ps" $round [expr {$worst * 1e12}]]
+    if {$worst >= 0 || $worst <= $previous} break
+    set previous $worst
+  }
+
+  # Hold is repaired to 5 ps rather than the flow's 15 ps, because only the changed nets carry
+  # estimates here. On the r10 database the flow's margin took 3,409 buffers (2.3% of the
+  # standard cells) for endpoints that already met hold.
+  set hold_margin 5
+  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
+    puts "ECO: hold repair stopped: $message"
+  }
+
+  # New and resized cells legalized
+  global_route -start_incremental
+  set kept {}
+  dict for {name state} $before {
+    dict set kept $name [lrange $state 0 2]
+  }
+  legalize_new_cells $kept
+
+  # Touched cells against the base
+  set changes [compare_cells $before [cell_states] $clock_cells]
+  set touched 0
+  foreach kind {added removed resized moved} {
+    incr touched [dict get $changes $kind]
+  }
+  set touched_percent [expr {100.0 * $touched / $standard_cells}]
+  puts [format "ECO: touched cells %d (%d added, %d removed, %d resized, %d moved) of %d standard cells, %.2f%%" \
+    $touched {*}[lmap kind {added removed resized moved} {dict get $changes $kind}] $standard_cells $touched_percent]
+  if {$touched_percent > 3.0} {
+    error "ECO: touched cells over 3% of the standard cells"
+  }
+
+  # Timing as the repair leaves it, with the nets whose connections changed estimated and
+  # every other net on its extracted parasitics
+  take_up [dict keys [dict get $changes connection_nets]]
+  annotate_parasitics $::env(ECO_SPEF)
+  report_corners "ECO constraints, after repair"
+
+  # Kept as it stands for timing in mode func (make eco-timing), since the steps below take up
+  # the wires of many more nets, which are then only estimated
+  write_db [file rootname $::env(ECO_DB_OUT)]_timing.odb
+  set reroute [dict merge [dict get $changes connection_nets] [dict get $changes cell_nets]]
+
+  # The signal nets of the cells beside a changed one in its row are routed again as well. The
+  # router has stopped on such a pin with DRT-1231 (no access point) when only the changed nets
+  # were taken up.
+  set changed_cells {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+    if {[dict exists $before $name]
+        && [lrange [dict get $before $name] 0 3] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    lappend changed_cells $inst
+  }
+  set beside 0
+  foreach other [row_neighbours $changed_cells] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [dict exists $clock_nets [$net getName]]} continue
+      if {![dict exists $reroute [$net getName]]} {
+        dict set reroute [$net getName] 1
+        incr beside
+      }
+    }
+  }
+
+  # Every net of a changed cell is routed again, on new guides. A resized register takes its
+  # clock leaf's wire with it, though the leaf keeps its driver and sinks. The global router
+  # reroutes a net only when one of its pins is connected again in its session, and without its
+  # old guides, because some of the base's guides miss a pin of their net (GRT-0703). A
+  # dont_touch cell refuses the new connection, and a dont_touch net is opened for it.
+  set taken_up [take_up [dict keys $reroute]]
+  set clock_leaves 0
+  foreach name [dict keys $reroute] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    $net clearGuides
+    if {[dict exists $clock_nets $name]} {
+      incr clock_leaves
+    }
+    set dont_touch [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    foreach iterm [$net getITerms] {
+      if {![[$iterm getInst] isDoNotTouch]} {
+        $iterm disconnect
+        $iterm connect $net
+        break
+      }
+    }
+    $net setDoNotTouch $dont_touch
+  }
+  puts "ECO: [dict size $reroute] nets to route again, $beside of them beside changed cells and $clock_leaves clock leaves;\
+    $taken_up wires taken up"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+  write_db $repaired_db
+}
+
+if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) eq "1"} {
+  puts "ECO: stopped before detailed routing, repaired database in $repaired_db"
+  exit
+}
+
+# Every signal wire is taken up and routed again on its guides (ECO_ROUTE=all), as the fix stage
+# does, because routing only the changed nets among the base's wires stalled on M1 and M2
+# spacing beside the new cells in r11 and r12. The clock nets keep their wires, so the frozen
+# tree keeps its routed skew, except a leaf whose register was resized. With ECO_ROUTE=changed
+# only the nets taken up above are routed. The router routes every net that has guides, beside
+# its old wires if it has some, so the nets that keep their wires give up their guides first.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+set taken_up 0
+set kept 0
+set unguided 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  if {[$net getWire] ne "NULL"} {
+    if {$route_mode eq "all" && [$net getSigType] ne "CLOCK"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken_up
+    } else {
+      $net clearGuides
+      incr kept
+      continue
+    }
+  }
+  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+puts "ECO: $taken_up wires taken up, $kept nets keep their wires"
+if {$unguided > 0} {
+  error "ECO: $unguided nets to route have no guides"
+}
+detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+if {![design_is_routed]} {
+  error "ECO: nets left unrouted"
+}
+check_antennas -report_file $reports/eco_antennas.log
+fill_and_connect
+
+write_db $::env(ECO_DB_OUT)
+write_sdc [file rootname $::env(ECO_DB_OUT)].sdc
