@@ -103,8 +103,8 @@ global routing and keeps ``eco_repaired.odb``. ``ECO_RESUME=1`` goes on from
 that database to detailed routing.
 
 ``eco/eco.tcl`` reads the base database with both corners loaded and the flow
-SDC with the revision's budgets. It moves the pins (``eco/pins.tcl``), takes up
-the wires of their nets and gives them new guides. Timing then runs on the
+SDC with the revision's budgets. It moves the pins (``eco/pins.tcl``) and takes
+up the wires of their nets. Timing then runs on the
 extracted parasitics of every net that keeps its wires, and on Steiner-tree
 estimates for the others, with 1.25 times the platform's wire capacitance
 (the ratio that the timing ECO stage of the base measured against extraction).
@@ -115,12 +115,14 @@ until the slack is met or stops improving. Hold is repaired to 5 ps. Only the
 new and resized cells are legalized, because every other cell is locked for
 ``detailed_placement`` and placed again afterwards.
 
-Every signal wire is then taken up and routed again on its guides
-(``ECO_ROUTE=all``), as the base's timing ECO stage does, while the clock nets
-keep their wires. Routing only the changed nets among the base's wires stalled
-at M1 and M2 spacing in the base's runs r11 and r12, so ``ECO_ROUTE=changed``
-is kept only for a small change. Antenna check, fill and ``global_connect``
-follow.
+Every wire is then taken up, the block is routed globally for new guides, and
+detailed routing routes every net again (``ECO_ROUTE=all``), as the base's
+timing ECO stage does. Kept wires stalled the router at M1 and M2 spacing beside
+the changed cells in the base's runs r11 and r12 (signal wires) and r13 (clock
+wires), so ``ECO_ROUTE=changed``, which routes only the changed nets, is kept
+for a small change. The clock tree keeps its cells, places and sinks, which is
+what the limit and sign-off's comparison cover, and its wires are routed again
+with the rest. Antenna check, fill and ``global_connect`` follow.
 
 
 Limits and how they are held

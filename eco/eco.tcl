@@ -103,20 +103,14 @@ proc take_up {names} {
 }
 
 if {!$resume} {
-  # Pins of channel 1's data path move, and their nets get new guides. The global router sees a
-  # moved pin only when its port is connected again.
-  global_route -start_incremental
+  # Pins of channel 1's data path move, and their nets lose their wires
   source $eco_dir/pins.tcl
   foreach name $moved_ports {
-    set bterm [$block findBTerm $name]
-    set net [$bterm getNet]
+    set net [[$block findBTerm $name] getNet]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    $bterm disconnect
-    $bterm connect $net
   }
-  global_route -end_incremental -congestion_report_file $reports/eco_pins_congestion.rpt
 
   # Clock tree: every clock net, every cell that drives one and the tree's dummy loads. They are
   # marked dont_touch in the database, because get_cells does not find names with escaped
@@ -166,7 +160,9 @@ if {!$resume} {
   # parasitics are read again after each, with the nets whose connections changed taken up.
   # The margin covers the change that routing every signal net again brings to each path, as
   # in the base's timing ECO stage.
+  # The HB delay cells serve hold repair only, as in the base's timing ECO stage
   set_placement_padding -global -left 0 -right 0
+  set_dont_use [get_lib_cells HB*]
   repair_design -verbose
   set previous -1.0
   for {set round 1} {$round <= 8} {incr round} {
@@ -183,12 +179,12 @@ if {!$resume} {
   # estimates here. On the r10 database the flow's margin took 3,409 buffers (2.3% of the
   # standard cells) for endpoints that already met hold.
   set hold_margin 5
+  unset_dont_use [get_lib_cells HB*]
   if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
     puts "ECO: hold repair stopped: $message"
   }
 
   # New and resized cells legalized
-  global_route -start_incremental
   set kept {}
   dict for {name state} $before {
     dict set kept $name [lrange $state 0 2]
@@ -242,34 +238,12 @@ if {!$resume} {
     }
   }
 
-  # Every net of a changed cell is routed again, on new guides. A resized register takes its
-  # clock leaf's wire with it, though the leaf keeps its driver and sinks. The global router
-  # reroutes a net only when one of its pins is connected again in its session, and without its
-  # old guides, because some of the base's guides miss a pin of their net (GRT-0703). A
-  # dont_touch cell refuses the new connection, and a dont_touch net is opened for it.
+  # Every net of a changed cell is routed again. A resized register takes its clock leaf's wire
+  # with it, though the leaf keeps its driver and sinks.
   set taken_up [take_up [dict keys $reroute]]
-  set clock_leaves 0
-  foreach name [dict keys $reroute] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} continue
-    $net clearGuides
-    if {[dict exists $clock_nets $name]} {
-      incr clock_leaves
-    }
-    set dont_touch [$net isDoNotTouch]
-    $net setDoNotTouch 0
-    foreach iterm [$net getITerms] {
-      if {![[$iterm getInst] isDoNotTouch]} {
-        $iterm disconnect
-        $iterm connect $net
-        break
-      }
-    }
-    $net setDoNotTouch $dont_touch
-  }
+  set clock_leaves [llength [lmap name [dict keys $reroute] {expr {[dict exists $clock_nets $name] ? 1 : [continue]}}]]
   puts "ECO: [dict size $reroute] nets to route again, $beside of them beside changed cells and $clock_leaves clock leaves;\
     $taken_up wires taken up"
-  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
   write_db $repaired_db
 }
 
@@ -278,36 +252,42 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
   exit
 }
 
-# Every signal wire is taken up and routed again on its guides (ECO_ROUTE=all), as the fix stage
-# does, because routing only the changed nets among the base's wires stalled on M1 and M2
-# spacing beside the new cells in r11 and r12. The clock nets keep their wires, so the frozen
-# tree keeps its routed skew, except a leaf whose register was resized. With ECO_ROUTE=changed
-# only the nets taken up above are routed. The router routes every net that has guides, beside
-# its old wires if it has some, so the nets that keep their wires give up their guides first.
+# Every wire is taken up and routed again (ECO_ROUTE=all), as the base's fix stage does, because
+# kept wires stalled the router at M1 and M2 spacing beside the changed cells: signal wires in
+# the base's runs r11 and r12, and clock wires in r13. With ECO_ROUTE=changed only the nets taken
+# up above are routed.
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
-set taken_up 0
-set kept 0
-set unguided 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} continue
-  if {[$net getWire] ne "NULL"} {
-    if {$route_mode eq "all" && [$net getSigType] ne "CLOCK"} {
+if {$route_mode eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
-      incr taken_up
-    } else {
-      $net clearGuides
-      incr kept
-      continue
     }
   }
-  if {[$net getITermCount] + [$net getBTermCount] > 1 && [llength [$net getGuides]] == 0} {
+}
+
+# Guides for the nets to route come from a global route of the whole block, because the
+# incremental router does not take up a net whose pin is only connected again, and some of the
+# base's guides miss a pin that moved
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+      && [llength [$net getGuides]] == 0} {
     incr unguided
   }
 }
-puts "ECO: $taken_up wires taken up, $kept nets keep their wires"
-if {$unguided > 0} {
-  error "ECO: $unguided nets to route have no guides"
+global_route -congestion_report_file $reports/eco_congestion.rpt
+puts "ECO: $unguided nets without guides before the global route"
+
+# The router routes every net that has guides, beside its old wires if it has some, so the nets
+# that keep their wires give up their guides
+set kept 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    $net clearGuides
+    incr kept
+  }
 }
+puts "ECO: $kept nets keep their wires"
 detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"

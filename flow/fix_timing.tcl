@@ -39,6 +39,10 @@ proc net_pins {net} {
 }
 
 if {!$resume} {
+  # Fill cells leave room for the repair and come back afterwards. They go before the
+  # parasitics are read, since the repair stops with EST-0104 (inconsistent parasitics state)
+  # when cells are removed after that.
+  remove_fillers
   annotate_extracted $::env(FIX_DB_IN) $::env(FIX_REPORTS)/fix_before.spef
   puts "Fix: before repair"
   report_worst_slack -max
@@ -56,11 +60,6 @@ if {!$resume} {
     if {[$net getSigType] in {POWER GROUND}} continue
     dict set pins_before [$net getName] [net_pins $net]
   }
-
-  # Fill cells leave room for the repair and come back afterwards
-  remove_fillers
-  source [file join [file dirname [info script]] fastroute.tcl]
-  global_route -start_incremental
 
   # The HB delay cells serve hold repair only. Taken as wire repeaters in r12, an HB1xp67
   # drove 32 fF at 520 ps of slew on each of the three worst paths.
@@ -126,37 +125,48 @@ if {!$resume} {
     puts "Fix: [dict size $unroute] nets to route again"
   }
 
-  # New guides for the nets whose pins were added, removed or moved
-  global_route -end_incremental -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
-
   if {$route_mode eq "all"} {
-    # Every signal wire is taken up and routed again on the guides, as in the route stage.
-    # Routing only the changed nets of a large repair among the old wires stalled at about
-    # 1,200 spacing violations on M1 and M2 beside the new cells (r11). Clock nets whose pins
-    # did not change keep their wires, because the hold repair was made against the tree's
-    # routed skew. Routed again in r12, one leaf moved by 48 ps against its launching flop.
+    # Every signal wire is taken up and routed again on the guides, as in the route stage, clock
+    # nets included. Routing only the changed nets of a large repair among the old wires stalled
+    # at about 1,200 spacing violations on M1 and M2 beside the new cells (r11), and so did the
+    # 1,386 clock nets that kept their wires in r13, at about 900.
     set rerouted 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-      set name [$net getName]
-      if {[$net getSigType] eq "CLOCK" && ![dict exists $unroute $name]} continue
       odb::dbWire_destroy [$net getWire]
       incr rerouted
     }
     puts "Fix: $rerouted routed nets taken up"
   }
 
-  # The router routes every net that has guides, beside its old wires if it has some, so the
-  # nets that keep their wires give up their guides first
-  set kept 0
+  write_db $repaired_db
+}
+
+# A repaired database saved with kept wires is routed in full too
+if {$route_mode eq "all"} {
   foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr kept
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "Fix: $kept nets keep their wires"
-  write_db $repaired_db
+}
+
+# Guides for the nets to route come from a global route of the whole block. The repair runs
+# without incremental global routing, which stopped setup repair with GRT-0703 (no segment at a
+# pin) once the changed nets were estimated from placement, and the incremental router does not
+# take up a net whose pin is only connected again, so r13's first routing ran without guides
+# for 16,176 changed nets.
+set unguided 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+      && [llength [$net getGuides]] == 0} {
+    incr unguided
+  }
+}
+if {$unguided > 0} {
+  source [file join [file dirname [info script]] fastroute.tcl]
+  global_route -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
+  puts "Fix: $unguided nets without guides, block routed globally"
 }
 
 # A round of Vt swaps alone changes no layout and has nothing to route
@@ -168,6 +178,16 @@ foreach net [$block getNets] {
 }
 puts "Fix: $to_route nets to route"
 if {$to_route > 0} {
+  # The router routes every net that has guides, beside its old wires if it has some, so the
+  # nets that keep their wires give up their guides
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "Fix: $kept nets keep their wires"
   detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
     -verbose 1
 }

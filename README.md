@@ -150,7 +150,8 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `make port-clocks` | clock insertion delay at each interface's port registers |
 | `make congestion` | the global router's usage by tiles of 10 um, from the route guides |
 | `make xcheck` | the four-state simulation: no control output unknown after reset |
-| `make signoff` | everything from a clean checkout to GDS, then `signoff run` |
+| `make eco eco-final eco-views` | the ECO revision, a script on the base's routed database, with its GDS and views under `build/eco` |
+| `make signoff` | everything from a clean checkout to GDS, the ECO revision included, then `signoff run` on the base and the revision |
 
 `build/` is the only output folder. Point it at a cache with
 `ln -s /var/cache/lodwar-mcs/build build` before the first run, or let make
@@ -165,7 +166,8 @@ create it in the checkout.
 | `model/` | Murphi models of the request messages and of the compare-to-pick pipeline |
 | `constraints/` | SDC for the sign-off modes `func` and `shift`, and the flow's SDC |
 | `flow/` | ORFS configuration and the project's Tcl hooks |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
+| `eco/` | the ECO revision: its port budgets, pin move and repair script on the base's routed database |
+| `signoff/` | the sign-off configurations of the base and the ECO revision, the locked limits and the pending list |
 | `scripts/` | the project's own checks |
 | `doc/` | specification, interface, integration notes, design review and the protocol models |
 | `runs/` | the table of runs and a record of each run that decided something |
