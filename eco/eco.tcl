@@ -253,9 +253,8 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
 }
 
 # Every wire is taken up and routed again (ECO_ROUTE=all), as the base's fix stage does, because
-# kept wires stalled the router at M1 and M2 spacing beside the changed cells: signal wires in
-# the base's runs r11 and r12, and clock wires in r13. With ECO_ROUTE=changed only the nets taken
-# up above are routed.
+# kept wires stalled the router at M1 and M2 spacing beside the changed cells in the base's runs
+# r11 and r12. With ECO_ROUTE=changed only the nets taken up above are routed.
 set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
 if {$route_mode eq "all"} {
   foreach net [$block getNets] {
@@ -265,17 +264,7 @@ if {$route_mode eq "all"} {
   }
 }
 
-# Guides for the nets to route come from a global route of the whole block, because the
-# incremental router does not take up a net whose pin is only connected again, and some of the
-# base's guides miss a pin that moved
-set unguided 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
-      && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-global_route -congestion_report_file $reports/eco_congestion.rpt
+set unguided [guide_unrouted_nets $reports/eco_congestion.rpt]
 puts "ECO: $unguided nets without guides before the global route"
 
 # The router routes every net that has guides, beside its old wires if it has some, so the nets

@@ -126,10 +126,11 @@ if {!$resume} {
   }
 
   if {$route_mode eq "all"} {
-    # Every signal wire is taken up and routed again on the guides, as in the route stage, clock
-    # nets included. Routing only the changed nets of a large repair among the old wires stalled
-    # at about 1,200 spacing violations on M1 and M2 beside the new cells (r11), and so did the
-    # 1,386 clock nets that kept their wires in r13, at about 900.
+    # Every wire is taken up and routed again on the guides, as in the route stage, clock nets
+    # included. Routing only the changed nets of a large repair among the old wires stalled at
+    # about 1,200 spacing violations on M1 and M2 beside the new cells (r11). r13's first
+    # routing, with the clock wires kept, stalled at about 900 of them too, though it also
+    # lacked guides for many nets.
     set rerouted 0
     foreach net [$block getNets] {
       if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
@@ -151,23 +152,11 @@ if {$route_mode eq "all"} {
   }
 }
 
-# Guides for the nets to route come from a global route of the whole block. The repair runs
-# without incremental global routing, which stopped setup repair with GRT-0703 (no segment at a
-# pin) once the changed nets were estimated from placement, and the incremental router does not
-# take up a net whose pin is only connected again, so r13's first routing ran without guides
-# for 16,176 changed nets.
-set unguided 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
-      && [llength [$net getGuides]] == 0} {
-    incr unguided
-  }
-}
-if {$unguided > 0} {
-  source [file join [file dirname [info script]] fastroute.tcl]
-  global_route -congestion_report_file $::env(FIX_REPORTS)/congestion_fix.rpt
-  puts "Fix: $unguided nets without guides, block routed globally"
-}
+# The repair runs without incremental global routing, which stopped setup repair with GRT-0703
+# (no segment at a pin) once the changed nets were estimated from placement
+source [file join [file dirname [info script]] fastroute.tcl]
+set unguided [guide_unrouted_nets $::env(FIX_REPORTS)/congestion_fix.rpt]
+puts "Fix: $unguided nets without guides before the global route"
 
 # A round of Vt swaps alone changes no layout and has nothing to route
 set to_route 0

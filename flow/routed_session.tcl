@@ -74,6 +74,23 @@ proc row_neighbours {insts} {
   return $neighbours
 }
 
+# Nets that have lost their wires get guides from a global route of the whole block when one of
+# them has none. The incremental router takes up no net whose pin is only connected again, so
+# r13's first routing ran without guides for 16,176 changed nets. Returns that count.
+proc guide_unrouted_nets {report} {
+  set unguided 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1
+        && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    global_route -congestion_report_file $report
+  }
+  return $unguided
+}
+
 # Fill and supply connections once routing is done
 proc fill_and_connect {} {
   set fill_cells {}
