@@ -149,3 +149,16 @@ uncertainty and 5% derate; hold is at FF.
        11,997 after its first iteration, 1,477 after its second
      - r10's, 1,604 of r11 and 40 of mend
      - not measured
+   * - r13
+     - 176b99e to 332fa64 (RTL 8b2a9d6), on r10's routed database
+     - timing ECO: repair on extraction with calibrated estimates for the
+       changed nets; first routing stalled in its sixth iteration; routing
+       of every net on new guides started again
+     - -100.7 before repair; +2.8 after repair on extraction and estimates,
+       before routing
+     - -8.75 before repair
+     - +15.0 after hold repair (198 buffers), before routing
+     - n/a (global route of the whole block for new guides)
+     - first routing: 41,346 after its first iteration, 929 after its fifth
+     - r10's and 8,245 added, moved or resized
+     - not measured

@@ -18,11 +18,12 @@ equivalence, gate-level simulation, power and static IR drop, and fails setup
 by 100.7 ps at SS, with slew misses on the same nets. The timing ECO on the
 routed database runs in two rounds (r12). The first repairs and routes every
 net again, which converged with no violation but moved every path, so setup
-read -125.4 ps after it. The second (`mend`) repairs what is left, to +5.1 ps
-before routing, and routes only the 633 changed nets, which stalled at about
-1,400 spacing violations on M1 and M2 and was stopped. No routed database with
-the repair meets timing yet. Every open item stands in `signoff/pending` and in the table
-below.
+read -125.4 ps after it. Its repair had seen no wire on any net it changed,
+since no parasitic estimate was set up; with placement estimates calibrated
+against extraction, r13's repair reached +2.8 ps before routing, and routing
+every net again on new guides is the next result to come. No routed database
+with the repair meets timing yet. Every open item stands in `signoff/pending`
+and in the table below.
 
 ![Placed layout, run r10](runs/placed_r10.png)
 
@@ -41,7 +42,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
 | mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
 | mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs (`signoff run`) | r10, 2ee1268 |
-| mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations | r12, b27fd02 |
+| mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers), routing not finished | r12, b27fd02; r13, 422e11b |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -84,13 +85,13 @@ from the freeze on.
   endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
   nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO's first
   round (`make fix`) repairs on extracted parasitics and routes every net
-  again, which converges but moves every path (-125.4 ps in r12, partly from
-  HB1xp67 wire repeaters that its repair_design placed, now barred). Its
-  second round (`make mend`) repairs with small margins and routes only the
-  changed nets. Routing a few hundred changed nets among the kept wires stalls
-  as routing 13,154 did in r11: metal spacing on M1 and M2 beside the changed
-  cells, which does not fall after the second iteration. Each attempt costs
-  about an hour of routing at the machine's memory limit.
+  again. In r12 that gave back the repair (-125.4 ps), because the repair saw
+  no wire on the nets it changed and used HB1xp67 cells as wire repeaters.
+  Both are mended in r13, whose routing was started again on new guides after
+  a first attempt stalled (r13 record). The second round (`make mend`) now
+  swaps Vt only and routes nothing, since routing changed nets among kept
+  wires stalled at M1 and M2 spacing in r11 and r12. Each full reroute
+  takes about three hours at the machine's memory limit.
 * In mode shift, the reset and DFI init inputs missed removal and hold by up
   to 47 ps (r10), because the flow SDC took their hold checks off as
   asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
@@ -129,7 +130,11 @@ from the freeze on.
   channel's bank-busy flags stuck at 0. A REF only goes out with every bank of
   its rank closed and the rank still blocked in the cycle of its broadcast, so
   the term changes nothing at the ports, and no bench check can see it.
-* The ECO revision has not been started.
+* The ECO revision (`eco/`, `make eco`, `signoff/lodwar_mcs_eco.toml`,
+  `doc/eco.rst`) has run its repair once, on r10's database: 3,906 cells
+  touched (2.65% against the 3% limit), TNS -2.98 ps before routing. It has
+  not been routed, and its views and sign-off have not been run, because it
+  starts from a base that meets timing.
 
 ## Using it
 
