@@ -99,7 +99,10 @@ export PRE_CTS_TCL = $(FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+# Setup repair after the tree and after global routing aims 20 ps past zero. With the raised
+# wire capacitance, r12's netlist still read its worst path 48 ps better on estimates than on
+# extraction, because long nets route longer than their estimate.
+export SETUP_SLACK_MARGIN = 20
 
 # Routing
 export MIN_ROUTING_LAYER = M2

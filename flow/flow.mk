@@ -92,9 +92,14 @@ CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_R
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
 ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
 FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR) $(FIX_SETUP_MARGIN))
-MEND_KEY = $(call stage_key,fix,$(FIX_FILES),,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN) $(MEND_ROUTE))
-# FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO
+# FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO.
+# FIX_REROUTE=1 puts the fix round, which routes every net again (about three hours), ahead of
+# mend. Without it mend repairs the routed database directly.
 FIX_TIMING ?= 1
+FIX_REROUTE ?= 0
+MEND_FROM = $(if $(filter 1,$(FIX_REROUTE)),fix,route)
+MEND_DB_IN = $(if $(filter 1,$(FIX_REROUTE)),fixed.odb,routed.odb)
+MEND_KEY = $(call stage_key,$(MEND_FROM),$(FIX_FILES),,,$(MEND_SETUP_MARGIN) $(MEND_HOLD_MARGIN) $(MEND_ROUTE))
 FINAL_FROM = $(if $(filter 1,$(FIX_TIMING)),mend,route)
 FINAL_DB_IN = $(if $(filter 1,$(FIX_TIMING)),mended.odb,routed.odb)
 FINAL_SDC_IN = $(if $(filter 1,$(FIX_TIMING)),mended.sdc,routed.sdc)
@@ -124,7 +129,7 @@ route: groute
 fix: route
 	$(call flow_stage,fix,$(FLOW_BUILD)/fixed.odb,$(FIX_KEY))
 
-mend: fix
+mend: $(MEND_FROM)
 	$(call flow_stage,mend,$(FLOW_BUILD)/mended.odb,$(MEND_KEY))
 
 final: $(FINAL_FROM)
@@ -133,7 +138,7 @@ final: $(FINAL_FROM)
 # Each stage's key now against the one it was built with, without running anything
 flow-status:
 	@set -o pipefail; \
-	for stage in synth floorplan place cts groute route fix mend final; do \
+	for stage in synth floorplan place cts groute route $(if $(filter 1,$(FIX_REROUTE)),fix) mend final; do \
 	  [ -f $(FLOW_BUILD)/$$stage.stamp ] || { echo "$$stage: not built"; break; }; \
 	  case $$stage in \
 	    synth) key=$$($(SYNTH_KEY)) ;; \
@@ -216,9 +221,9 @@ route-run:
 	cp $(FLOW_RESULTS)/5_route.sdc $(FLOW_BUILD)/routed.sdc
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_BUILD)/routed.odb
 
-# Timing ECO on the routed database, on extracted parasitics, in two rounds. fix repairs the
-# routed database and routes every signal net again on its guides, with a setup margin for the
-# change that this brings to every path. mend repairs what is left with small margins.
+# Timing ECO on the routed database, on extracted parasitics. mend repairs with small margins.
+# fix, run ahead of it only with FIX_REROUTE=1, repairs with every move and routes every signal
+# net again on its guides, with a setup margin for the change that this brings to every path.
 # FIX_RESUME=1 starts a round again from the repaired database that it saved ahead of
 # detailed routing.
 FIX_SETUP_MARGIN = 10
@@ -247,7 +252,7 @@ fix-run:
 	$(call fix_round,routed.odb,fixed.odb,all,$(FIX_SETUP_MARGIN),$(FIX_HOLD_MARGIN),fix.log)
 
 mend-run:
-	$(call fix_round,fixed.odb,mended.odb,$(MEND_ROUTE),$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log)
+	$(call fix_round,$(MEND_DB_IN),mended.odb,$(MEND_ROUTE),$(MEND_SETUP_MARGIN),$(MEND_HOLD_MARGIN),mend.log)
 
 final-run:
 	$(ORFS_REPAIR) clean_finish

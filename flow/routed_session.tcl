@@ -21,12 +21,10 @@ foreach {corner process} {WC SS BC FF} {
 # Extracted parasitics for the routed nets, and placement estimates for the nets that a repair
 # changes. The estimate goes in before the SPEF, which replaces it wherever a net has wires.
 # Without one the repair sees no wire at all on a changed net (EST-0027), and r12's routing took
-# back most of what its repair had gained. Against r12's extraction the platform's signal wire
-# read 1.20 times too little capacitance over all nets and 1.25 times on nets of 3 to 10 fF, so
-# the capacitance is raised by 1.25. Estimates of every net then read a TNS of -4.08 ns where
-# extraction read -3.06 ns.
+# back most of what its repair had gained. The estimate uses the raised signal wire capacitance
+# of parasitics.tcl, which the caller has sourced. With it, estimates of every net read a TNS of
+# -4.08 ns where r12's extraction read -3.06 ns.
 proc annotate_routed {spef} {
-  set_wire_rc -signal -resistance 3.23151E-02 -capacitance [expr {1.73323E-01 * 1.25}]
   estimate_parasitics -placement
   read_spef -corner WC $spef
   read_spef -corner BC $spef
