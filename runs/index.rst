@@ -162,3 +162,15 @@ uncertainty and 5% derate; hold is at FF.
      - first routing: 41,346 after its first iteration, 929 after its fifth
      - r10's and 8,245 added, moved or resized
      - not measured
+   * - r14
+     - f7697b9 (RTL 8b2a9d6), clean rebuild
+     - global routing; detailed routing stopped after its first iteration
+       (61,049 violations), since it could not reach sign-off in the session
+     - -5.96 placed; +0.55 after the tree; +7.98 at global routing, all on
+       estimates with 1.25 times the platform's wire capacitance
+     - 0 at global routing
+     - +5.01 at global routing (4,539 + 32 hold buffers)
+     - 0 (16 extra iterations)
+     - 61,049 after the first iteration
+     - 142,492 placed, 149,544 after the tree
+     - 18,280 placed, 19,278 after the tree

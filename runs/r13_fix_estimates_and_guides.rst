@@ -138,8 +138,9 @@ Other changes in this round
 Not run or not checked
 ======================
 
-* The resumed routing had not finished when this record was written. No
-  routed database with this repair exists yet, so setup and hold after routing,
+* The resumed routing had not finished when this record was written, and it
+  was lost with its machine, together with every database of r10 to r13. No
+  routed database with this repair exists, so setup and hold after routing,
   the final stage, views and sign-off are not measured.
 * The calibration of 1.25 rests on r12's database alone. Wire resistance was
   not scaled, because the whole-net comparison above did not single it out.

@@ -15,17 +15,16 @@ bench run passes on the RTL and on both netlists from random starts, the
 mutant and coverage bars are met, and the block routes with no violation and
 reaches GDS (r10). The first full `signoff run` on that GDS passes DRC, LVS,
 equivalence, gate-level simulation, power and static IR drop, and fails setup
-by 100.7 ps at SS, with slew misses on the same nets. The timing ECO on the
-routed database runs in two rounds (r12). The first repairs and routes every
-net again, which converged with no violation but moved every path, so setup
-read -125.4 ps after it. Its repair had seen no wire on any net it changed,
-since no parasitic estimate was set up; with placement estimates calibrated
-against extraction, r13's repair reached +2.8 ps before routing, and routing
-every net again on new guides is the next result to come. No routed database
-with the repair meets timing yet. Every open item stands in `signoff/pending`
-and in the table below.
+by 100.7 ps at SS, with slew misses on the same nets. Repairing the routed
+database and routing every net again moved every path (r12, r13), so the flow
+now repairs ahead of routing on wire estimates calibrated to extraction. A
+clean rebuild with them (r14) met setup at +8.0 ps and hold at +5.0 ps on
+global-route parasitics, where r10 read -22.1 ps. Its detailed routing was
+stopped after the first iteration, because it could not reach sign-off within
+the working session, and no routed database meets timing yet. Every open item
+stands in `signoff/pending` and in the table below.
 
-![Placed layout, run r10](runs/placed_r10.png)
+![Placed layout, run r14](runs/placed_r14.png)
 
 The picture shows the placed block (257.58 x 171.72 um): the 14 SRAM macros in two
 groups of seven in the east, channel 0's in the north-east and channel 1's in
@@ -39,20 +38,20 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree: WNS +3.2 ps, TNS 0 (-8.6 ps before the placement's setup repair) | r10, 2ee1268 |
-| mclk after the tree | the same, propagated clock | +0.4 ps setup, +0.8 ps hold on placement parasitics; on global-route parasitics -250 ps before repair, and after two repair rounds, each followed by routing its cells, -22.1 ps (TNS -0.056 ns), hold +5.0 ps | r10, 2ee1268 |
+| mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
+| mclk after the tree | the same, propagated clock | +0.55 ps setup, +1.24 ps hold on placement estimates (4,539 hold buffers); on global-route parasitics -441.7 ps after `repair_design`, and after two repair rounds aiming 20 ps past zero, each followed by routing its cells, +7.98 ps setup (TNS 0) and +5.01 ps hold; r10 with the platform's capacitance ended global routing at -22.1 ps | r14, f7697b9 |
 | mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs (`signoff run`) | r10, 2ee1268 |
-| mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers), routing not finished | r12, b27fd02; r13, 422e11b |
+| mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers); its routing was lost with the machine before it finished | r12, b27fd02; r13, 422e11b |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
 | DFI ports, south | 500 ps output delay | met at placement | r08, dd073c0 |
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
-| outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan, 50.0% placed | r10, 2ee1268 |
+| outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
 | layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 45.5% of the resources left by the layer adjustments | r10, 2ee1268 |
 | macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 75%, of the logic area 93% (`make congestion`) | r10, 2ee1268 |
-| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed; flops, clock gates and tree in LVT | r10, 2ee1268 |
+| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed, 8.1% after the tree (not read after global routing); flops, clock gates and tree in LVT | r14, f7697b9 |
 | static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r10, 2ee1268 |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
@@ -83,15 +82,14 @@ from the freeze on.
   each flop brings an inverter, since the kit's scan flops have only QN.
 * Timing on the routed database: setup misses by 100.7 ps at SS (219
   endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
-  nets, and hold misses by 0.7 ps at 3 endpoints (r10). The timing ECO's first
-  round (`make fix`) repairs on extracted parasitics and routes every net
-  again. In r12 that gave back the repair (-125.4 ps), because the repair saw
-  no wire on the nets it changed and used HB1xp67 cells as wire repeaters.
-  Both are mended in r13, whose routing was started again on new guides after
-  a first attempt stalled (r13 record). The second round (`make mend`) now
-  swaps Vt only and routes nothing, since routing changed nets among kept
-  wires stalled at M1 and M2 spacing in r11 and r12. Each full reroute
-  takes about three hours at the machine's memory limit.
+  nets, and hold misses by 0.7 ps at 3 endpoints (r10). Repairing the routed
+  database and routing every net again (`FIX_REROUTE=1`) moved every path
+  (r12: -125.4 ps), and r13's attempt with calibrated estimates was lost with
+  its machine. The flow now repairs ahead of routing with the platform's wire
+  capacitance raised by 1.25, which r14 took to +8.0 ps at global routing;
+  its detailed routing has not been completed, so whether extraction now
+  agrees is not known. The timing ECO stage after routing (`make mend`) swaps
+  Vt only and routes nothing.
 * In mode shift, the reset and DFI init inputs missed removal and hold by up
   to 47 ps (r10), because the flow SDC took their hold checks off as
   asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
@@ -101,14 +99,14 @@ from the freeze on.
   leaves also drive a write-buffer macro's two clock pins, and 6 leaves behind
   the pool entry fields' gates spread over long wires. The timing ECO stage
   splits those leaves (`flow/split_clock_nets.tcl`); not yet measured.
-* Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak, on
-  a machine of 47 GB, the timing ECO's full reroute 3 h 2 min and as much
-  memory, so all ran with swap files made by hand outside the flow. The whole
-  flow to GDS with the timing ECO takes about 9 hours, which is longer than
-  one working session, so `make signoff` from a clean checkout has not been
-  run as one command. A clean rebuild from f5071d6 reached global routing
-  (setup -1.2 ps after its repair, against r10's -22.1 ps) and was not taken
-  further.
+* Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak
+  (r10), on a machine of 47 GB, so it runs with a swap file made by hand
+  outside the flow; at 14 threads its first iteration took 64 minutes against
+  35 (r14). With the calibrated estimates the global-route stage takes 2 h
+  10 min, and a clean rebuild reaches global routing in 2 h 57 min (r14). The
+  flow to GDS therefore takes about 6 hours and the ECO revision about 4 more,
+  which is longer than one working session, so `make signoff` from a clean
+  checkout has not been run as one command.
 * `make views` wrote GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
   each corner from r10, before the timing ECO, so they are not a hand-off yet.
   The final stage has run on r12's first round, which misses setup.
@@ -148,7 +146,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make synth floorplan place cts groute route fix mend final` | the physical flow, one database per stage under `build/flow`; `fix` and `mend` are the two rounds of the timing ECO on the routed database |
+| `make synth floorplan place cts groute route mend final` | the physical flow, one database per stage under `build/flow`; `mend` is the timing ECO on the routed database (Vt swaps); with `FIX_REROUTE=1` the `fix` round, which repairs with every move and routes every net again, comes ahead of it |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
