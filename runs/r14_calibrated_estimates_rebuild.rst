@@ -79,7 +79,9 @@ they now see the raised capacitance:
 
 The first round's setup repair resized 2,780 cells (2,045 Vt swaps), added
 500 buffers and took 55 minutes, where r10's took 19. The whole stage took
-7,787 s (2 h 10 min).
+7,787 s (2 h 10 min). The stage's database holds 151,282 standard cells, of
+which 9.2% are SLVT (LVT 22.4%, RVT 68.4%), read by a short script that counts
+the cells' masters.
 
 Detailed routing: stopped after its first iteration
 ===================================================
@@ -167,8 +169,6 @@ Not run or not checked
 * The 14-thread route was not compared with a 10-thread one on the same
   database, so the slower first iteration is not explained. Swap and the probe
   beside it may account for part of it.
-* The SLVT share after global routing, where setup repair made 2,329 Vt swaps,
-  was not read.
 * The probe read the WC corner with the flow SDC only, on the tree's
   database routed globally once, without the stage's repairs.
 

@@ -51,7 +51,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
 | layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 45.5% of the resources left by the layer adjustments | r10, 2ee1268 |
 | macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 75%, of the logic area 93% (`make congestion`) | r10, 2ee1268 |
-| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed, 8.1% after the tree (not read after global routing); flops, clock gates and tree in LVT | r14, f7697b9 |
+| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed, 8.1% after the tree, 9.2% after global routing (151,282 cells); flops, clock gates and tree in LVT | r14, f7697b9 |
 | static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r10, 2ee1268 |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
