@@ -154,10 +154,27 @@ layers' raised capacitance:
    placement estimate       425.6    434.8   474.3
    global-route estimate    499.4    514.2   626.4
 
-The worst path is launched at 549.7 ps and captured at 449.4 ps. The
-global-route repair mended these paths by sizing and buffering, which is
-where its 55 minutes went. Whether extraction agrees with either estimate is
-not known until the routing is done.
+The worst path is launched at 549.7 ps and captured at 449.4 ps. The 293
+clock pins that arrive after 540 ps on the global route sit on 39 leaf nets,
+whose own wires grow only by 10 to 30%. The delay is in the trunk above them.
+On the latest pin's clock path every stage takes 37 to 55 ps, except the
+leaf buffer behind one trunk net:
+
+.. code-block:: text
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        5   51.1   33.7   40.1 1653.4 ^ clkbuf_7_31__f_mclk_regs/Y (BUFx12_ASAP7_75t_L)
+       12   11.6   32.5  147.5 1800.9 ^ clkbuf_leaf_115_mclk_regs/Y (BUFx12_ASAP7_75t_L)
+
+That net, ``clknet_7_31__leaf_mclk_regs``, joins a driver and five loads
+within a band from y = 76 to 85 um (x from 71 to 127 um), and its guides reach
+up to y = 132.8 um, a detour of about 50 um to the north, on M4 and M5 with one
+guide on M7. Its wire is 11.5 fF on the placement estimate and 45.9 fF on the
+global route. It carries no non-default rule (364 nets of the tree have the
+tree's double spacing, this one not), so its spacing does not explain the
+detour, and why the router took it was not found. The global-route repair mended the paths behind such leaves by sizing and
+buffering the data paths, which is where its 55 minutes went. Whether
+extraction agrees with either estimate is not known until the routing is done.
 
 Not run or not checked
 ======================
@@ -177,6 +194,6 @@ Next
 
 Detailed routing of this global route at 10 threads, the timing ECO's Vt
 swaps and the final stage, then the full sign-off run. Extraction will show
-whether the calibrated estimates hold. The late tail of the tree on the
-global route (leaves up to 150 ps later than on placement estimates) is to be
-traced to its nets before the tree is built again.
+whether the calibrated estimates hold. The detoured trunk nets of the tree
+are to be routed ahead of the signal nets, or given room, before the tree's
+repair, so that the global route does not move clock arrival by 150 ps.
