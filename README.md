@@ -123,7 +123,11 @@ from the freeze on.
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
 * CI takes about 28 minutes from an empty build folder (1,661 s on 7fa62dd,
   with the flow to placement on 8 threads beside the function sign-off),
-  against an aim of 20.
+  against an aim of 20. A run on f7697b9 from a fresh clone with an empty
+  HOME passed all seven steps in 2,563 s, with the placement's repair now
+  seeing the raised wire capacitance (placement 1,138 s) and with probe
+  sessions loading the machine beside it, so that figure is not a clean
+  measurement. The mutant step took 1,485 s of it.
 * One control mutant survives in the draw of b165595: the REF term of a
   channel's bank-busy flags stuck at 0. A REF only goes out with every bank of
   its rank closed and the rank still blocked in the cycle of its broadcast, so
