@@ -125,7 +125,7 @@ from the freeze on.
   with the flow to placement on 8 threads beside the function sign-off),
   against an aim of 20. A run on f7697b9 from a fresh clone with an empty
   HOME passed all seven steps in 2,563 s, with the placement's repair now
-  seeing the raised wire capacitance (placement 1,138 s) and with probe
+  seeing the raised wire capacitance (placement 1,396 s) and with probe
   sessions loading the machine beside it, so that figure is not a clean
   measurement. The mutant step took 1,485 s of it.
 * One control mutant survives in the draw of b165595: the REF term of a
