@@ -155,10 +155,10 @@ layers' raised capacitance:
    global-route estimate    499.4    514.2   626.4
 
 The worst path is launched at 549.7 ps and captured at 449.4 ps. The 293
-clock pins that arrive after 540 ps on the global route sit on 39 leaf nets,
-whose own wires grow only by 10 to 30%. The delay is in the trunk above them.
-On the latest pin's clock path every stage takes 37 to 55 ps, except the
-leaf buffer behind one trunk net:
+clock pins that arrive after 540 ps on the global route sit on 39 clock nets.
+The wires of most of them grow by 10 to 35%, and two nets behind one pool
+entry's clock gate about double. On the latest pin's clock path every stage
+takes 33 to 54 ps, except the leaf buffer behind one trunk net:
 
 .. code-block:: text
 
@@ -168,12 +168,15 @@ leaf buffer behind one trunk net:
 
 That net, ``clknet_7_31__leaf_mclk_regs``, joins a driver and five loads
 within a band from y = 76 to 85 um (x from 71 to 127 um), and its guides reach
-up to y = 132.8 um, a detour of about 50 um to the north, on M4 and M5 with one
-guide on M7. Its wire is 11.5 fF on the placement estimate and 45.9 fF on the
-global route. It carries no non-default rule (364 nets of the tree have the
-tree's double spacing, this one not), so its spacing does not explain the
-detour, and why the router took it was not found. The global-route repair mended the paths behind such leaves by sizing and
-buffering the data paths, which is where its 55 minutes went. Whether
+up to y = 132.8 um, a detour of about 50 um to the north, mostly on M4 and M5.
+Its wire is 11.5 fF on the placement estimate and 45.9 fF on the global route.
+It carries no non-default rule (364 nets of the tree have the tree's double
+spacing, this one not), so its spacing does not explain the detour, and why
+the router took it was not found. The guide map (``scripts/report_congestion.tcl``
+on the probe's database) shows its tiles at 75 to 85% and the tiles of the
+detour at 80 to 88%, so the map does not explain it either. The global-route
+repair mended the paths behind such leaves by sizing and buffering the data
+paths, which is where its 55 minutes went. Whether
 extraction agrees with either estimate is not known until the routing is done.
 
 Not run or not checked
