@@ -173,8 +173,9 @@ Its wire is 11.5 fF on the placement estimate and 45.9 fF on the global route.
 It carries no non-default rule (364 nets of the tree have the tree's double
 spacing, this one not), so its spacing does not explain the detour, and why
 the router took it was not found. The guide map (``scripts/report_congestion.tcl``
-on the probe's database) shows its tiles at 75 to 85% and the tiles of the
-detour at 80 to 88%, so the map does not explain it either. The global-route
+on the probe's database, highest layer per 10 um tile) shows the tiles along
+its pins at 37 to 85% and those of the detour at 60 to 91%, so the map does
+not explain it either. The global-route
 repair mended the paths behind such leaves by sizing and buffering the data
 paths, which is where its 55 minutes went. Whether
 extraction agrees with either estimate is not known until the routing is done.
