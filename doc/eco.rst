@@ -117,7 +117,7 @@ new and resized cells are legalized, because every other cell is locked for
 
 Every wire is then taken up, the block is routed globally for new guides, and
 detailed routing routes every net again (``ECO_ROUTE=all``), as the base's
-timing ECO stage does. Kept wires stalled the router at M1 and M2 spacing beside
+timing ECO stage does in its fix round (``FIX_REROUTE=1``). Kept wires stalled the router at M1 and M2 spacing beside
 the changed cells in the base's runs r11 and r12, so ``ECO_ROUTE=changed``,
 which routes only the changed nets, is kept for a small change. The clock tree keeps its cells, places and sinks, which is
 what the limit and sign-off's comparison cover, and its wires are routed again
