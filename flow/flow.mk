@@ -210,9 +210,10 @@ groute-run:
 	cp $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_BUILD)/grouted.sdc
 	cp $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_BUILD)/grouted.odb
 
-# Detailed routing at 12 threads reached 44.6 GB of the machine's 47 in r09 before its first
-# iteration was done, and the router's memory grows with its threads
-ROUTE_THREADS ?= 6
+# Detailed routing peaks near 47 GB at 10 threads and at 14 alike (r14, r15), on a machine of
+# 47 GB, so it needs a swap file beside the flow. 14 threads took the first iteration in 64
+# minutes against 81 at 10 threads, with the same result.
+ROUTE_THREADS ?= 14
 route-run:
 	rm -f $(FLOW_RESULTS)/5_2_route.odb $(FLOW_RESULTS)/5_3_fillcell.odb $(FLOW_RESULTS)/5_route.*
 	cp $(FLOW_BUILD)/grouted.odb $(FLOW_RESULTS)/5_1_grt.odb
