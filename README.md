@@ -19,9 +19,10 @@ by 100.7 ps at SS, with slew misses on the same nets. Repairing the routed
 database and routing every net again moved every path (r12, r13), so the flow
 now repairs ahead of routing on wire estimates calibrated to extraction. A
 clean rebuild with them (r14) met setup at +8.0 ps and hold at +5.0 ps on
-global-route parasitics, where r10 read -22.1 ps. Its detailed routing was
-stopped after the first iteration, because it could not reach sign-off within
-the working session, and no routed database meets timing yet. Every open item
+global-route parasitics, where r10 read -22.1 ps. Its detailed routing
+(r15) needed 5 h 17 min for pin access and its first three iterations, which left
+10,333 violations (r10: 10,193), and had not ended when these figures were
+committed, so no routed database meets timing yet. Every open item
 stands in `signoff/pending` and in the table below.
 
 ![Placed layout, run r14](runs/placed_r14.png)
@@ -99,14 +100,15 @@ from the freeze on.
   leaves also drive a write-buffer macro's two clock pins, and 6 leaves behind
   the pool entry fields' gates spread over long wires. The timing ECO stage
   splits those leaves (`flow/split_clock_nets.tcl`); not yet measured.
-* Detailed routing takes 2 h 35 min at 10 threads and 47.8 GB at its peak
-  (r10), on a machine of 47 GB, so it runs with a swap file made by hand
-  outside the flow; at 14 threads its first iteration took 64 minutes against
-  35 (r14). With the calibrated estimates the global-route stage takes 2 h
-  10 min, and a clean rebuild reaches global routing in 2 h 57 min (r14). The
-  flow to GDS therefore takes about 6 hours and the ECO revision about 4 more,
-  which is longer than one working session, so `make signoff` from a clean
-  checkout has not been run as one command.
+* Detailed routing peaks at 47.8 GB (r15) on a machine of 47 GB, so it runs
+  with a swap file made by hand outside the flow. r10 routed in 2 h 35 min at
+  10 threads. On r14's global route the first three iterations took 81, 122
+  and 96 minutes at 10 threads (r15), and the first took 64 at 14 threads
+  (r14), now the default. With the calibrated estimates the global-route
+  stage takes 2 h 10 min, and a clean rebuild reaches global routing in 2 h
+  57 min (r14). The flow to GDS therefore takes 7 to 8 hours and the ECO
+  revision about 4 more, which is longer than one working session, so `make
+  signoff` from a clean checkout has not been run as one command.
 * `make views` wrote GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
   each corner from r10, before the timing ECO, so they are not a hand-off yet.
   The final stage has run on r12's first round, which misses setup.
