@@ -176,12 +176,13 @@ uncertainty and 5% derate; hold is at FF.
      - 18,280 placed, 19,278 after the tree
    * - r15
      - f7697b9 (RTL 8b2a9d6), detailed routing of r14's global route
-     - detailed routing, at its fourth iteration when recorded (10,333
-       violations after the third, 5 h 17 min at 10 threads)
-     - +7.98 at global routing (r14); routed not measured
-     - 0 at global routing (r14)
-     - +5.01 at global routing (r14); routed not measured
+     - detailed routing, then the timing ECO stage's Vt round (nothing to
+       swap); final stage started
+     - +24.14 on the flow's extraction (r14: +7.98 at global routing)
+     - 0 on the flow's extraction
+     - -3.47 on the flow's extraction, worse of SS and FF
      - 0 (r14)
-     - 61,049, 11,860 and 10,333 after the first three iterations
+     - 0 after eight iterations (6 h 13 min at 10 threads; 61,049 after the
+       first)
      - 151,282 at global routing (r14)
      - not measured

@@ -5,8 +5,11 @@ r15: detailed routing of r14's global route
 Commit f7697b9 (the flow) on the frozen RTL of 8b2a9d6, in r14's build folder,
 which the machine kept: ``make route THREADS=8 ROUTE_THREADS=10``. Every stage
 up to global routing reported its inputs unchanged against r14's keys, so the
-route stage started from r14's global-route database. Commits after f7697b9
-change documents and the bench only.
+route stage started from r14's global-route database. Then ``make final
+THREADS=8`` ran the timing ECO stage and the final stage. Commits after
+f7697b9 change documents and the bench, and 7f08ee6 the routing threads'
+default, which this route set on the command line and the timing ECO stage
+took (14 threads).
 
 Why
 ===
@@ -44,23 +47,47 @@ cell pins, then M3 and M4. The second iteration left 11,860 (r10: 11,675):
    [INFO DRT-0199]   Number of violations = 11860.
    [INFO DRT-0267] cpu time = 19:09:38, elapsed time = 02:02:12, memory = 42532.40 (MB), peak = 47822.98 (MB)
 
-The third left 10,333 (r10: 10,193) after 96 minutes:
+The third left 10,333 (r10: 10,193) after 96 minutes, and the fourth, with
+the router's heavier penalties on markers, took the count to 411 in an hour:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 10333.
-   [INFO DRT-0267] cpu time = 15:09:08, elapsed time = 01:36:17, memory = 43880.70 (MB), peak = 47822.98 (MB)
+   iteration       0        1        2        3      4     5, 6    7
+   violations      61,049   11,860   10,333   411    35    7, 7    0
+   minutes         81       122      96       61     8.5   1.6     2.2
+   r10 violations  60,620   11,675   10,193   382    9     ...     0
+   r10 minutes     35       52       40       21.5   4
 
-   iteration       0        1        2        3 ...
-   violations      61,049   11,860   10,333   running
-   minutes         81       122      96
-   r10 violations  60,620   11,675   10,193   382
-   r10 minutes     35       52       40       21.5
+   [INFO DRT-0267] cpu time = 57:43:15, elapsed time = 06:12:45, memory = 41377.48 (MB), peak = 47822.98 (MB)
+   Total wire length = 1439883 um.                         (r10: 1,418,016 um)
+   Total number of vias = 1942006.                          (r10: 1,904,826)
 
-The counts follow r10's to within 1.5%. In r10 the fourth iteration, with the
-router's heavier penalties on markers, took the count to 382 and the run ended
-clean after 2 h 35 min. This run's fourth iteration was running at 5 h 17 min
-when these figures were committed.
+Routing ended with no violation. The route stage, fill included, took
+23,410 s (6 h 30 min).
+
+Timing on extraction
+====================
+
+``make final`` runs the timing ECO's Vt swaps (``mend``) on the routed
+database first. Its session extracts the layout and reads the SPEF at both
+corners with the flow SDC:
+
+.. code-block:: text
+
+   Fix: before repair
+   worst slack max 24.14
+   worst slack min -3.47
+   tns max 0.00
+   [INFO RSZ-0098] No setup violations found
+   Fix: 0 cells added, moved or resized
+   [INFO ANT-0002] Found 0 net violations.
+
+Setup now holds on extraction, 24.1 ps to spare at SS, where r10 read -100.7
+ps and r14 +7.98 ps on its global-route estimates. The calibrated estimates
+were 16 ps pessimistic at the worst path, within the 20 ps margin that the
+repair aimed past zero. Hold misses by 3.47 ps, the worse of the two corners.
+Mend's default round swaps Vt for setup only, so it left the hold miss as it
+stands.
 
 Time and memory
 ===============
@@ -83,23 +110,22 @@ made by hand.
 Not run or not checked
 ======================
 
-* The end of detailed routing. The stage writes its database only at its end,
-  so the timing ECO's Vt swaps, the final stage, the views and the full
-  sign-off run of this route have not been run, and setup and hold after
-  routing are not measured.
-* The routing log was read at the end of each iteration. The guides and the
-  congestion of the iterations after the first were not looked at.
+* The full sign-off run on this database, the views and the project's own
+  checks on it (``check-final``, ``scan-shift``, ``port-clocks``). Slew,
+  capacitance and clock slew after routing are not measured.
+* Hold was read as one worst figure over both corners. Its endpoints and
+  their number were not listed.
 * Why the router takes 2.3 times r10's time on a count within 1.5% of r10's
   was not looked into.
 
 Next
 ====
 
-Once the route has ended: ``make final`` (the Vt swaps of ``mend``, then fill,
-the final report and GDS), ``make views check-final scan-shift port-clocks``,
-and ``signoff run signoff/lodwar_mcs.toml -D flow=build/flow --record``, which
-gives the first row of ``runs/signoff.csv``. The ECO revision starts from that
-database.
+``signoff run signoff/lodwar_mcs.toml -D flow=build/flow --record`` on this
+database, with ``make views check-final scan-shift port-clocks``. The hold
+miss of 3.5 ps is then repaired by the timing ECO stage with hold buffers
+(``MEND_ROUTE=changed``), whose routing among the kept wires stalled in r11
+and r12. The ECO revision starts from the repaired database.
 
 The route stage is now the longest of the flow. Its first iterations are
 spent on M2 end-of-line keep-out and shorts among the cell pins, as in r10, so

@@ -20,9 +20,9 @@ database and routing every net again moved every path (r12, r13), so the flow
 now repairs ahead of routing on wire estimates calibrated to extraction. A
 clean rebuild with them (r14) met setup at +8.0 ps and hold at +5.0 ps on
 global-route parasitics, where r10 read -22.1 ps. Its detailed routing
-(r15) needed 5 h 17 min for pin access and its first three iterations, which left
-10,333 violations (r10: 10,193), and had not ended when these figures were
-committed, so no routed database meets timing yet. Every open item
+(r15) ended with no violation after 6 h 13 min. On the flow's extraction of
+that layout setup holds at SS with 24.1 ps to spare, and hold misses by
+3.5 ps. No sign-off run has read that database yet. Every open item
 stands in `signoff/pending` and in the table below.
 
 ![Placed layout, run r14](runs/placed_r14.png)
@@ -41,7 +41,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
 | mclk after the tree | the same, propagated clock | +0.55 ps setup, +1.24 ps hold on placement estimates (4,539 hold buffers); on global-route parasitics -441.7 ps after `repair_design`, and after two repair rounds aiming 20 ps past zero, each followed by routing its cells, +7.98 ps setup (TNS 0) and +5.01 ps hold; r10 with the platform's capacitance ended global routing at -22.1 ps | r14, f7697b9 |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | func: setup -100.7 ps at SS (219 endpoints, TNS -8.75 ns), hold -0.7 ps at FF (3 endpoints); shift: removal -46.8 ps and hold -36.6 ps on the reset and DFI init inputs (`signoff run`) | r10, 2ee1268 |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | func on the flow's own extraction, both corners (timing ECO stage's session): setup +24.1 ps at SS, TNS 0; hold -3.5 ps; not yet read by `signoff run`, which read r10's at setup -100.7 ps | r15, f7697b9 |
 | mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers); its routing was lost with the machine before it finished | r12, b27fd02; r13, 422e11b |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
@@ -81,16 +81,16 @@ from the freeze on.
   sign-off size check allows. The pools' full-line compares, the per-entry
   lookups of per-bank timing and the age order are the floor of the logic, and
   each flop brings an inverter, since the kit's scan flops have only QN.
-* Timing on the routed database: setup misses by 100.7 ps at SS (219
-  endpoints, TNS -8.75 ns), 319 pins break the 320 ps slew limit on the same
-  nets, and hold misses by 0.7 ps at 3 endpoints (r10). Repairing the routed
-  database and routing every net again (`FIX_REROUTE=1`) moved every path
-  (r12: -125.4 ps), and r13's attempt with calibrated estimates was lost with
-  its machine. The flow now repairs ahead of routing with the platform's wire
-  capacitance raised by 1.25, which r14 took to +8.0 ps at global routing;
-  its detailed routing has not been completed, so whether extraction now
-  agrees is not known. The timing ECO stage after routing (`make mend`) swaps
-  Vt only and routes nothing.
+* Timing on the routed database: r10's routed database missed setup by
+  100.7 ps at SS in `signoff run`, and repairing it after routing moved every
+  path (r12, r13). The flow now repairs ahead of routing with the platform's
+  wire capacitance raised by 1.25. r14 took that to +8.0 ps at global routing,
+  and its detailed routing (r15) reads +24.1 ps setup and -3.5 ps hold on the
+  flow's extraction. The timing ECO stage (`make mend`) swaps Vt for setup
+  only, so the hold miss stands. It needs a few hold buffers routed among
+  the kept wires (`MEND_ROUTE=changed`), which stalled at M1 and M2 spacing in
+  r11 and r12. Sign-off has not read this database, so its slew, capacitance
+  and clock slew are not measured.
 * In mode shift, the reset and DFI init inputs missed removal and hold by up
   to 47 ps (r10), because the flow SDC took their hold checks off as
   asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
@@ -102,11 +102,11 @@ from the freeze on.
   splits those leaves (`flow/split_clock_nets.tcl`); not yet measured.
 * Detailed routing peaks at 47.8 GB (r15) on a machine of 47 GB, so it runs
   with a swap file made by hand outside the flow. r10 routed in 2 h 35 min at
-  10 threads. On r14's global route the first three iterations took 81, 122
-  and 96 minutes at 10 threads (r15), and the first took 64 at 14 threads
-  (r14), now the default. With the calibrated estimates the global-route
+  10 threads. r14's global route took 6 h 13 min at 10 threads (r15), with
+  the first three iterations at 81, 122 and 96 minutes, and the first took
+  64 at 14 threads (r14), now the default. With the calibrated estimates the global-route
   stage takes 2 h 10 min, and a clean rebuild reaches global routing in 2 h
-  57 min (r14). The flow to GDS therefore takes 7 to 8 hours and the ECO
+  57 min (r14). The flow to GDS therefore takes about 10 hours and the ECO
   revision about 4 more, which is longer than one working session, so `make
   signoff` from a clean checkout has not been run as one command.
 * `make views` wrote GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
