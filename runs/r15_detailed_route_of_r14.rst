@@ -107,12 +107,39 @@ now 14.
 The machine has 47 GB, and the router ran with up to 5.5 GB in the swap file
 made by hand.
 
+Final report
+============
+
+The final stage's fill and report ran on the unchanged routed database. Its
+report (``6_finish.rpt``, func with the flow SDC, its own extraction) reads:
+
+.. code-block:: text
+
+   tns max 0.00
+   worst slack max 24.14
+   mclk period_min = 1225.86 fmax = 815.75
+   Startpoint: u_write_data.wb_write[0]$_SDFF_PP0_
+   Endpoint: g_channel[0].u_datapath.g_buffer[0].u_sram.u_macro
+   Corner: BC
+             -4.86   slack (VIOLATED)
+   max slew: 34 pins over the 320 ps limit, worst place31447/A at 344.71 ps
+   max_capacitance_check_slack 7.48 (no pin over)
+
+The worst hold path ends at a write-buffer macro's write-enable input
+(``wen_in``), among the macro inputs whose hold buffers review R8 planned
+room for. The report reads it 1.4 ps worse than mend's
+session. The slew misses (r12: 194 pins, worst 677 ps) are 21 data pins up
+to 345 ps and the SE pins of 13 clock gates of channel 0's pool entry fields
+up to 328 ps, where the scan enable fans out. None of these was looked into
+further before the figures were committed.
+
 Not run or not checked
 ======================
 
 * The full sign-off run on this database, the views and the project's own
-  checks on it (``check-final``, ``scan-shift``, ``port-clocks``). Slew,
-  capacitance and clock slew after routing are not measured.
+  checks on it (``check-final``, ``scan-shift``, ``port-clocks``). Clock
+  slew after routing is not measured, and slew and capacitance only by the
+  flow's report at SS.
 * Hold was read as one worst figure over both corners. Its endpoints and
   their number were not listed.
 * Why the router takes 2.3 times r10's time on a count within 1.5% of r10's
