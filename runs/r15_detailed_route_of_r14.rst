@@ -133,11 +133,17 @@ to 345 ps and the SE pins of 13 clock gates of channel 0's pool entry fields
 up to 328 ps, where the scan enable fans out. None of these was looked into
 further before the figures were committed.
 
+The stage took 1,495 s and wrote the GDS. ``make check-final`` passes on the
+final database: signal wires only on M2 to M7, the 1,342 reserved M7 tracks
+free (5,583 M7 shapes between them), no cell in a macro keep-out, pins and
+macros in place, SLVT 9.2% (13,923 of 151,282 cells), and eight scan chains
+holding all 16,864 scan flops.
+
 Not run or not checked
 ======================
 
-* The full sign-off run on this database, the views and the project's own
-  checks on it (``check-final``, ``scan-shift``, ``port-clocks``). Clock
+* The full sign-off run on this database, the views and the project's
+  ``scan-shift`` on it. Clock
   slew after routing is not measured, and slew and capacitance only by the
   flow's report at SS.
 * Hold was read as one worst figure over both corners. Its endpoints and

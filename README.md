@@ -25,11 +25,12 @@ that layout setup holds at SS with 24.1 ps to spare, and hold misses by
 3.5 to 4.9 ps. No sign-off run has read that database yet. Every open item
 stands in `signoff/pending` and in the table below.
 
-![Placed layout, run r14](runs/placed_r14.png)
+![Routed layout, run r15](runs/final_r15.png)
 
-The picture shows the placed block (257.58 x 171.72 um): the 14 SRAM macros in two
-groups of seven in the east, channel 0's in the north-east and channel 1's in
-the south-east, the standard-cell density spread evenly over the logic area, and the pins (host on the north
+The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
+density by tile: the 14 SRAM macros in two groups of seven in the east,
+channel 0's in the north-east and channel 1's in the south-east, the logic
+area at 50 to 80% with a few denser tiles, and the pins (host on the north
 edge, DFI on the west half of the south edge, data paths on the east edge,
 register, clock, reset and scan pins on the west edge).
 
@@ -50,9 +51,9 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
-| layers | M1 to M7, every third M7 track free | held by `scripts/check_floorplan.tcl` on the placed database; global route after the tree on M2 to M7 with no overflow, 45.5% of the resources left by the layer adjustments | r10, 2ee1268 |
+| layers | M1 to M7, every third M7 track free | `scripts/check_floorplan.tcl` on the routed database (`make check-final`): signal wires on M2 to M7 only, 1,342 reserved M7 tracks free with 5,583 M7 shapes between them; routed with no violation | r15, f7697b9 |
 | macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 75%, of the logic area 93% (`make congestion`) | r10, 2ee1268 |
-| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed, 8.1% after the tree, 9.2% after global routing (151,282 cells); flops, clock gates and tree in LVT | r14, f7697b9 |
+| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed, 8.1% after the tree (r14); 9.2% on the routed database (13,923 of 151,282 cells, `make check-final`); flops, clock gates and tree in LVT | r15, f7697b9 |
 | static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r10, 2ee1268 |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
