@@ -142,10 +142,9 @@ holding all 16,864 scan flops.
 Not run or not checked
 ======================
 
-* The full sign-off run on this database, the views and the project's
-  ``scan-shift`` on it. Clock
-  slew after routing is not measured, and slew and capacitance only by the
-  flow's report at SS.
+* The full sign-off run on this database, the views, and the project's
+  ``scan-shift`` and ``port-clocks`` on it. Clock slew after routing is not
+  measured, and slew and capacitance only by the flow's report at SS.
 * Hold was read as one worst figure over both corners. Its endpoints and
   their number were not listed.
 * Why the router takes 2.3 times r10's time on a count within 1.5% of r10's
@@ -155,7 +154,7 @@ Next
 ====
 
 ``signoff run signoff/lodwar_mcs.toml -D flow=build/flow --record`` on this
-database, with ``make views check-final scan-shift port-clocks``. The hold
+database, with ``make views scan-shift port-clocks``. The hold
 miss of 3.5 ps is then repaired by the timing ECO stage with hold buffers
 (``MEND_ROUTE=changed``), whose routing among the kept wires stalled in r11
 and r12. The ECO revision starts from the repaired database.
