@@ -139,12 +139,27 @@ free (5,583 M7 shapes between them), no cell in a macro keep-out, pins and
 macros in place, SLVT 9.2% (13,923 of 151,282 cells), and eight scan chains
 holding all 16,864 scan flops.
 
+``make scan-shift`` flushed 512 bits through each of the eight chains of the
+final netlist in Verilator (``SCAN PASS``, 148 s). ``make port-clocks`` read
+the clock insertion delay at the port registers on the final SPEF:
+
+.. code-block:: text
+
+   interface  registers   SS mean   SS spread   FF mean   FF spread   (ps)
+   host       360         402.2     32.1        238.3     18.7
+   dfi0       25          412.4     54.6        246.0     44.6
+   dfi1       25          416.4     13.8        247.8      8.6
+   dp0        320         401.5     35.0        236.9     19.4
+   dp1        319         409.7     48.2        242.3     33.5
+   reg        82          90.9      8.8         53.3       6.9
+   mclk       16,790      407.7     146.8       242.4     125.4
+
 Not run or not checked
 ======================
 
-* The full sign-off run on this database, the views, and the project's
-  ``scan-shift`` and ``port-clocks`` on it. Clock slew after routing is not
-  measured, and slew and capacitance only by the flow's report at SS.
+* The full sign-off run on this database and its views. Clock slew after
+  routing is not measured, and slew and capacitance only by the flow's
+  report at SS.
 * Hold was read as one worst figure over both corners. Its endpoints and
   their number were not listed.
 * Why the router takes 2.3 times r10's time on a count within 1.5% of r10's
@@ -154,7 +169,7 @@ Next
 ====
 
 ``signoff run signoff/lodwar_mcs.toml -D flow=build/flow --record`` on this
-database, with ``make views scan-shift port-clocks``. The hold
+database, with ``make views``. The hold
 miss of 3.5 ps is then repaired by the timing ECO stage with hold buffers
 (``MEND_ROUTE=changed``), whose routing among the kept wires stalled in r11
 and r12. The ECO revision starts from the repaired database.

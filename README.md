@@ -44,6 +44,8 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | mclk after the tree | the same, propagated clock | +0.55 ps setup, +1.24 ps hold on placement estimates (4,539 hold buffers); on global-route parasitics -441.7 ps after `repair_design`, and after two repair rounds aiming 20 ps past zero, each followed by routing its cells, +7.98 ps setup (TNS 0) and +5.01 ps hold; r10 with the platform's capacitance ended global routing at -22.1 ps | r14, f7697b9 |
 | mclk after routing | the same, extracted parasitics, both corners, both modes | func on the flow's own extraction, both corners (timing ECO stage's session): setup +24.1 ps at SS, TNS 0; hold -3.5 ps (the final report: -4.9 ps at FF, at a write-buffer macro's write enable); slew over 320 ps at 34 pins, worst 345 ps, at SS; not yet read by `signoff run`, which read r10's at setup -100.7 ps | r15, f7697b9 |
 | mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers); its routing was lost with the machine before it finished | r12, b27fd02; r13, 422e11b |
+| port-register clocks | skew and insertion delay at the port registers (`make port-clocks`) | mean insertion at SS 401.5 to 416.4 ps on the mclk interfaces (spread 13.8 to 54.6 ps, dfi0 widest), 90.9 ps on the register port; all 16,790 mclk registers 351.1 to 497.9 ps | r15, f7697b9 |
+| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,864 flops, 512 bits through each (SCAN PASS) | r15, f7697b9 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
