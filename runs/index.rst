@@ -176,11 +176,12 @@ uncertainty and 5% derate; hold is at FF.
      - 18,280 placed, 19,278 after the tree
    * - r15
      - f7697b9 (RTL 8b2a9d6), detailed routing of r14's global route
-     - detailed routing, then the timing ECO stage's Vt round (nothing to
-       swap); final stage started
+     - GDS; the timing ECO stage's Vt round found nothing to swap; sign-off
+       not yet run
      - +24.14 on the flow's extraction (r14: +7.98 at global routing)
      - 0 on the flow's extraction
-     - -3.47 on the flow's extraction, worse of SS and FF
+     - -3.47 on the flow's extraction (worse of SS and FF); -4.86 at FF in
+       the final report
      - 0 (r14)
      - 0 after eight iterations (6 h 13 min at 10 threads; 61,049 after the
        first)
