@@ -763,7 +763,10 @@ Threshold voltages
 
 Flops and the clock tree use LVT. Logic starts in LVT, and repair may use SLVT
 on critical paths (mostly the pick loop and the E3 compare), for at most 25% of
-cells. LVT is not limited.
+cells. LVT is not limited. On the routed database the timing ECO stage mends
+hold by moving cells on the early path to a slower flavour, launching flops
+included, because that keeps every cell's layout. A flop may therefore be RVT,
+never SLVT, and clock gates and clock buffers stay LVT.
 
 
 Clock tree and scan

@@ -5,15 +5,18 @@ ECO_BUILD ?= $(BUILD)/eco
 ECO_THREADS ?= $(ROUTE_THREADS)
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/lodwar_mcs/base
 ECO_FILES = eco/eco.tcl eco/pins.tcl eco/timing.tcl eco/lodwar_mcs_eco.sdc flow/routed_session.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl $(FLOW_SDC)
+  flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl flow/vt_swaps.tcl $(FLOW_SDC)
 
-# ECO_ROUTE=all routes every signal net again on its guides, changed only the nets taken up.
+# ECO_REPAIR=vt repairs by Vt swaps alone, and moves repairs with buffers, sizes and moves.
+# ECO_ROUTE=changed routes only the nets taken up, all every signal net again on its guides.
 # ECO_STOP_BEFORE_ROUTE=1 ends after the repair, with the database saved as eco_repaired.odb,
-# and ECO_RESUME=1 goes on from there to detailed routing.
-ECO_ROUTE ?= all
+# and ECO_RESUME=1 goes on from there to detailed routing. ECO_ACCESS_PINS, set in the
+# environment, names pins where an earlier attempt stopped with DRT-1231.
+ECO_REPAIR ?= vt
+ECO_ROUTE ?= changed
 ECO_STOP_BEFORE_ROUTE ?= 0
 ECO_RESUME ?= 0
-ECO_KEY = $(call stage_key,final,$(ECO_FILES),HOLD_SLACK_MARGIN,,$(FLOW_DONT_USE_REPAIR) $(ECO_ROUTE))
+ECO_KEY = $(call stage_key,final,$(ECO_FILES),HOLD_SLACK_MARGIN,,$(FLOW_DONT_USE_REPAIR) $(ECO_REPAIR) $(ECO_ROUTE))
 ECO_FINAL_KEY = $(call stage_key,eco,,$(FINAL_SETTINGS))
 
 .PHONY: eco eco-run eco-final eco-final-run eco-timing eco-views eco-signoff
@@ -30,6 +33,7 @@ eco-run:
 	  openroad -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_BUILD)/extract.log 2>&1
 	set -o pipefail; ECO_DB_IN=$(FLOW_BUILD)/final.odb ECO_DB_OUT=$(ECO_BUILD)/eco.odb \
 	  ECO_SPEF=$(ECO_BUILD)/start.spef ECO_REPORTS=$(abspath $(ECO_BUILD)/reports) ECO_ROUTE=$(ECO_ROUTE) \
+	  ECO_REPAIR=$(ECO_REPAIR) \
 	  ECO_STOP_BEFORE_ROUTE=$(ECO_STOP_BEFORE_ROUTE) ECO_RESUME=$(ECO_RESUME) \
 	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
 	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \

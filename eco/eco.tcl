@@ -89,6 +89,12 @@ proc compare_cells {before after clock_cells} {
   return [dict merge $counts [dict create connection_nets $connection_nets cell_nets $cell_nets]]
 }
 
+# A cell's master, place and orientation, with the master's Vt flavour left out
+proc layout_of {state} {
+  regsub {_ASAP7_75t_(L|R|SL)$} [lindex $state 0] {} master
+  return [lreplace $state 0 0 $master]
+}
+
 # Wires of the named nets taken up
 proc take_up {names} {
   set count 0
@@ -154,42 +160,54 @@ if {!$resume} {
     }
   }
 
-  # Repair on extracted parasitics. The repair estimates every net that it changes, and every
-  # net at a cell that it resizes, by a Steiner tree, which read 38 ps better than extraction of
-  # the unchanged wires on the r10 database. Setup repair therefore runs in rounds, and the
-  # parasitics are read again after each, with the nets whose connections changed taken up.
-  # The margin covers the change that routing every signal net again brings to each path, as
-  # in the base's timing ECO stage.
-  # The HB delay cells serve hold repair only, as in the base's timing ECO stage
-  set_placement_padding -global -left 0 -right 0
-  set_dont_use [get_lib_cells HB*]
-  repair_design -verbose
-  set previous -1.0
-  for {set round 1} {$round <= 8} {incr round} {
-    repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -verbose
-    take_up [dict keys [dict get [compare_cells $before [cell_states] $clock_cells] connection_nets]]
-    annotate_parasitics $::env(ECO_SPEF)
-    set worst [sta::worst_slack_cmd max]
-    puts [format "ECO: setup round %d, worst slack %.2f ps" $round [expr {$worst * 1e12}]]
-    if {$worst >= 0 || $worst <= $previous} break
-    set previous $worst
-  }
+  # With ECO_REPAIR=vt (the default) the repair swaps Vt alone, for setup, slew and hold, so every
+  # cell keeps its layout and only the moved ports' nets are routed again. On r15's database
+  # the revision's budgets left setup at +24.1 ps on the flow's extraction, with estimates for
+  # the moved nets, and hold at -3.5 ps, as in the base.
+  set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
+  if {$repair_mode eq "vt"} {
+    repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -verbose
+    source $flow_dir/vt_swaps.tcl
+    repair_slew_by_vt
+    repair_hold_by_vt 5 20
+  } else {
+    # Repair on extracted parasitics. The repair estimates every net that it changes, and every
+    # net at a cell that it resizes, by a Steiner tree, which read 38 ps better than extraction of
+    # the unchanged wires on the r10 database. Setup repair therefore runs in rounds, and the
+    # parasitics are read again after each, with the nets whose connections changed taken up.
+    # The margin covers the change that routing every signal net again brings to each path, as
+    # in the base's timing ECO stage.
+    # The HB delay cells serve hold repair only, as in the base's timing ECO stage
+    set_placement_padding -global -left 0 -right 0
+    set_dont_use [get_lib_cells HB*]
+    repair_design -verbose
+    set previous -1.0
+    for {set round 1} {$round <= 8} {incr round} {
+      repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -verbose
+      take_up [dict keys [dict get [compare_cells $before [cell_states] $clock_cells] connection_nets]]
+      annotate_parasitics $::env(ECO_SPEF)
+      set worst [sta::worst_slack_cmd max]
+      puts [format "ECO: setup round %d, worst slack %.2f ps" $round [expr {$worst * 1e12}]]
+      if {$worst >= 0 || $worst <= $previous} break
+      set previous $worst
+    }
 
-  # Hold is repaired to 5 ps rather than the flow's 15 ps, because only the changed nets carry
-  # estimates here. On the r10 database the flow's margin took 3,409 buffers (2.3% of the
-  # standard cells) for endpoints that already met hold.
-  set hold_margin 5
-  unset_dont_use [get_lib_cells HB*]
-  if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
-    puts "ECO: hold repair stopped: $message"
-  }
+    # Hold is repaired to 5 ps rather than the flow's 15 ps, because only the changed nets carry
+    # estimates here. On the r10 database the flow's margin took 3,409 buffers (2.3% of the
+    # standard cells) for endpoints that already met hold.
+    set hold_margin 5
+    unset_dont_use [get_lib_cells HB*]
+    if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 1 -verbose} message]} {
+      puts "ECO: hold repair stopped: $message"
+    }
 
-  # New and resized cells legalized
-  set kept {}
-  dict for {name state} $before {
-    dict set kept $name [lrange $state 0 2]
+    # New and resized cells legalized
+    set kept {}
+    dict for {name state} $before {
+      dict set kept $name [lrange $state 0 2]
+    }
+    legalize_new_cells $kept
   }
-  legalize_new_cells $kept
 
   # Touched cells against the base
   set changes [compare_cells $before [cell_states] $clock_cells]
@@ -213,7 +231,11 @@ if {!$resume} {
   # Kept as it stands for timing in mode func (make eco-timing), since the steps below take up
   # the wires of many more nets, which are then only estimated
   write_db [file rootname $::env(ECO_DB_OUT)]_timing.odb
-  set reroute [dict merge [dict get $changes connection_nets] [dict get $changes cell_nets]]
+  # A cell whose Vt alone changed keeps its layout and its wires
+  set reroute [dict get $changes connection_nets]
+  if {$repair_mode ne "vt"} {
+    set reroute [dict merge $reroute [dict get $changes cell_nets]]
+  }
 
   # The signal nets of the cells beside a changed one in its row are routed again as well. The
   # router has stopped on such a pin with DRT-1231 (no access point) when only the changed nets
@@ -222,8 +244,8 @@ if {!$resume} {
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
-    if {[dict exists $before $name]
-        && [lrange [dict get $before $name] 0 3] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} continue
+    set state [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if {[dict exists $before $name] && [layout_of [lrange [dict get $before $name] 0 3]] eq [layout_of $state]} continue
     lappend changed_cells $inst
   }
   set beside 0
@@ -252,10 +274,11 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
   exit
 }
 
-# Every wire is taken up and routed again (ECO_ROUTE=all), as the base's fix stage does, because
-# kept wires stalled the router at M1 and M2 spacing beside the changed cells in the base's runs
-# r11 and r12. With ECO_ROUTE=changed only the nets taken up above are routed.
-set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
+# With ECO_ROUTE=changed (the default) only the nets taken up above are routed. ECO_ROUTE=all
+# takes up every wire and routes it again, as the base's fix stage does, for a repair that moves
+# cells: kept wires stalled the router at M1 and M2 spacing beside changed cells in the base's
+# runs r11 and r12.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
 if {$route_mode eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -264,20 +287,71 @@ if {$route_mode eq "all"} {
   }
 }
 
-set unguided [guide_unrouted_nets $reports/eco_congestion.rpt]
-puts "ECO: $unguided nets without guides before the global route"
-
-# The router routes every net that has guides, beside its old wires if it has some, so the nets
-# that keep their wires give up their guides
-set kept 0
+# A net taken up keeps the guides of the base's route, which lead to the old pins, so they go
+# and the global route below gives it new ones
+set stale 0
 foreach net [$block getNets] {
-  if {[$net getWire] ne "NULL"} {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
     $net clearGuides
-    incr kept
+    incr stale
   }
 }
-puts "ECO: $kept nets keep their wires"
-detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+puts "ECO: $stale nets without wires lose the base's guides"
+
+# Signal nets of the cell that owns a pin taken up; returns their count
+proc take_up_cell_of {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "ECO: no instance for pin $pin_name"
+  }
+  set names {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      lappend names [$net getName]
+    }
+  }
+  return [take_up $names]
+}
+
+# Pins where an earlier attempt stopped (ECO_ACCESS_PINS, with ECO_RESUME=1) have their cells'
+# nets taken up ahead of the first attempt
+if {[info exists ::env(ECO_ACCESS_PINS)]} {
+  foreach pin_name [regexp -all -inline {\S+} $::env(ECO_ACCESS_PINS)] {
+    puts "ECO: $pin_name given, [take_up_cell_of $pin_name] wires of its cell taken up"
+  }
+}
+
+# The router can stop with DRT-1231 (a pin without an access point) at a cell whose nets kept
+# their wires, as it did 41 minutes into r16's first attempt. That cell's signal nets are then
+# taken up as well, and routing starts again with new guides, at most four times.
+for {set attempt 1} {1} {incr attempt} {
+  set unguided [guide_unrouted_nets $reports/eco_congestion.rpt]
+  puts "ECO: $unguided nets without guides before the global route"
+
+  # The router routes every net that has guides, beside its old wires if it has some, so the
+  # nets that keep their wires give up their guides
+  set kept 0
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  puts "ECO: $kept nets keep their wires"
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} break
+  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error "ECO: detailed routing stopped: $message"
+  }
+  puts "ECO: routing attempt $attempt stopped at $pin_name, [take_up_cell_of $pin_name] wires of its cell taken up"
+}
 if {![design_is_routed]} {
   error "ECO: nets left unrouted"
 }

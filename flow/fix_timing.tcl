@@ -24,7 +24,7 @@ proc annotate_extracted {db spef} {
 
 # Wires are routed again either all on their guides (FIX_ROUTE=all), or only for the nets
 # whose pins changed (FIX_ROUTE=changed). A change of Vt alone keeps the cell's layout, so it
-# needs no routing, and FIX_ROUTE=vt repairs setup by Vt swaps alone.
+# needs no routing, and FIX_ROUTE=vt repairs setup, slew and hold by Vt swaps alone.
 set route_mode $::env(FIX_ROUTE)
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
@@ -69,6 +69,13 @@ if {!$resume} {
     # Vt swaps alone keep every cell's layout, so nothing needs routing. Routing a few hundred
     # changed nets among the kept wires stalled at M1 and M2 spacing in r11 and r12.
     repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
+
+    # Slew and hold by Vt as well. A slow driver takes the fast flavour, and a cell on a hold
+    # path the slower one where 20 ps of setup stays at its output. r15's routed database left
+    # 34 pins over the slew limit by at most 25 ps and 7 hold misses of at most 5 ps.
+    source [file join [file dirname [info script]] vt_swaps.tcl]
+    repair_slew_by_vt
+    repair_hold_by_vt $::env(FIX_HOLD_MARGIN) 20
   } else {
     source [file join [file dirname [info script]] split_clock_nets.tcl]
     repair_design -verbose

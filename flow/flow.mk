@@ -33,7 +33,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
 GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl
 FIX_FILES = flow/fix_timing.tcl flow/routed_session.tcl flow/split_clock_nets.tcl flow/extract.tcl flow/parasitics.tcl \
-  flow/fastroute.tcl \
+  flow/fastroute.tcl flow/vt_swaps.tcl \
   $(FLOW_SDC)
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
@@ -231,8 +231,8 @@ FIX_SETUP_MARGIN = 10
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
 MEND_SETUP_MARGIN = 5
 MEND_HOLD_MARGIN = 5
-# mend swaps Vt only (MEND_ROUTE=vt) and routes nothing, or with MEND_ROUTE=changed repairs with
-# every move and routes the changed nets among the kept wires
+# mend swaps Vt only (MEND_ROUTE=vt), for setup, slew and hold, and routes nothing, or with
+# MEND_ROUTE=changed repairs with every move and routes the changed nets among the kept wires
 MEND_ROUTE ?= vt
 FIX_RESUME ?= 0
 # $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log
@@ -339,7 +339,7 @@ port-clocks:
 	done
 
 # Each faulty copy of the placed database must be rejected
-FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap m7_wire open_chain slvt
+FLOORPLAN_FAULTS = south_east_pin macro_r90 m7_strap m7_wire open_chain slvt flop_slvt
 check-floorplan-faults:
 	@for fault in $(FLOORPLAN_FAULTS); do \
 	  CHECK_DB=$(FLOW_BUILD)/placed.odb FAULT=$$fault FAULTY_DB=$(FLOW_BUILD)/fault_$$fault.odb \

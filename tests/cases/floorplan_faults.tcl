@@ -54,6 +54,20 @@ switch $::env(FAULT) {
       }
     }
   }
+  flop_slvt {
+    # One scan flop swapped to its SLVT twin
+    set db [ord::get_db]
+    foreach inst [$block getInsts] {
+      if {[regexp {^(SDFH.*)_ASAP7_75t_(L|R)$} [[$inst getMaster] getName] -> base]} {
+        set twin [$db findMaster ${base}_ASAP7_75t_SL]
+        if {$twin eq "NULL"} {
+          error "no SLVT twin of $base"
+        }
+        $inst swapMaster $twin
+        break
+      }
+    }
+  }
   slvt {
     # Enough cells swapped to their SLVT twins to pass a quarter of the cells
     set db [ord::get_db]
