@@ -109,19 +109,28 @@ extracted parasitics of every net that keeps its wires, and on Steiner-tree
 estimates for the others, with 1.25 times the platform's wire capacitance
 (the ratio that the timing ECO stage of the base measured against extraction).
 
-The repair takes out fill and runs ``repair_design`` and setup repair.
-Setup repair runs in rounds, and the parasitics are read again after each one,
-until the slack is met or stops improving. Hold is repaired to 5 ps. Only the
-new and resized cells are legalized, because every other cell is locked for
-``detailed_placement`` and placed again afterwards.
+The repair takes out fill and, by default (``ECO_REPAIR=vt``), swaps Vt alone:
+setup repair limited to Vt swaps, then ``flow/vt_swaps.tcl`` for slew and hold,
+as in the base's timing ECO stage. A swap keeps the cell's layout and its
+wires, so only the moved ports' nets need routing (``ECO_ROUTE=changed``). On
+r16's base the revision's budgets needed no swap at all.
 
-Every wire is then taken up, the block is routed globally for new guides, and
-detailed routing routes every net again (``ECO_ROUTE=all``), as the base's
-timing ECO stage does in its fix round (``FIX_REROUTE=1``). Kept wires stalled the router at M1 and M2 spacing beside
-the changed cells in the base's runs r11 and r12, so ``ECO_ROUTE=changed``,
-which routes only the changed nets, is kept for a small change. The clock tree keeps its cells, places and sinks, which is
-what the limit and sign-off's comparison cover, and its wires are routed again
-with the rest. Antenna check, fill and ``global_connect`` follow.
+``ECO_REPAIR=moves`` runs ``repair_design`` and setup repair with every move
+instead, in rounds, with the parasitics read again after each one, and
+repairs hold to 5 ps with buffers. Only the new and resized cells are then
+legalized, because every other cell is locked for ``detailed_placement``.
+Such a repair goes with ``ECO_ROUTE=all``, which takes up every wire, routes
+the block globally for new guides and routes every net again, because kept
+wires stalled the router at M1 and M2 spacing beside changed cells in the
+base's runs r11 and r12.
+
+With ``ECO_ROUTE=changed`` the nets taken up lose the base's guides and get
+new ones from a global route, and every net that keeps its wires gives its
+guides up, so that the router leaves it alone. When the router stops with
+DRT-1231 (a pin without an access point) at a cell whose nets kept their
+wires, that cell's signal nets are taken up too and routing starts again,
+at most four times. The clock tree keeps its cells, places, sinks and wires.
+Antenna check, fill and ``global_connect`` follow.
 
 
 Limits and how they are held
@@ -159,9 +168,11 @@ Limits and how they are held
 Status
 ======
 
-The repair has run once, on the base database of run r10 with the scripts
-before the calibrated estimate and the full reroute. It touched 3,906 cells
-(2.65% of the standard cells): 3,491 added, 1,460 of them hold buffers, 6
-removed and 409 resized. Setup read a TNS of -2.98 ps before routing, with
-21,472 nets to route. Detailed routing, ``eco-final``, the views and
-``eco-signoff`` have not been run, so no figure here is a sign-off figure.
+On r16's base database the Vt repair touched no cell, and setup and hold met
+at both corners on the base's extraction with the moved nets estimated
+(``runs/r16``). Routing the 320 moved nets among the kept wires stopped twice
+with DRT-1231 at scan-enable pins of untouched flops in channel 0. The third
+attempt left 5,135 violations after its first iteration, on the layers that
+the new wires cross and at M1 and M2 spacing, and was stopped.
+``eco-final``, the views and ``eco-signoff`` have not been run, so no figure
+here is a sign-off figure.

@@ -176,8 +176,9 @@ uncertainty and 5% derate; hold is at FF.
      - 18,280 placed, 19,278 after the tree
    * - r15
      - f7697b9 (RTL 8b2a9d6), detailed routing of r14's global route
-     - GDS; the timing ECO stage's Vt round found nothing to swap; sign-off
-       not yet run
+     - GDS; the timing ECO stage's Vt round found nothing to swap; full
+       sign-off run: SIGNOFF FAIL, 24 checks pass, hold (1 endpoint at FF),
+       slew (34 pins) and clock slew at TT (52 pins) miss
      - +24.14 on the flow's extraction (r14: +7.98 at global routing)
      - 0 on the flow's extraction
      - -3.47 on the flow's extraction (worse of SS and FF); -4.86 at FF in
@@ -186,4 +187,29 @@ uncertainty and 5% derate; hold is at FF.
      - 0 after eight iterations (6 h 13 min at 10 threads; 61,049 after the
        first)
      - 151,282 at global routing (r14)
+     - 19,500 (sign-off)
+   * - r16
+     - b11e40b (RTL 8b2a9d6), on r15's routed database
+     - timing ECO stage's Vt round with slew and hold swaps; GDS; full
+       sign-off run: slack passes once two stale pending rows go; open on
+       clock slew (52 pins at TT), slew (11 pins of one net) and sdc
+     - +24.14 (sign-off)
+     - 0
+     - +5.0 (sign-off; r15: -3.5 at FF)
+     - n/a (no routing)
+     - 0 (r15's wires; no cell moved)
+     - 151,282 (88 Vt swaps)
+     - 19,500 (sign-off)
+   * - r16 (ECO)
+     - b11e40b (RTL 8b2a9d6), ECO revision on r16's final
+       database
+     - repair by Vt swaps (no cell touched); routing of the 320 moved nets
+       stopped twice with DRT-1231, then stopped by hand in its second
+       iteration
+     - +24.14 on the base's extraction with the moved nets estimated
+     - 0
+     - met (0 endpoints below 0 ps)
+     - n/a (global route for guides only)
+     - 5,135 after the first iteration
+     - 151,282 (0 touched)
      - not measured

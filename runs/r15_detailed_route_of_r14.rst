@@ -154,25 +154,62 @@ the clock insertion delay at the port registers on the final SPEF:
    reg        82          90.9      8.8         53.3       6.9
    mclk       16,790      407.7     146.8       242.4     125.4
 
+Sign-off
+========
+
+``signoff run signoff/lodwar_mcs.toml -D flow=build/flow -j 10 --record`` ran
+on this GDS in 4,952 s and wrote the first rows of ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 19 items passed, 1911 s
+           fail slew/func/SS: 34 pins over; worst place31447/A 0.3447 ns (at most 0.32)
+           fail slew/func/TT: 10 pins over; worst place31447/A 0.335 ns (at most 0.32)
+           fail slew/func/FF: 11 pins over; worst place31447/A 0.3381 ns (at most 0.32)
+   FAIL  slack        43 of 50 items passed, 1931 s
+           fail hold/func/FF: -0.003471 ns (at least 0), u_write_data.wb_write[0]$_SDFF_PP0_/QN
+                to g_channel[0].u_datapath.g_buffer[0].u_sram.u_macro/wen_in; 1 of 34784 endpoints miss
+   OPEN  clocks       14 of 16 items passed, 3894 s
+           fail slew/func/TT: 194.51 ps (at most 60), g_channel[1].u_channel.u_pool.g_fields[47].bank[1]$_DFF_P_/CLK;
+                52 of 16880 pins over
+   OPEN  sdc          22 of 23 items passed, 3896 s
+   PASS  routing      6 of 6 items passed, 4952 s
+   figures: ... power_mw=118.49 period_ns=1.25 setup_slack_ns=0.02414 hold_slack_ns=-0.003471 ...
+   SIGNOFF FAIL lodwar_mcs (not signed off): 24 passed; failed: slack, electrical, record;
+     open: clocks, sdc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup passes in every mode and corner, at +24.1 ps at SS, the flow's own
+figure. Hold misses at one endpoint at FF by 3.5 ps, equal to the flow's
+extraction, and slew at the 34 pins of the flow's final report. DRC, LVS,
+equivalence, gate-level simulation, crossings, power (118.5 mW), static IR
+drop, placement and routing pass. The rest of the failures are rows of
+``signoff/pending`` that nothing fails under any more (capacitance, hold at
+SS and TT, the record), which are now removed.
+
+The clock check is new: 52 clock pins are over 60 ps at TT, up to 194.5 ps.
+A probe of the flow's extraction found 33 leaves with a clock pin over 45 ps
+at SS. Fourteen are register leaves in the macro region (74 to 124 ps in
+boxes of 5 to 34 um), the pattern that r11 traced to a write-buffer macro's
+two clock pins on a leaf. Nineteen are gated leaves of the pool entry fields,
+16 of them in channel 1, whose sinks spread over up to 100 um (g_fields[47],
+208.6 ps). ``flow/split_clock_nets.tcl`` splits such leaves, but only in the
+timing ECO stage's round with moves, and the clock tree stage does not run
+it, so r14's tree kept them.
+
 Not run or not checked
 ======================
 
-* The full sign-off run on this database and its views. Clock slew after
-  routing is not measured, and slew and capacitance only by the flow's
-  report at SS.
-* Hold was read as one worst figure over both corners. Its endpoints and
-  their number were not listed.
+* The views of this GDS (``make views``).
 * Why the router takes 2.3 times r10's time on a count within 1.5% of r10's
   was not looked into.
 
 Next
 ====
 
-``signoff run signoff/lodwar_mcs.toml -D flow=build/flow --record`` on this
-database, with ``make views``. The hold
-miss of 3.5 ps is then repaired by the timing ECO stage with hold buffers
-(``MEND_ROUTE=changed``), whose routing among the kept wires stalled in r11
-and r12. The ECO revision starts from the repaired database.
+The hold miss and most of the slew misses are repaired by Vt swaps without
+routing (r16). The clock leaves need new buffers, so either the tree stage
+splits them before routing, or a timing ECO round with routing of the changed
+nets does it on the routed database.
 
 The route stage is now the longest of the flow. Its first iterations are
 spent on M2 end-of-line keep-out and shorts among the cell pins, as in r10, so
