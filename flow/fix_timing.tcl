@@ -78,6 +78,7 @@ if {!$resume} {
     repair_hold_by_vt $::env(FIX_HOLD_MARGIN) 20
   } else {
     source [file join [file dirname [info script]] split_clock_nets.tcl]
+    split_clock_leaves 60.0 fix
     repair_design -verbose
     repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -verbose
     unset_dont_use [get_lib_cells HB*]

@@ -30,8 +30,8 @@ SYNTH_FILES = $(FLOW_RTL) $(FLOW_SDC) flow/synth_clock_gate.tcl
 FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/macro_place.tcl \
   flow/pdn.tcl flow/post_pdn.tcl
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
-CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl
-GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl
+CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl flow/split_clock_nets.tcl
+GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl flow/split_clock_nets.tcl
 FIX_FILES = flow/fix_timing.tcl flow/routed_session.tcl flow/split_clock_nets.tcl flow/extract.tcl flow/parasitics.tcl \
   flow/fastroute.tcl flow/vt_swaps.tcl \
   $(FLOW_SDC)

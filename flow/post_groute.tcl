@@ -1,15 +1,25 @@
 # Setup and hold repair on global-route parasitics, with the same capped hold repair as after
-# the tree. The stock round (SKIP_INCREMENTAL_REPAIR = 0) has no cap. In r09 one round met setup,
-# but once its cells were placed and their nets routed, setup read -108.8 ps, since the repair
-# had judged its new nets by estimate. A second round repairs on the routes of the first.
+# the tree. The stock round (SKIP_INCREMENTAL_REPAIR = 0) has no cap. Incremental global routing
+# starts ahead of the repair, so that each net the repair changes is routed again before its
+# parasitics are read. Started after it, as up to r17's first global route, the repair judged
+# changed nets on their old routes, and setup fell from +7.3 ps to -150.5 ps once they were
+# routed, with a 106 um net of 57 fF on the worst path. A second round repairs what the first
+# one's legalization moved.
+#
+# Clock leaves are split again on the global route, which reads the tree's wires nearer to
+# extraction than placement does. repair_design keeps 10% below the slew and capacitance limits,
+# because one net that the global route read under the limit ended 5% over it after detailed
+# routing (r16, net31447) and a repeater cannot be added on the routed database without routing.
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] split_clock_nets.tcl]
 for {set round 1} {$round <= 2} {incr round} {
   estimate_parasitics -global_routing
   puts "Global-route repair, round $round"
   report_worst_slack -max
-  repair_design_helper
-  lodwar_repair global_routing 5 1
   global_route -start_incremental
+  split_clock_leaves 45.0 groute$round
+  repair_design -verbose -slew_margin 10 -cap_margin 10
+  lodwar_repair global_routing 5 1
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
 }
