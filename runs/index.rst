@@ -213,3 +213,15 @@ uncertainty and 5% derate; hold is at FF.
      - 5,135 after the first iteration
      - 151,282 (0 touched)
      - not measured
+   * - r17
+     - b11e40b to f198751 (RTL 8b2a9d6), clean rebuild on a new machine
+     - global routing; macro clock buffers and the first leaf split, which
+       built buffer chains; setup fell after the repair because incremental
+       routing started after it; rerun with the reworked split started
+     - +0.32 placed; +12.87 after the tree; -150.45 at global routing
+     - -5,863 at global routing
+     - +2.53 at global routing
+     - 0
+     - not run
+     - not counted
+     - not measured
