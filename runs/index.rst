@@ -217,7 +217,8 @@ uncertainty and 5% derate; hold is at FF.
      - b11e40b to f198751 (RTL 8b2a9d6), clean rebuild on a new machine
      - global routing; macro clock buffers and the first leaf split, which
        built buffer chains; setup fell after the repair because incremental
-       routing started after it; rerun with the reworked split started
+       routing started after it; the rerun with the reworked split and
+       incremental routing ahead of the repair stopped with GRT-0116
      - +0.32 placed; +12.87 after the tree; -150.45 at global routing
      - -5,863 at global routing
      - +2.53 at global routing

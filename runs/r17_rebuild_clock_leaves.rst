@@ -75,14 +75,27 @@ Fix
   the platform flow's own global-route repair.
 * The global-route repair keeps 10% below the slew and capacitance limits.
 
-The global route with these changes was started at the end of the session;
-its tree stage found the same 18 leaves over 45 ps and split them with 66
-buffers, one per tile of far loads.
+The global route with these changes was run at the end of the session. Its
+tree stage found the same 18 leaves over 45 ps and split them with 66
+buffers, one per tile of far loads, and ended at +12.75 ps setup and +1.24 ps
+hold. The first global-route round began at -361.7 ps, repaired with
+incremental routing running, and stopped when the incremental route ended:
+
+.. code-block:: text
+
+   [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+   Error: global_route.tcl, 121 GRT-0116
+
+So starting incremental routing ahead of the repair, as committed in
+f198751, fails on this database, and the congestion it reports was not read
+before the session ended. The order of f198751 therefore needs another look
+before the next run: either its congestion is read and removed, or the
+repair goes back after the incremental start with a third round.
 
 Not run or not checked
 ======================
 
-* Global routing with the reworked split, detailed routing, the timing ECO,
+* The congestion map of the failed incremental route, detailed routing, the timing ECO,
   final stage, views and sign-off. There is no routed database of this run.
 * Whether a 20 um tile is the right reach was not compared with others.
 * The ECO revision, which needs a routed base.

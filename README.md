@@ -88,8 +88,8 @@ from the freeze on.
   own clock leaf buffer and splits slow clock leaves in the tree and
   global-route stages, for the clock slew that r15 and r16 left at 52 pins.
   Its first form built chains of split buffers and fell to -150.5 ps at global
-  routing; the reworked split and repair order have not yet reached the end of
-  global routing. The figures of the table still come from r15 and r16.
+  routing, and the rerun with the reworked split and incremental routing ahead
+  of the repair stopped with global-route congestion (GRT-0116), not yet read. The figures of the table still come from r15 and r16.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
