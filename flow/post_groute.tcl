@@ -4,7 +4,12 @@
 # parasitics are read. Started after it, as up to r17's first global route, the repair judged
 # changed nets on their old routes, and setup fell from +7.3 ps to -150.5 ps once they were
 # routed, with a 106 um net of 57 fF on the worst path. A second round repairs what the first
-# one's legalization moved.
+# one's legalization moved, and a third, for setup and hold only, what the second one's did.
+#
+# Incremental routing reroutes only the changed nets, so it cannot move others out of the way,
+# and in r17's second global route it ended the first round with overflow (GRT-0116). A round
+# that leaves overflow is therefore followed by a full global route, which stops the stage if it
+# cannot clear it.
 #
 # Clock leaves are split again on the global route, which reads the tree's wires nearer to
 # extraction than placement does. repair_design keeps 10% below the slew and capacitance limits,
@@ -12,16 +17,28 @@
 # routing (r16, net31447) and a repeater cannot be added on the routed database without routing.
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] split_clock_nets.tcl]
-for {set round 1} {$round <= 2} {incr round} {
+proc route_changed_nets {round} {
+  set report $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {[file exists $report] && [file size $report] > 0} {
+    puts "Global-route repair: round $round left overflow, routing every net again"
+    global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_full_$round.rpt
+  }
+}
+
+for {set round 1} {$round <= 3} {incr round} {
   estimate_parasitics -global_routing
   puts "Global-route repair, round $round"
   report_worst_slack -max
   global_route -start_incremental
-  split_clock_leaves 45.0 groute$round
-  repair_design -verbose -slew_margin 10 -cap_margin 10
+  if {$round <= 2} {
+    split_clock_leaves 45.0 groute$round
+    repair_design -verbose -slew_margin 10 -cap_margin 10
+  }
   lodwar_repair global_routing 5 1
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt
+  route_changed_nets $round
 }
 estimate_parasitics -global_routing
 report_worst_slack -max
