@@ -7,22 +7,19 @@
 # one's legalization moved, and a third, for setup and hold only, what the second one's did.
 #
 # Incremental routing reroutes only the changed nets, so it cannot move others out of the way,
-# and in r17's second global route it ended the first round with overflow (GRT-0116). A round
-# that leaves overflow is therefore followed by a full global route, which stops the stage if it
-# cannot clear it.
-#
-# Clock leaves are split again on the global route, which reads the tree's wires nearer to
-# extraction than placement does. repair_design keeps 10% below the slew and capacitance limits,
-# because one net that the global route read under the limit ended 5% over it after detailed
-# routing (r16, net31447) and a repeater cannot be added on the routed database without routing.
+# and in r17's second global route it ended the first round with overflow (GRT-0116). Such a round
+# is followed by a full global route, which stops the stage if it cannot clear the overflow. The
+# router writes no congestion report for an incremental route, and with -allow_congestion it
+# only warns (GRT-0115), so r18 went on to detailed routing with overflow of unknown size. The
+# error is therefore caught instead.
 source [file join [file dirname [info script]] repair.tcl]
 source [file join [file dirname [info script]] split_clock_nets.tcl]
 proc route_changed_nets {round} {
-  set report $::env(REPORTS_DIR)/congestion_repair_$round.rpt
-  file delete -force $report
-  global_route -end_incremental -allow_congestion -congestion_report_file $report
-  if {[file exists $report] && [file size $report] > 0} {
-    puts "Global-route repair: round $round left overflow, routing every net again"
+  if {[catch {global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repair_$round.rpt} message]} {
+    if {[string first GRT-0116 $message] < 0} {
+      error $message
+    }
+    puts "Global-route repair: round $round ended with overflow, routing every net again"
     global_route -congestion_iterations 100 -congestion_report_file $::env(REPORTS_DIR)/congestion_full_$round.rpt
   }
 }

@@ -226,3 +226,17 @@ uncertainty and 5% derate; hold is at FF.
      - not run
      - not counted
      - not measured
+   * - r18
+     - 3c9d4b2 (RTL 8b2a9d6), clean rebuild on a new machine
+     - global routing in three repair rounds, then detailed routing; each
+       round's incremental route ended with overflow (GRT-0115), which the
+       stage did not measure
+     - +0.32 placed; +12.75 after the tree; -361.67 on the first global
+       route; +19.23 after the third round
+     - 0 at global routing
+     - +5.01 at global routing
+     - overflow after the incremental routes, size not printed; 94% in the
+       busiest 10 um tile
+     - detailed routing running
+     - not counted
+     - not measured

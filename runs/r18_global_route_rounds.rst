@@ -1,0 +1,117 @@
+=============================================
+r18: global-route repair in three rounds
+=============================================
+
+The machine was replaced again and its build cache lost, so the flow was
+rebuilt from an empty build folder at 8 threads, from commit 3c9d4b2 (RTL
+8b2a9d6). Synthesis to the tree repeated r17's second form exactly: placed
+setup +0.32 ps, 37 split buffers on 18 slow leaves in the tree stage, and
++12.75 ps setup and +1.24 ps hold after the tree (4,540 hold buffers, then
+RSZ-0060 as in every run since r09). The tree stage took 874 s. r17's record
+gives 66 split buffers for the same stage, while this run's log names 37
+(``clkbuf_split_cts_0`` to ``_36``), with the same slack, so r17's count is
+taken to be wrong.
+
+Why
+===
+
+r17's second global route stopped in its first round with GRT-0116, because
+incremental routing, started ahead of the repair, reroutes only the nets that
+the repair changes and cannot move others aside. 3c9d4b2 ends each round with
+``-allow_congestion``, meant to follow a round that leaves overflow with a
+full global route, and adds a third round that repairs setup and hold only.
+
+Global route
+============
+
+Pin access took 445 s and the first global route 989 s, with no overflow
+after its extra iterations (M2 62.6%, M3 58.6%, M4 49.0% of the derated
+capacity in use). Setup on that route read -361.7 ps. The worst path crosses
+net27296, whose BUFx6f driver stands at x = 154.9 um while 32 of its 33 loads
+sit in a 12 by 3 um cluster at x = 77 to 89 um. The global route gives it
+281.6 um of wire (87.2 um on M2, 127.1 um on M3), 64 fF, and 765 ps of slew at
+the far loads:
+
+.. code-block:: text
+
+    33   64.0   32.7   34.1  982.4 v place27297/Y (BUFx6f_ASAP7_75t_L)
+               765.3  255.3 1237.7 v _218609_/B2 (AO32x1_ASAP7_75t_R)
+     1   10.0  126.2  232.0 1469.7 v _218609_/Y (AO32x1_ASAP7_75t_R)
+
+Placement estimates a Steiner tree of about 100 um on the mean wire, so the
+tree stage did not see this. The stage's ``repair_design`` found 189 such
+slew violations and buffered them.
+
+The three rounds, each read on a fresh ``estimate_parasitics -global_routing``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - setup at start (ps)
+     - clock leaves split
+     - repair
+     - setup at end of repair (ps)
+     - time of the setup repair
+   * - 1
+     - -361.67
+     - 28 leaves, 29 buffers
+     - 355 slew buffers; setup 439 buffers, 2,206 resized (1,565 Vt)
+     - +11.98
+     - 2,637 s
+   * - 2
+     - -210.79
+     - 17 leaves, 7 buffers
+     - 46 slew buffers; setup 43 buffers, 1,451 resized (1,317 Vt); 84 hold buffers
+     - -17.46
+     - 1,659 s
+   * - 3
+     - -126.41
+     - none
+     - setup 16 buffers, 68 resized (47 Vt)
+     - +20.08
+     - 114 s
+
+After the third round's legalization (at most 0.7 um of movement) and its
+incremental route, setup read **+19.23 ps** (TNS 0) and hold +5.01 ps. Rounds
+one and two lost 220 to 240 ps between the end of the repair and the next
+round's first reading, while legalization moved no cell more than 1.4 um. So
+the repair judges the nets it changes on parasitics that the incremental
+route then changes, and only a round with few changes (the third) keeps its
+result. The whole stage took 7,470 s, of which 5,880 s were the project's
+repair rounds.
+
+Each incremental route ended with a warning, and the overflow test of
+3c9d4b2 never fired:
+
+.. code-block:: text
+
+   [WARNING GRT-0115] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The global router writes no congestion report for an incremental route, so a
+test on that file cannot see overflow. The route guides therefore carry some
+overflow, of a size that the router did not print. The project's usage map
+(``make congestion``, 10 um tiles, highest layer) reads 94% in the busiest
+logic tile and 78% in the macro region, so no tile is over its tracks at that
+scale, and detailed routing was started on these guides.
+
+The clock tree on the global route (SS, the flow's parasitics) has 33 of
+17,084 clock pins over 45 ps in 17 leaves, worst 64.9 ps at
+``g_channel[1].u_channel.u_pool.g_fields[47].row[12]``, where r17's first form
+read 233.9 ps and r15 had 33 leaves with pins up to 208.6 ps.
+
+Fix for the next run
+====================
+
+* Each round now ends its incremental route without ``-allow_congestion``,
+  so the router stops with GRT-0116 where overflow remains. The stage catches
+  that error and routes every net again, and that full route stops the stage
+  if overflow remains. This path has not run yet, because it needs a round
+  that overflows.
+
+Not run or not checked
+======================
+
+* The overflow that GRT-0115 reports, in gcells, was not measured.
+* Whether fewer, larger rounds or a smaller setup margin (20 ps here) would
+  reach the same end in less time was not tried.
