@@ -45,7 +45,7 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
-| mclk after the tree | the same, propagated clock | +0.55 ps setup, +1.24 ps hold on placement estimates (4,539 hold buffers); on global-route parasitics -441.7 ps after `repair_design`, and after two repair rounds aiming 20 ps past zero, each followed by routing its cells, +7.98 ps setup (TNS 0) and +5.01 ps hold; r10 with the platform's capacitance ended global routing at -22.1 ps | r14, f7697b9 |
+| mclk after the tree | the same, propagated clock | +12.75 ps setup, +1.24 ps hold on placement estimates (4,540 hold buffers); on the first global route -361.7 ps, and after three repair rounds with incremental routing, aiming 20 ps past zero, +19.23 ps setup (TNS 0) and +5.01 ps hold, with overflow left by the incremental routes (GRT-0115, size not printed) | r18, 3c9d4b2 |
 | mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` after the timing ECO stage's Vt swaps: setup +24.1 ps at SS, hold +5.0 ps, in both modes (r15 before them: hold -3.5 ps at FF) | r16, b11e40b |
 | mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers); its routing was lost with the machine before it finished | r12, b27fd02; r13, 422e11b |
 | port-register clocks | skew and insertion delay at the port registers (`make port-clocks`) | mean insertion at SS 401.5 to 416.4 ps on the mclk interfaces (spread 13.8 to 54.6 ps, dfi0 widest), 90.9 ps on the register port; all 16,790 mclk registers 351.1 to 497.9 ps | r15, f7697b9 |
@@ -83,13 +83,16 @@ from the freeze on.
 
 ## Open items
 
-* Rebuild (r17): the build folder was lost with its machine, so no routed
-  database of the present flow exists. The flow of f198751 gives each SRAM its
-  own clock leaf buffer and splits slow clock leaves in the tree and
-  global-route stages, for the clock slew that r15 and r16 left at 52 pins.
-  Its first form built chains of split buffers and fell to -150.5 ps at global
-  routing, and the rerun with the reworked split and incremental routing ahead
-  of the repair stopped with global-route congestion (GRT-0116), not yet read. The figures of the table still come from r15 and r16.
+* Rebuild (r17, r18): the build folder is lost with each machine, so the flow
+  has been rebuilt twice. The tree stage gives each SRAM its own clock leaf
+  buffer and splits slow clock leaves, and on r18's global route 33 of 17,084
+  clock pins read over 45 ps at SS (worst 64.9 ps), where r15 had pins up to
+  208.6 ps. The global-route stage repairs in three rounds with incremental
+  routing and ended at +19.23 ps setup and +5.01 ps hold (r18), but each
+  incremental route warned of overflow that the stage did not measure; the
+  flow now catches that case and routes every net again, which has not run
+  yet. r18's detailed routing was running when this was written, so the
+  routed figures of the table still come from r15 and r16.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
