@@ -100,6 +100,26 @@ The clock tree on the global route (SS, the flow's parasitics) has 33 of
 ``g_channel[1].u_channel.u_pool.g_fields[47].row[12]``, where r17's first form
 read 233.9 ps and r15 had 33 leaves with pins up to 208.6 ps.
 
+Detailed routing
+================
+
+Detailed routing runs at 14 threads on these guides. Its first iterations
+track r15's, which routed r14's guides without overflow:
+
+.. code-block:: text
+
+   iteration           0        1        2
+   violations          60,883   12,169   10,330 at 80% of the iteration
+   minutes             41.7     63.6     about 45
+   r15 violations      61,049   11,860   10,333
+   r15 minutes (10 threads, old machine)   81   122   96
+
+   [INFO DRT-0267] cpu time = 08:54:13, elapsed time = 00:41:42, memory = 44525.34 (MB), peak = 47794.75 (MB)
+
+So the overflow that the incremental routes left does not show in the
+router's counts so far. Memory reached 47.8 GB, with up to 6 GB in the swap
+file.
+
 Fix for the next run
 ====================
 
