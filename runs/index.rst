@@ -228,7 +228,7 @@ uncertainty and 5% derate; hold is at FF.
      - not measured
    * - r18
      - 3c9d4b2 (RTL 8b2a9d6), clean rebuild on a new machine
-     - global routing in three repair rounds, then detailed routing; each
+     - detailed routing, 0 violations after 3 h 21 min; each global-route
        round's incremental route ended with overflow (GRT-0115), which the
        stage did not measure
      - +0.32 placed; +12.75 after the tree; -361.67 on the first global
@@ -237,6 +237,6 @@ uncertainty and 5% derate; hold is at FF.
      - +5.01 at global routing
      - overflow after the incremental routes, size not printed; 94% in the
        busiest 10 um tile
-     - detailed routing running
+     - 0 after detailed routing
      - not counted
      - not measured

@@ -103,22 +103,25 @@ read 233.9 ps and r15 had 33 leaves with pins up to 208.6 ps.
 Detailed routing
 ================
 
-Detailed routing runs at 14 threads on these guides. Its first iterations
-track r15's, which routed r14's guides without overflow:
+Detailed routing ran at 14 threads on these guides and ended with no
+violation after 3 h 21 min (41.6 CPU hours, peak 47.8 GB with up to 6 GB in
+the swap file). It tracked r15, which routed r14's guides without overflow:
 
 .. code-block:: text
 
-   iteration           0        1        2
-   violations          60,883   12,169   10,330 at 80% of the iteration
-   minutes             41.7     63.6     about 45
-   r15 violations      61,049   11,860   10,333
-   r15 minutes (10 threads, old machine)   81   122   96
+   iteration           0        1        2        3      4     5, 6    7
+   violations          60,883   12,169   10,691   511    17    5, 5    0
+   minutes             41.7     63.6     48.2     29.0   about 10 for 4 to 7
+   r15 violations      61,049   11,860   10,333   411    35    7, 7    0
+   r15 minutes         81       122      96       61     8.5   1.6     2.2   (10 threads, old machine)
 
-   [INFO DRT-0267] cpu time = 08:54:13, elapsed time = 00:41:42, memory = 44525.34 (MB), peak = 47794.75 (MB)
+   [INFO DRT-0267] cpu time = 41:38:13, elapsed time = 03:21:28, memory = 41118.40 (MB), peak = 47809.29 (MB)
+   Total wire length = 1433027 um.                           (r15: 1,439,883 um)
+   Total number of vias = 1936346.                            (r15: 1,942,006)
+   [INFO ANT-0002] Found 0 net violations.
 
-So the overflow that the incremental routes left does not show in the
-router's counts so far. Memory reached 47.8 GB, with up to 6 GB in the swap
-file.
+So the overflow that the incremental routes left did not show in the
+router's counts. The route stage, fill included, took 12,680 s.
 
 Fix for the next run
 ====================
