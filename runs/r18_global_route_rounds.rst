@@ -123,6 +123,34 @@ the swap file). It tracked r15, which routed r14's guides without overflow:
 So the overflow that the incremental routes left did not show in the
 router's counts. The route stage, fill included, took 12,680 s.
 
+Timing ECO stage and final
+==========================
+
+The later stages ran with ``FLOW_KEEP=groute``, because 31b6f5b had changed
+the global-route script after this global route was built. The timing ECO
+stage (``mend``, Vt swaps only) read the routed database on its own extraction
+at both corners:
+
+.. code-block:: text
+
+   Fix: before repair
+   worst slack max 33.96
+   worst slack min -6.52
+   Vt slew round 2: 17 pins over
+   Vt slew: 17 pins left over
+   Vt hold round 1: 95 endpoints below 5 ps
+   Vt hold round 2: 5 endpoints below 5 ps
+   Vt hold: 1 endpoints left below 0 ps
+   Fix: 103 cells added, moved or resized
+
+The final stage (1,048 s) then reported setup at +33.96 ps and hold at
+-1.81 ps, with 151,271 standard cells (9.3% SLVT, no flop in SLVT, clock
+gates and tree in LVT) and 0.149 W. ``make check-final`` passed the layer,
+pin, macro, M7 and Vt checks. Setup gained 14.7 ps from the global route to
+extraction, where r14 and r15 gained 16.
+
+.. image:: final_r18.png
+
 Fix for the next run
 ====================
 
@@ -136,5 +164,7 @@ Not run or not checked
 ======================
 
 * The overflow that GRT-0115 reports, in gcells, was not measured.
+* The 17 pins that stay over the slew limit and the hold endpoint left
+  below zero were not named in the stage's log; sign-off's reports name them.
 * Whether fewer, larger rounds or a smaller setup margin (20 ps here) would
   reach the same end in less time was not tried.

@@ -29,7 +29,7 @@ simulation, crossings, power and IR drop. It stays open on clock slew at TT
 (11 pins, up to 335.7 ps) and on the `scan_en` shift bound. Every open item
 stands in `signoff/pending` and in the table below.
 
-![Routed layout, run r15](runs/final_r15.png)
+![Routed layout, run r18](runs/final_r18.png)
 
 The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
 density by tile: the 14 SRAM macros in two groups of seven in the east,
