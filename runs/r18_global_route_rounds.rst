@@ -151,6 +151,40 @@ extraction, where r14 and r15 gained 16.
 
 .. image:: final_r18.png
 
+Sign-off
+========
+
+``signoff run signoff/lodwar_mcs.toml -D flow=build/flow -j 10 --record`` was
+started on the final database at the end of the session. Its groups that
+ended before the landing:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 3 s
+   PASS  size         2 of 2 items passed, 108 s
+   PASS  structure    7 of 7 items passed, 123 s
+   PASS  placement    4 of 4 items passed, 235 s
+   PASS  equiv        6 of 6 items passed, 339 s
+   PASS  bench        16 of 16 items passed, 404 s
+   PASS  coverage     3 of 3 items passed, 412 s
+   PASS  grid         7 of 7 items passed, 431 s
+
+In mode shift its timing reports read setup and hold met at SS and TT, and 17
+pins over the 320 ps slew limit at SS, 15 of them loads of net31447:
+
+.. code-block:: text
+
+   place31447/A                            0.320000    0.603787   -0.283787 (VIOLATED)
+   _219335_/B                              0.320000    0.602503   -0.282503 (VIOLATED)
+   ...
+   _147156_/A1                             0.320000    0.346597   -0.026597 (VIOLATED)
+
+r16 read the same net at 335.7 ps after its Vt swaps. The global-route repair
+kept 10% below the limit on the global route, so the global route
+underestimates this net by nearly a factor of two. ``make scan-shift`` passed
+on the final netlist (8 chains, 16,864 flops, 512 bits each, 183 s).
+
 Fix for the next run
 ====================
 
