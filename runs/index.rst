@@ -227,16 +227,17 @@ uncertainty and 5% derate; hold is at FF.
      - not counted
      - not measured
    * - r18
-     - 3c9d4b2 (RTL 8b2a9d6), clean rebuild on a new machine
-     - detailed routing, 0 violations after 3 h 21 min; each global-route
-       round's incremental route ended with overflow (GRT-0115), which the
-       stage did not measure
-     - +0.32 placed; +12.75 after the tree; -361.67 on the first global
-       route; +19.23 after the third round
-     - 0 at global routing
-     - +5.01 at global routing
+     - 3c9d4b2 (RTL 8b2a9d6) to global route, then ceebd51's later stages
+       with FLOW_KEEP=groute; clean rebuild on a new machine
+     - final database and GDS, sign-off started; detailed routing 0
+       violations after 3 h 21 min; each global-route round's incremental
+       route ended with overflow (GRT-0115), which the stage did not measure
+     - +12.75 after the tree; -361.67 on the first global route; +19.23
+       after the third round; +33.96 on the final stage's extraction
+     - 0 at global routing and after final
+     - +5.01 at global routing; -1.81 after the timing ECO stage
      - overflow after the incremental routes, size not printed; 94% in the
        busiest 10 um tile
      - 0 after detailed routing
-     - not counted
+     - 151,271
      - not measured

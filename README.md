@@ -91,8 +91,11 @@ from the freeze on.
   routing and ended at +19.23 ps setup and +5.01 ps hold (r18), but each
   incremental route warned of overflow that the stage did not measure; the
   flow now catches that case and routes every net again, which has not run
-  yet. r18's detailed routing was running when this was written, so the
-  routed figures of the table still come from r15 and r16.
+  yet. r18 then routed with no violation in 3 h 21 min and its final stage
+  read +33.96 ps setup and -1.81 ps hold. Its `signoff run` was started at
+  the end of the session; the groups that ended passed, and shift-mode slew
+  reads 603.8 ps on net31447. The table's routed and sign-off figures still
+  come from r15 and r16, whose full run ended.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
