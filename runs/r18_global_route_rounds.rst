@@ -180,6 +180,10 @@ pins over the 320 ps slew limit at SS, 15 of them loads of net31447:
    ...
    _147156_/A1                             0.320000    0.346597   -0.026597 (VIOLATED)
 
+In mode func at SS, sign-off's setup report reads its worst slack at
++34.0 ps with no violation, and hold at SS +13.2 ps; the same 17 pins break
+the slew limit. func at TT and FF (hold) had not ended at the landing.
+
 r16 read the same net at 335.7 ps after its Vt swaps. The global-route repair
 kept 10% below the limit on the global route, so the global route
 underestimates this net by nearly a factor of two. ``make scan-shift`` passed
