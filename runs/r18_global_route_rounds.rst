@@ -182,7 +182,14 @@ pins over the 320 ps slew limit at SS, 15 of them loads of net31447:
 
 In mode func at SS, sign-off's setup report reads its worst slack at
 +34.0 ps with no violation, and hold at SS +13.2 ps; the same 17 pins break
-the slew limit. func at TT and FF (hold) had not ended at the landing.
+the slew limit. Hold at FF reads +5.1 ps, and the slack group passed:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 2371 s
+   PASS  slack        45 of 45 items passed, 2379 s
+   PASS  corners      11 of 11 items passed, 2381 s
+   PASS  mutants      2 of 2 items passed, 2444 s
 
 r16 read the same net at 335.7 ps after its Vt swaps. The global-route repair
 kept 10% below the limit on the global route, so the global route
