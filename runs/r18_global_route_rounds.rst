@@ -186,6 +186,13 @@ the slew limit. Hold at FF reads +5.1 ps, and the slack group passed:
 
 .. code-block:: text
 
+   PASS  gatesim      24 of 24 items passed, 1729 s
+   PASS  lvs          7 of 7 items passed, 1767 s
+   PASS  macros       11 of 11 items passed, 1777 s
+   PASS  crossings    12 of 12 items passed, 1931 s
+   PASS  power        4 of 4 items passed, 2042 s
+   PASS  drc          3 of 3 items passed, 2320 s
+   OPEN  electrical   7 of 13 items passed, 2362 s
    PASS  parasitics   3 of 3 items passed, 2371 s
    PASS  slack        45 of 45 items passed, 2379 s
    PASS  corners      11 of 11 items passed, 2381 s
