@@ -95,19 +95,6 @@ proc layout_of {state} {
   return [lreplace $state 0 0 $master]
 }
 
-# Wires of the named nets taken up
-proc take_up {names} {
-  set count 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr count
-    }
-  }
-  return $count
-}
-
 if {!$resume} {
   # Pins of channel 1's data path move, and their nets lose their wires
   source $eco_dir/pins.tcl
@@ -287,35 +274,6 @@ if {$route_mode eq "all"} {
   }
 }
 
-# A net taken up keeps the guides of the base's route, which lead to the old pins, so they go
-# and the global route below gives it new ones
-set stale 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getGuides]] > 0} {
-    $net clearGuides
-    incr stale
-  }
-}
-puts "ECO: $stale nets without wires lose the base's guides"
-
-# Signal nets of the cell that owns a pin taken up; returns their count
-proc take_up_cell_of {pin_name} {
-  set block [ord::get_db_block]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    error "ECO: no instance for pin $pin_name"
-  }
-  set names {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
-      lappend names [$net getName]
-    }
-  }
-  return [take_up $names]
-}
-
 # Pins where an earlier attempt stopped (ECO_ACCESS_PINS, with ECO_RESUME=1) have their cells'
 # nets taken up ahead of the first attempt
 if {[info exists ::env(ECO_ACCESS_PINS)]} {
@@ -324,37 +282,7 @@ if {[info exists ::env(ECO_ACCESS_PINS)]} {
   }
 }
 
-# The router can stop with DRT-1231 (a pin without an access point) at a cell whose nets kept
-# their wires, as it did 41 minutes into r16's first attempt. That cell's signal nets are then
-# taken up as well, and routing starts again with new guides, at most four times.
-for {set attempt 1} {1} {incr attempt} {
-  set unguided [guide_unrouted_nets $reports/eco_congestion.rpt]
-  puts "ECO: $unguided nets without guides before the global route"
-
-  # The router routes every net that has guides, beside its old wires if it has some, so the
-  # nets that keep their wires give up their guides
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      $net clearGuides
-      incr kept
-    }
-  }
-  puts "ECO: $kept nets keep their wires"
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} break
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error "ECO: detailed routing stopped: $message"
-  }
-  puts "ECO: routing attempt $attempt stopped at $pin_name, [take_up_cell_of $pin_name] wires of its cell taken up"
-}
-if {![design_is_routed]} {
-  error "ECO: nets left unrouted"
-}
+route_taken_up $reports ECO
 check_antennas -report_file $reports/eco_antennas.log
 fill_and_connect
 

@@ -25,6 +25,8 @@ proc annotate_extracted {db spef} {
 # Wires are routed again either all on their guides (FIX_ROUTE=all), or only for the nets
 # whose pins changed (FIX_ROUTE=changed). A change of Vt alone keeps the cell's layout, so it
 # needs no routing, and FIX_ROUTE=vt repairs setup, slew and hold by Vt swaps alone.
+# FIX_ROUTE=repeaters adds repeaters for far loads over the slew limit ahead of the Vt swaps,
+# and routes their nets.
 set route_mode $::env(FIX_ROUTE)
 proc footprint {inst} {
   regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
@@ -65,7 +67,17 @@ if {!$resume} {
   # drove 32 fF at 520 ps of slew on each of the three worst paths.
   set_placement_padding -global -left 0 -right 0
   set_dont_use [get_lib_cells HB*]
-  if {$route_mode eq "vt"} {
+  if {$route_mode in {vt repeaters}} {
+    source [file join [file dirname [info script]] vt_swaps.tcl]
+
+    # Far loads over the slew limit get repeaters, whose few nets are routed among the kept
+    # wires below. They go in ahead of the Vt swaps, because the first buffer inserted after
+    # them stopped with EST-0104 (inconsistent parasitics state) in r19's first attempt.
+    if {$route_mode eq "repeaters"} {
+      source [file join [file dirname [info script]] far_loads.tcl]
+      repeat_far_loads 20.0 mend
+    }
+
     # Vt swaps alone keep every cell's layout, so nothing needs routing. Routing a few hundred
     # changed nets among the kept wires stalled at M1 and M2 spacing in r11 and r12.
     repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
@@ -73,7 +85,6 @@ if {!$resume} {
     # Slew and hold by Vt as well. A slow driver takes the fast flavour, and a cell on a hold
     # path the slower one where 20 ps of setup stays at its output. r15's routed database left
     # 34 pins over the slew limit by at most 25 ps and 7 hold misses of at most 5 ps.
-    source [file join [file dirname [info script]] vt_swaps.tcl]
     repair_slew_by_vt
     repair_hold_by_vt $::env(FIX_HOLD_MARGIN) 20
   } else {
@@ -163,8 +174,6 @@ if {$route_mode eq "all"} {
 # The repair runs without incremental global routing, which stopped setup repair with GRT-0703
 # (no segment at a pin) once the changed nets were estimated from placement
 source [file join [file dirname [info script]] fastroute.tcl]
-set unguided [guide_unrouted_nets $::env(FIX_REPORTS)/congestion_fix.rpt]
-puts "Fix: $unguided nets without guides before the global route"
 
 # A round of Vt swaps alone changes no layout and has nothing to route
 set to_route 0
@@ -174,19 +183,13 @@ foreach net [$block getNets] {
   }
 }
 puts "Fix: $to_route nets to route"
-if {$to_route > 0} {
-  # The router routes every net that has guides, beside its old wires if it has some, so the
-  # nets that keep their wires give up their guides
-  set kept 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL" && [llength [$net getGuides]] > 0} {
-      $net clearGuides
-      incr kept
-    }
-  }
-  puts "Fix: $kept nets keep their wires"
+if {$to_route > 0 && $route_mode eq "all"} {
+  set unguided [guide_unrouted_nets $::env(FIX_REPORTS)/congestion_fix.rpt]
+  puts "Fix: $unguided nets without guides before the global route"
   detailed_route -output_drc $::env(FIX_REPORTS)/fix_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 \
     -verbose 1
+} elseif {$to_route > 0} {
+  route_taken_up $::env(FIX_REPORTS) Fix
 }
 if {![design_is_routed]} {
   error "Fix: nets left unrouted"

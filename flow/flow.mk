@@ -33,7 +33,7 @@ PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl flow/split_clock_nets.tcl
 GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl flow/split_clock_nets.tcl
 FIX_FILES = flow/fix_timing.tcl flow/routed_session.tcl flow/split_clock_nets.tcl flow/extract.tcl flow/parasitics.tcl \
-  flow/fastroute.tcl flow/vt_swaps.tcl \
+  flow/fastroute.tcl flow/vt_swaps.tcl flow/far_loads.tcl \
   $(FLOW_SDC)
 
 # Settings of flow/config.mk by the first stage that reads them. A setting that no list names
@@ -231,8 +231,11 @@ FIX_SETUP_MARGIN = 10
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
 MEND_SETUP_MARGIN = 5
 MEND_HOLD_MARGIN = 5
-# mend swaps Vt only (MEND_ROUTE=vt), for setup, slew and hold, and routes nothing, or with
-# MEND_ROUTE=changed repairs with every move and routes the changed nets among the kept wires
+# mend swaps Vt alone, for setup, slew and hold, and routes nothing (MEND_ROUTE=vt).
+# MEND_ROUTE=repeaters first puts repeaters at far loads over the slew limit and routes only
+# their nets among the kept wires; on r18's database that routing left 1,496 violations after
+# its first iteration, 1,438 halfway through the second, and was stopped (r19). MEND_ROUTE=changed repairs with every move and routes the changed nets
+# among the kept wires.
 MEND_ROUTE ?= vt
 FIX_RESUME ?= 0
 # $(1) database in, $(2) database out, $(3) routing, $(4) setup margin, $(5) hold margin, $(6) log
