@@ -229,7 +229,8 @@ uncertainty and 5% derate; hold is at FF.
    * - r18
      - 3c9d4b2 (RTL 8b2a9d6) to global route, then ceebd51's later stages
        with FLOW_KEEP=groute; clean rebuild on a new machine
-     - final database and GDS, sign-off started; detailed routing 0
+     - final database and GDS, sign-off in two runs (clocks, sdc and ir
+       apart, r19's session); detailed routing 0
        violations after 3 h 21 min; each global-route round's incremental
        route ended with overflow (GRT-0115), which the stage did not measure
      - +12.75 after the tree; -361.67 on the first global route; +19.23
@@ -239,5 +240,19 @@ uncertainty and 5% derate; hold is at FF.
      - overflow after the incremental routes, size not printed; 94% in the
        busiest 10 um tile
      - 0 after detailed routing
+     - 151,271
+     - not measured
+   * - r19
+     - 30a0469 and 9b874d3 (repeaters, stopped), then 7fac3c1 (Vt swaps
+       alone) on r18's routed database
+     - timing ECO stage with repeaters: routing of 11 nets among the kept
+       wires stopped at 1,438 violations; with Vt swaps alone, final
+       database, GDS and the full sign-off run (SIGNOFF OPEN on electrical and sdc)
+     - +33.96 on the flow's extraction; +34.0 in sign-off at SS
+     - 0
+     - +5.1 in sign-off at FF; -1.81 on the flow's extraction
+     - r18's
+     - 1,496 after the repeaters' first routing iteration; 0 on the final
+       database
      - 151,271
      - not measured

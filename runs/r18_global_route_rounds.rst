@@ -203,6 +203,33 @@ kept 10% below the limit on the global route, so the global route
 underestimates this net by nearly a factor of two. ``make scan-shift`` passed
 on the final netlist (8 chains, 16,864 flops, 512 bits each, 183 s).
 
+The run stopped with the session before its clocks, sdc and ir groups ended.
+They ran again on the same final database in the next session, with
+``--only clocks,sdc,ir -j 4`` in a folder of their own:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 2316 s
+   FAIL  clocks       16 of 18 items passed, 3385 s
+           fail pending/slew/func/TT: nothing fails under the pending row lodwar_mcs:clocks:slew/func/TT: remove the row
+           fail pending/slew/shift/TT: nothing fails under the pending row lodwar_mcs:clocks:slew/shift/TT: remove the row
+   OPEN  sdc          22 of 23 items passed, 3387 s
+           fail limits/shift: set_max_delay: 10 (at most 1.25) [open: ...]
+
+Clock slew at TT now reads 40.1 ps at worst (``g_fields[47].row[12]``), with
+none of 16,880 clock pins over the 60 ps limit, where r15 and r16 had 52 pins
+up to 194.5 ps. The tree stage's leaf buffers and splits are the change, so
+the two pending rows went. Port skew reads 21.3 ps at SS on the mclk port
+registers (limit 62.5 ps), and static IR drop 1.97% on VDD and 1.46% on VSS.
+The sdc group stays open only on the ``scan_en`` shift bound.
+
+Net31447's wire, read from the routed database: 204 um of wire with 234 vias
+for 17 loads, 15 of them in a cluster about 50 um east of the driver. The
+extracted path resistance from the driver to those loads is 6.7 to 8.0 kohm,
+about three times what the platform's M2 and M3 resistance gives for the
+Manhattan distance, so the detailed router's detour through the pool area,
+not the layer's resistance, sets the slew.
+
 Fix for the next run
 ====================
 

@@ -11,25 +11,21 @@ RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
 The design is **not signed off**. The RTL is at full size and frozen, every
-bench run passes on the RTL and on both netlists from random starts, the
-mutant and coverage bars are met, and the block routes with no violation and
-reaches GDS (r10). The first full `signoff run` on that GDS passes DRC, LVS,
-equivalence, gate-level simulation, power and static IR drop, and fails setup
-by 100.7 ps at SS, with slew misses on the same nets. Repairing the routed
-database and routing every net again moved every path (r12, r13), so the flow
-now repairs ahead of routing on wire estimates calibrated to extraction. A
-clean rebuild with them (r14) met setup at +8.0 ps and hold at +5.0 ps on
-global-route parasitics, where r10 read -22.1 ps. Its detailed routing
-(r15) ended with no violation after 6 h 13 min. The timing ECO stage then
-swapped Vt on 88 cells for hold and slew, which needs no routing (r16). On
-that GDS the full `signoff run` reads setup at +24.1 ps and hold at +5.0 ps in
-every mode and corner, and passes DRC, LVS, routing, equivalence, gate-level
-simulation, crossings, power and IR drop. It stays open on clock slew at TT
-(52 clock pins over 60 ps, up to 194.5 ps), on the slew of one long net
-(11 pins, up to 335.7 ps) and on the `scan_en` shift bound. Every open item
-stands in `signoff/pending` and in the table below.
+bench run passes on the RTL and on both netlists, and the mutant and coverage
+bars are met. The flow was rebuilt from an empty build folder in r18 and
+reaches GDS with no routing violation. The full `signoff run` on that GDS
+(r19) gives SIGNOFF OPEN: 26 checks pass, and the two that fail are on the
+pending list. Setup passes at +34.0 ps at SS and hold at +5.1 ps at FF in both
+modes, clock slew at TT reads 40.1 ps against 60 ps, and DRC, LVS,
+equivalence, gate-level simulation, crossings, power and IR drop pass. What
+stays open is the slew of two long nets (17 pins, 15 of them on net31447 at
+up to 603.8 ps) and the
+`scan_en` shift bound against the limits, both listed in `signoff/pending`
+and below. The ECO revision has no routed database yet, because each attempt
+to route new nets among the base's kept wires was stopped with over a thousand
+violations left (r16, r19).
 
-![Routed layout, run r18](runs/final_r18.png)
+![Routed layout, runs r18 and r19](runs/final_r18.png)
 
 The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
 density by tile: the 14 SRAM macros in two groups of seven in the east,
@@ -46,10 +42,10 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
 | mclk after the tree | the same, propagated clock | +12.75 ps setup, +1.24 ps hold on placement estimates (4,540 hold buffers); on the first global route -361.7 ps, and after three repair rounds with incremental routing, aiming 20 ps past zero, +19.23 ps setup (TNS 0) and +5.01 ps hold, with overflow left by the incremental routes (GRT-0115, size not printed) | r18, 3c9d4b2 |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` after the timing ECO stage's Vt swaps: setup +24.1 ps at SS, hold +5.0 ps, in both modes (r15 before them: hold -3.5 ps at FF) | r16, b11e40b |
-| mclk after the timing ECO | the same | r11's repair (setup -100.7 to +0.14 ps, 1,539 hold buffers) with every net routed again: 0 routing violations, setup -125.4 ps (214 endpoints, TNS -7.25 ns), hold -21.6 ps at FF on the stage's extraction; sign-off's timing group on its GDS read the same setup and hold (5 endpoints on one scan path), shift removal met, slew over at 194 pins, capacitance at 4 HB1xp67 repeaters, clock slew at TT over at 1 pin (r10: 39); the mend round then read +5.1 ps setup and hold before routing (265 cells, 633 nets), and its routing stalled at about 1,400 violations; r13's repair with calibrated wire estimates: +2.8 ps setup and +15.0 ps hold before routing (198 hold buffers); its routing was lost with the machine before it finished | r12, b27fd02; r13, 422e11b |
-| port-register clocks | skew and insertion delay at the port registers (`make port-clocks`) | mean insertion at SS 401.5 to 416.4 ps on the mclk interfaces (spread 13.8 to 54.6 ps, dfi0 widest), 90.9 ps on the register port; all 16,790 mclk registers 351.1 to 497.9 ps | r15, f7697b9 |
-| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,864 flops, 512 bits through each (SCAN PASS) | r16, b11e40b |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +34.0 ps at SS with no violation, hold +13.2 ps at SS and +5.1 ps at FF, in both modes (the flow's own extraction: +33.96 ps setup, -1.81 ps hold) | r19, 7fac3c1 (database of r18) |
+| timing ECO stage | Vt swaps on the routed database (`make mend`) | 103 cells change flavour for hold and slew (95 hold endpoints under 5 ps before, one left under 0 ps on the flow's extraction); the repeaters for net31447 were placed, but their routing among the kept wires left 1,496 violations after the first iteration and was stopped | r19, 7fac3c1 |
+| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew at SS 21.3 ps on the mclk port registers (limit 62.5 ps), mean arrival 382.1 ps; `make port-clocks` at SS: mean insertion 400.5 to 419.1 ps on the mclk interfaces (spread 12.0 to 45.2 ps, dfi0 widest), 90.6 ps on the register port, all 16,790 mclk registers 356.3 to 535.4 ps | r19, 7fac3c1 |
+| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,864 flops, 512 bits through each (SCAN PASS, 162 s) | r19, 7fac3c1 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -57,16 +53,16 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
-| layers | M1 to M7, every third M7 track free | `scripts/check_floorplan.tcl` on the routed database (`make check-final`): signal wires on M2 to M7 only, 1,342 reserved M7 tracks free with 5,583 M7 shapes between them; routed with no violation | r15, f7697b9 |
-| macro region (review R8) | pin channels that route | global route: busiest tile of the macro region 75%, of the logic area 93% (`make congestion`) | r10, 2ee1268 |
-| Vt mix | SLVT at most 25% of cells | 7.2% SLVT placed, 8.1% after the tree (r14); 9.2% on the routed database after the timing ECO stage's Vt round (13,927 of 151,282 cells, `make check-final`); clock gates and tree in LVT, 75 launching flops moved to RVT for hold, no flop in SLVT | r16, b11e40b |
-| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r16, b11e40b |
+| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the reserved M7 tracks free; routed with no violation (3 h 21 min at 14 threads) | r19, 7fac3c1 (routing r18) |
+| macro region (review R8) | pin channels that route | global route: busiest 10 um tile of the macro region 78%, of the whole block 94% (`make congestion`); routed with no violation | r18, 3c9d4b2 |
+| Vt mix | SLVT at most 25% of cells | 9.3% SLVT on the final database (14,098 of 151,271 cells; LVT 33,697, RVT 103,476), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r19, 7fac3c1 |
+| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r19, 7fac3c1 |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
-| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,570 synthesized cells at READ_POOL_DEPTH 24 (sign-off's size check passes) | r10, 2ee1268 |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30 (100%) and 19 of 20 (95%) | signoff mutants, b165595 |
-| coverage | 90% of lines and branches | 100% of lines, 99.4% of branches; two branches unreached (the reset synchronizers' test-mode bypass) | signoff coverage, 2ee1268 (RTL 8b2a9d6) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full run on r16's GDS (`--record`, 91 min): 24 checks pass (DRC, LVS, routing, equivalence, gate-level simulation, crossings, power 118.5 mW, IR drop, goals among them) and slack passes once two stale pending rows are removed; open: clock slew at TT at 52 pins (worst 194.5 ps against 60 ps), slew at 11 pins of one net (worst 335.7 ps), sdc (the `scan_en` shift bound); the ECO revision's sign-off not yet run | r16, b11e40b |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,567 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 151,271 on the final database (sign-off's size check passes) | r19, 7fac3c1 |
+| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | signoff mutants, r19, 7fac3c1 |
+| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | signoff coverage, r19, 7fac3c1 (RTL 8b2a9d6) |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (62 min at 12 cores): SIGNOFF OPEN, 26 checks pass (DRC, LVS, routing, equivalence, gate-level simulation, crossings, clocks, slack, power 118.5 mW, IR drop and goals among them); open: slew at 17 pins (worst 603.8 ps on net31447) and sdc (the `scan_en` shift bound); the ECO revision has no routed database, so its sign-off has not run | r19, 7fac3c1 |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -83,86 +79,58 @@ from the freeze on.
 
 ## Open items
 
-* Rebuild (r17, r18): the build folder is lost with each machine, so the flow
-  has been rebuilt twice. The tree stage gives each SRAM its own clock leaf
-  buffer and splits slow clock leaves, and on r18's global route 33 of 17,084
-  clock pins read over 45 ps at SS (worst 64.9 ps), where r15 had pins up to
-  208.6 ps. The global-route stage repairs in three rounds with incremental
-  routing and ended at +19.23 ps setup and +5.01 ps hold (r18), but each
-  incremental route warned of overflow that the stage did not measure; the
-  flow now catches that case and routes every net again, which has not run
-  yet. r18 then routed with no violation in 3 h 21 min and its final stage
-  read +33.96 ps setup and -1.81 ps hold. Its `signoff run` was started at
-  the end of the session; the groups that ended passed, and shift-mode slew
-  reads 603.8 ps on net31447. The table's routed and sign-off figures still
-  come from r15 and r16, whose full run ended.
+* Slew of net31447: 15 loads over the 320 ps limit, up to 603.8 ps at SS,
+  and two far loads of net30510 at 346.6 ps (r19). The driver of net31447
+  stands beside two of its loads while the other 15 sit about 50 um east, and
+  the router gave it 204 um of wire with 234 vias, where the global route had
+  read its slew under 288 ps. The timing ECO stage can put a repeater at each
+  far cluster (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`), but routing its
+  11 nets among the kept wires left 1,496 violations after the router's first
+  iteration, 1,284 of them M1 and M2 spacing spread over the whole die, the
+  same count at 6 and at 12 threads. The marker report puts almost all of
+  them on the first net of each gated clock's tree, at its M1 and M2 pin
+  shapes beside the rails: the tree builder gave 364 clock nets a
+  non-default rule, and the router holds their kept wires to its wider
+  spacing when it reads them back. Clearing that rule on the kept clock nets
+  before such routing has not been tried.
+* ECO revision: the same routing among kept wires is what the revision needs
+  for the 320 moved `dp1_*` nets. With the moved nets estimated, its budgets
+  meet setup and hold at both corners with no cell touched (r16), but its
+  routing left 5,135 violations after the first iteration and was stopped.
+  Routing every net again (`ECO_ROUTE=all`, about four hours here) has not
+  been run. The revision's GDS, views and sign-off do not exist yet.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
   lookups of per-bank timing and the age order are the floor of the logic, and
   each flop brings an inverter, since the kit's scan flops have only QN.
-* Timing on the routed database: r10's routed database missed setup by
-  100.7 ps at SS in `signoff run`, and repairing it after routing moved every
-  path (r12, r13). The flow now repairs ahead of routing with the platform's
-  wire capacitance raised by 1.25, and r14 and r15 met setup with 24.1 ps to
-  spare on extraction. The timing ECO stage (`make mend`) mends hold and most
-  slew misses by Vt swaps alone (r16). The 11 loads of net31447 still break
-  the slew limit, because the net's driver stands about 50 um from them and
-  only a repeater, which needs routing, can help.
-* Clock slew at TT reaches 194.5 ps against 60 ps at 52 clock pins (r15, r16).
-  Fourteen register leaves in the macro region and 19 gated leaves of the
-  pool entry fields are over 45 ps at SS. The timing ECO stage's round with
-  moves splits such leaves (`flow/split_clock_nets.tcl`), but its routing
-  among the kept wires stalled in r11 and r12, and the tree stage does not
-  split them.
-* In mode shift, the reset and DFI init inputs missed removal and hold by up
-  to 47 ps (r10), because the flow SDC took their hold checks off as
-  asynchronous inputs of func. The flow SDC keeps them since 7fa62dd, and the
-  timing ECO stage repairs them on r10's database; a clean rebuild applies the
-  SDC from synthesis on and has not been run.
-* Detailed routing peaks at 47.8 GB (r15) on a machine of 47 GB, so it runs
-  with a swap file made by hand outside the flow. r10 routed in 2 h 35 min at
-  10 threads. r14's global route took 6 h 13 min at 10 threads (r15), with
-  the first three iterations at 81, 122 and 96 minutes, and the first took
-  64 at 14 threads (r14), now the default. With the calibrated estimates the global-route
-  stage takes 2 h 10 min, and a clean rebuild reaches global routing in 2 h
-  57 min (r14). The flow to GDS therefore takes about 10 hours and the ECO
-  revision about 4 more, which is longer than one working session, so `make
-  signoff` from a clean checkout has not been run as one command.
-* `make views` writes GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for
-  each corner from r16's final database.
-* In r11 the router stopped on one pin of a pool flop with DRT-1231 (no
-  access point) in every attempt to route the changed nets, though a separate
-  `pin_access` run found an access point for it. The full reroute of r12 and
-  mend's routing did not stop so; the cause is not known.
-* The hold repair after the tree needs about 4,400 buffers (3% of the
-  instances), since the tree's arrivals at SS spread over 80 ps or more and the
-  5% derate adds about 40 ps between branches.
 * The shift-mode bound on `scan_en` (one 10 ns shift period) breaks the
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
-* CI takes about 28 minutes from an empty build folder on an idle machine
-  (1,661 s on 7fa62dd), against an aim of 20. The last run, from a fresh
-  clone with an empty HOME on the tree that b11e40b holds (its own commit was
-  lost with its machine before it landed), passed all seven steps in 2,981 s
-  beside the ECO revision's detailed routing on 14 threads, so that figure is
-  not a clean measurement. Placement with its repair and the mutant step are the longest
-  parts.
-* One control mutant survives in the draw of b165595: the REF term of a
-  channel's bank-busy flags stuck at 0. A REF only goes out with every bank of
-  its rank closed and the rank still blocked in the cycle of its broadcast, so
-  the term changes nothing at the ports, and no bench check can see it.
-* The ECO revision (`eco/`, `make eco`, `signoff/lodwar_mcs_eco.toml`,
-  `doc/eco.rst`) on r16's base needs no cell change: with the moved
-  `dp1_*` nets estimated, its budgets meet setup and hold at both corners, so
-  its repair swaps Vt alone and touched no cell (r16). Routing the 320 moved
-  nets among the kept wires stops with DRT-1231 at scan-enable pins of
-  untouched flops in channel 0. The stage's retry, which takes up the
-  stopping cell's nets, moved the stop to another flop, and the third attempt
-  left 5,135 violations after its first iteration and was stopped. Its GDS,
-  views and sign-off have not been made. Routing every net again
-  (`ECO_ROUTE=all`, about six hours) is the next attempt.
+* Run time: from an empty build folder, synthesis to the tree takes about
+  45 minutes, the global-route stage with its three repair rounds 2 h 5 min,
+  detailed routing 3 h 21 min at 14 threads with a peak of 47.8 GB (so the
+  machine needs a swap file beside the flow), the timing ECO and final stages
+  about 40 minutes and sign-off about 45 minutes (r18, r19). `make signoff`
+  therefore needs about 8 hours for the base alone and has not run as one
+  command. r19's final database came from r18's routed one, built by the same
+  committed files, with `FLOW_KEEP=groute` because 31b6f5b changed the
+  global-route script after r18's global route. That change, which routes
+  every net again when an incremental route ends with overflow, has not run.
+* In r11 the router stopped on one pin of a pool flop with DRT-1231 (no
+  access point) in every attempt to route the changed nets, though a separate
+  `pin_access` run found an access point for it. The full reroutes did not
+  stop so; the cause is not known.
+* The hold repair after the tree needs about 4,500 buffers (3% of the
+  instances), since the tree's arrivals at SS spread over 80 ps or more and the
+  5% derate adds about 40 ps between branches.
+* CI took 2,522 s in its last run, against an aim of 20 minutes. Placement
+  with its repair and the mutant step are the longest parts.
+* One control mutant survives in the draw of r19: the REF term of a
+  channel's bank-busy flags stuck at 0. Sign-off proves it equivalent. A REF
+  only goes out with every bank of its rank closed and the rank still blocked
+  in the cycle of its broadcast, so the term changes nothing at the ports.
 
 ## Using it
 
@@ -176,7 +144,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `bash .ci/run` | the test command of CI: `signoff run signoff/lodwar_mcs.toml --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
-| `make synth floorplan place cts groute route mend final` | the physical flow, one database per stage under `build/flow`; `mend` is the timing ECO on the routed database (Vt swaps); with `FIX_REROUTE=1` the `fix` round, which repairs with every move and routes every net again, comes ahead of it |
+| `make synth floorplan place cts groute route mend final` | the physical flow, one database per stage under `build/flow`; `mend` is the timing ECO on the routed database (Vt swaps; `MEND_ROUTE=repeaters` adds repeaters for far loads); with `FIX_REROUTE=1` the `fix` round, which repairs with every move and routes every net again, comes ahead of it |
 | `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
