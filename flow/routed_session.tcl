@@ -165,6 +165,20 @@ proc route_taken_up {reports label} {
       }
     }
     puts "$label: $kept nets keep their wires"
+
+    # The tree builder gives the root net of each clock tree a non-default rule of double
+    # spacing. Read back as kept wires, those nets' M1 and M2 pin shapes beside the rails broke
+    # that spacing at about 1,280 of r19's 1,525 markers, which the router cannot mend because it
+    # does not move kept wires. The kept wires were drawn to the wider rule, so they meet the
+    # default one and the rule is cleared.
+    set cleared 0
+    foreach net [$block getNets] {
+      if {[$net getWire] ne "NULL" && [$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr cleared
+      }
+    }
+    puts "$label: $cleared kept nets lose their non-default rule"
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $reports/${stem}_drc.rpt -droute_end_iter 64 -drc_report_iter_step 5 -verbose 1
