@@ -110,3 +110,4 @@ export MAX_ROUTING_LAYER = M7
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/post_groute.tcl
 export FASTROUTE_TCL = $(FLOW_DIR)/fastroute.tcl
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/pre_route.tcl

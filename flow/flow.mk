@@ -32,6 +32,7 @@ FLOORPLAN_FILES = flow/floorplan.tcl flow/pins.tcl flow/post_floorplan.tcl flow/
 PLACE_FILES = flow/scan_stitch.tcl flow/post_resize.tcl flow/parasitics.tcl
 CTS_FILES = flow/pre_cts.tcl flow/post_cts.tcl flow/repair.tcl flow/split_clock_nets.tcl
 GROUTE_FILES = flow/post_groute.tcl flow/repair.tcl flow/fastroute.tcl flow/split_clock_nets.tcl
+ROUTE_FILES = flow/pre_route.tcl flow/repair.tcl flow/fastroute.tcl
 FIX_FILES = flow/fix_timing.tcl flow/routed_session.tcl flow/split_clock_nets.tcl flow/extract.tcl flow/parasitics.tcl \
   flow/fastroute.tcl flow/vt_swaps.tcl flow/far_loads.tcl \
   $(FLOW_SDC)
@@ -90,7 +91,7 @@ FLOORPLAN_KEY = $(call stage_key,synth,$(FLOORPLAN_FILES),$(FLOORPLAN_SETTINGS))
 PLACE_KEY = $(call stage_key,floorplan,$(PLACE_FILES),$(PLACE_SETTINGS))
 CTS_KEY = $(call stage_key,place,$(CTS_FILES),$(CTS_SETTINGS),,$(FLOW_DONT_USE_REPAIR))
 GROUTE_KEY = $(call stage_key,cts,$(GROUTE_FILES),$(GROUTE_SETTINGS))
-ROUTE_KEY = $(call stage_key,groute,,$(ROUTE_SETTINGS))
+ROUTE_KEY = $(call stage_key,groute,$(ROUTE_FILES),$(ROUTE_SETTINGS))
 FIX_KEY = $(call stage_key,route,$(FIX_FILES),HOLD_SLACK_MARGIN LAYER_PARASITICS_FILE,,$(FLOW_DONT_USE_REPAIR) $(FIX_SETUP_MARGIN))
 # FIX_TIMING=0 takes the routed database to the final stage as it stands, without the timing ECO.
 # FIX_REROUTE=1 puts the fix round, which routes every net again (about three hours), ahead of
