@@ -19,7 +19,7 @@ help:
 	@echo "make check-floorplan  floorplan, pin, macro, M7 and scan targets on the databases"
 	@echo "make picture        a PNG of the placed database"
 	@echo "make eco eco-final eco-views   the ECO revision on the base's routed database"
-	@echo "make signoff        everything from a clean checkout to GDS, ECO included, then signoff and own checks"
+	@echo "make signoff        everything from a clean checkout to GDS, ECO included, then signoff and own checks (make -j2 runs both sign-offs side by side)"
 
 # Bench on RTL, run by the sign-off command itself
 bench:
@@ -48,16 +48,16 @@ signoff-early: place
 	signoff run $(CONFIG) --early $(PLACED_ODB)
 
 # Everything from a clean checkout: the flow to GDS, the ECO revision, the hand-off views of both,
-# the project's own checks and the full sign-off runs of the base and the revision.
+# the project's own checks and the full sign-off runs of the base and the revision. The ECO comes
+# first, so that under make -j2 it routes while the base is signed off.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_JOBS ?= 6
 SIGNOFF_ARGS ?=
-signoff: final views eco-final eco-views xcheck check-floorplan check-final scan-shift port-clocks
-	status=0; \
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/lodwar_mcs_eco.toml -D flow=$(ECO_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) \
-	  $(SIGNOFF_ARGS) || status=1; \
-	exit $$status
+.PHONY: base-signoff
+signoff: eco-signoff base-signoff
+
+base-signoff: final views xcheck check-floorplan check-final scan-shift port-clocks
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

@@ -2,7 +2,8 @@
 # keyed like the flow's, on the base's final stage and on their own files.
 
 ECO_BUILD ?= $(BUILD)/eco
-ECO_THREADS ?= $(ROUTE_THREADS)
+# Eight threads, so that the revision routes beside the base's sign-off (make -j2 signoff)
+ECO_THREADS ?= 8
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/lodwar_mcs/base
 ECO_FILES = eco/eco.tcl eco/pins.tcl eco/timing.tcl eco/lodwar_mcs_eco.sdc flow/routed_session.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl flow/vt_swaps.tcl $(FLOW_SDC)

@@ -256,3 +256,18 @@ uncertainty and 5% derate; hold is at FF.
        database
      - 151,271
      - not measured
+   * - r20
+     - ca22e9b (RTL 8b2a9d6), clean rebuild on a new machine, with the
+       slew round ahead of detailed routing
+     - final database and GDS, own checks; the full sign-off run was cut
+       off with the machine before its verdict
+     - +12.75 after the tree; -361.67 on the first global route; +17.69
+       after the third round; +17.90 after the slew round; +35.91 on the
+       final stage's extraction
+     - 0 at global routing and after final
+     - +5.01 at global routing; -2.10 after the timing ECO stage
+     - GRT-0116 after round 1's incremental route, none after rounds 2
+       and 3; 93% in the busiest 10 um tile
+     - 0 after detailed routing
+     - 151,606
+     - 22,752 (54% of the core)
