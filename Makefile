@@ -56,8 +56,12 @@ SIGNOFF_ARGS ?=
 .PHONY: base-signoff
 signoff: eco-signoff base-signoff
 
-base-signoff: final views xcheck check-floorplan check-final scan-shift port-clocks
-	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+# The own checks read the databases as they stand, so they start once the final stage is made
+base-signoff: final views xcheck
+	status=0; \
+	$(MAKE) --no-print-directory -k check-floorplan check-final scan-shift port-clocks || status=1; \
+	signoff run $(CONFIG) -D flow=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)/bench $(BUILD)/flow $(BUILD)/eco $(BUILD)/signoff

@@ -13,7 +13,8 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 FLOW_DONT_USE_REPAIR = *x1p*_ASAP7* A*xp*_ASAP7* HAxp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* \
   N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS_COMMON = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# ORFS's steps within a stage follow one another, so its make runs them in order under make -j too
+ORFS_COMMON = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
   WORK_HOME=$(abspath $(FLOW_BUILD)) \
   NUM_CORES=$(NUM_CORES)
