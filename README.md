@@ -125,12 +125,12 @@ from the freeze on.
 * The hold repair after the tree needs about 4,500 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
-* CI takes 1,292 s (21.5 minutes) from an empty build folder on an idle
-  machine with an empty HOME (r20, on 7ad138b), against an aim of 20 minutes.
-  The flow steps set that time: synthesis 308 s, floorplan 72 s, placement
-  657 s, early sign-off 138 s and the floorplan checks 110 s, while the
-  function sign-off beside them ends at 908 s. The earlier 2,522 s was
-  measured beside a detailed routing run.
+* CI took 1,051 s (17.5 minutes) from an empty build folder with an empty
+  HOME, in a separate checkout of 1604c66 beside the global-route stage of
+  r21, and 1,292 s on an idle machine in r20 (7ad138b). The flow steps set
+  the time: the flow through placement 835 s, early sign-off 118 s and the
+  floorplan checks 94 s, while the function sign-off beside them ended within
+  that time.
 * One control mutant survives in the draw of r19: the REF term of a
   channel's bank-busy flags stuck at 0. Sign-off proves it equivalent. A REF
   only goes out with every bank of its rank closed and the rank still blocked
