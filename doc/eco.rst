@@ -174,5 +174,10 @@ at both corners on the base's extraction with the moved nets estimated
 with DRT-1231 at scan-enable pins of untouched flops in channel 0. The third
 attempt left 5,135 violations after its first iteration, on the layers that
 the new wires cross and at M1 and M2 spacing, and was stopped.
-``eco-final``, the views and ``eco-signoff`` have not been run, so no figure
-here is a sign-off figure.
+On r21's base the repair again touched no cell. With the tree builder's
+non-default rule cleared on the kept clock nets, routing stopped once with
+DRT-1231 at a scan-enable pin in channel 0, and the next attempt's first
+iteration left 3,971 violations with almost none at M1 and M2 spacing: shorts
+and cut spacing on M3 to M6 where the new wires cross kept ones. That run was
+stopped in its second iteration (``runs/r21``). ``eco-final``, the views and
+``eco-signoff`` have not been run, so no figure here is a sign-off figure.

@@ -271,3 +271,16 @@ uncertainty and 5% derate; hold is at FF.
      - 0 after detailed routing
      - 151,606
      - 22,752 (54% of the core)
+   * - r21
+     - 1604c66 (RTL 8b2a9d6), one ``make -j2 signoff`` from an empty build
+       folder on a new machine
+     - final database, GDS, own checks and the base's full sign-off
+       (SIGNOFF OPEN on sdc); the ECO revision's routing among kept wires
+       stopped in its second iteration
+     - +35.91 on the final stage's extraction; +35.9 in sign-off at SS
+     - 0
+     - +4.8 in sign-off at FF; -2.10 on the flow's extraction
+     - as r20
+     - 0 on the base; 3,971 after the ECO's first routing iteration
+     - 151,606
+     - 22,752 (54% of the core)

@@ -12,20 +12,19 @@ the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
 The design is **not signed off**. The RTL is at full size and frozen, every
 bench run passes on the RTL and on both netlists, and the mutant and coverage
-bars are met. The flow was rebuilt from an empty build folder in r18 and
-reaches GDS with no routing violation. The full `signoff run` on that GDS
-(r19) gives SIGNOFF OPEN: 26 checks pass, and the two that fail are on the
-pending list. Setup passes at +34.0 ps at SS and hold at +5.1 ps at FF in both
-modes, clock slew at TT reads 40.1 ps against 60 ps, and DRC, LVS,
+bars are met. One `make -j2 signoff` from an empty build folder (r21) took
+the base to GDS with no routing violation, ran the project's own checks, which
+pass, and the full `signoff run`, which gives SIGNOFF OPEN: 27 checks pass and
+the one that fails, sdc, is on the pending list. Setup passes at +35.9 ps at
+SS and hold at +4.8 ps at FF in both modes, no pin is over the slew limit,
+clock slew at TT reads 38.0 ps against 60 ps, and DRC, LVS, routing,
 equivalence, gate-level simulation, crossings, power and IR drop pass. What
-stays open is the slew of two long nets (17 pins, 15 of them on net31447 at
-up to 603.8 ps) and the
-`scan_en` shift bound against the limits, both listed in `signoff/pending`
-and below. The ECO revision has no routed database yet, because each attempt
-to route new nets among the base's kept wires was stopped with over a thousand
-violations left (r16, r19).
+stays open is the `scan_en` shift bound against the limits (below). The ECO
+revision has no routed database yet: routing its 320 moved nets among the
+base's kept wires left 3,971 violations after the router's first iteration
+in r21 and was stopped to land the work.
 
-![Routed layout, runs r18 and r19](runs/final_r18.png)
+![Routed layout, runs r20 and r21](runs/final_r20.png)
 
 The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
 density by tile: the 14 SRAM macros in two groups of seven in the east,
@@ -41,11 +40,11 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
-| mclk after the tree | the same, propagated clock | +12.75 ps setup, +1.24 ps hold on placement estimates (4,540 hold buffers); on the first global route -361.7 ps, and after three repair rounds with incremental routing, aiming 20 ps past zero, +19.23 ps setup (TNS 0) and +5.01 ps hold, with overflow left by the incremental routes (GRT-0115, size not printed) | r18, 3c9d4b2 |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +34.0 ps at SS with no violation, hold +13.2 ps at SS and +5.1 ps at FF, in both modes (the flow's own extraction: +33.96 ps setup, -1.81 ps hold) | r19, 7fac3c1 (database of r18) |
-| timing ECO stage | Vt swaps on the routed database (`make mend`) | 103 cells change flavour for hold and slew (95 hold endpoints under 5 ps before, one left under 0 ps on the flow's extraction); the repeaters for net31447 were placed, but their routing among the kept wires left 1,496 violations after the first iteration and was stopped | r19, 7fac3c1 |
-| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew at SS 21.3 ps on the mclk port registers (limit 62.5 ps), mean arrival 382.1 ps; `make port-clocks` at SS: mean insertion 400.5 to 419.1 ps on the mclk interfaces (spread 12.0 to 45.2 ps, dfi0 widest), 90.6 ps on the register port, all 16,790 mclk registers 356.3 to 535.4 ps | r19, 7fac3c1 |
-| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,864 flops, 512 bits through each (SCAN PASS, 162 s) | r19, 7fac3c1 |
+| mclk after the tree | the same, propagated clock | +12.75 ps setup, +1.24 ps hold on placement estimates (4,540 hold buffers); on the first global route -361.7 ps, and after three repair rounds with incremental routing, aiming 20 ps past zero, +17.69 ps setup (TNS 0) and +5.01 ps hold; the slew round ahead of detailed routing ends at +17.90 ps with no pin over the slew limit | r21, 1604c66 (as r20) |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +35.9 ps at SS with no violation, hold +13.6 ps at SS and +4.8 ps at FF, in both modes (the flow's own extraction: +35.91 ps setup, -2.10 ps hold) | r21, 1604c66 |
+| timing ECO stage | Vt swaps on the routed database (`make mend`) | 114 cells change flavour for hold (114 endpoints under 5 ps before, two left under 0 ps on the flow's extraction, which sign-off reads at +4.8 ps); no pin over the slew limit, so no repeater | r21, 1604c66 |
+| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew at SS 24.5 ps on the mclk port registers (limit 62.5 ps), mean arrival 380.8 ps; `make port-clocks` at SS: mean insertion 399.4 to 413.7 ps on the mclk interfaces (spread 12.3 to 41.9 ps, dfi0 widest), 90.6 ps on the register port, all 16,790 mclk registers 351.0 to 544.5 ps | r21, 1604c66 |
+| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,864 flops, 512 bits through each (SCAN PASS) | r21, 1604c66 |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -53,16 +52,16 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
-| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the reserved M7 tracks free; routed with no violation (3 h 21 min at 14 threads) | r19, 7fac3c1 (routing r18) |
-| macro region (review R8) | pin channels that route | global route: busiest 10 um tile of the macro region 78%, of the whole block 94% (`make congestion`); routed with no violation | r18, 3c9d4b2 |
-| Vt mix | SLVT at most 25% of cells | 9.3% SLVT on the final database (14,098 of 151,271 cells; LVT 33,697, RVT 103,476), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r19, 7fac3c1 |
-| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r19, 7fac3c1 |
+| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the reserved M7 tracks free; routed with no violation (1 h 38 min at 14 threads); sign-off's routing group passes | r21, 1604c66 |
+| macro region (review R8) | pin channels that route | global route: busiest 10 um tile of the macro region 78%, of the whole block 93% (`make congestion`); routed with no violation | r20, ca22e9b |
+| Vt mix | SLVT at most 25% of cells | 8.9% SLVT on the final database (13,461 of 151,606 cells; LVT 34,057, RVT 104,088), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r21, 1604c66 |
+| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power of 118.6 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r21, 1604c66 |
 | idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
 | read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
-| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,567 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 151,271 on the final database (sign-off's size check passes) | r19, 7fac3c1 |
-| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | signoff mutants, r19, 7fac3c1 |
-| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | signoff coverage, r19, 7fac3c1 (RTL 8b2a9d6) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (62 min at 12 cores): SIGNOFF OPEN, 26 checks pass (DRC, LVS, routing, equivalence, gate-level simulation, crossings, clocks, slack, power 118.5 mW, IR drop and goals among them); open: slew at 17 pins (worst 603.8 ps on net31447) and sdc (the `scan_en` shift bound); the ECO revision has no routed database, so its sign-off has not run | r19, 7fac3c1 |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,567 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 151,606 on the final database (sign-off's size check passes) | r21, 1604c66 |
+| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | signoff mutants, r21, 1604c66 |
+| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | signoff coverage, r21, 1604c66 (RTL 8b2a9d6) |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS within one `make -j2 signoff` (80 min at 6 jobs): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, electrical, equivalence, gate-level simulation, crossings, clocks, slack, power, IR drop and goals among them); open: sdc (the `scan_en` shift bound); the ECO revision has no routed database, so its sign-off has not run | r21, 1604c66 |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -79,26 +78,22 @@ from the freeze on.
 
 ## Open items
 
-* Slew of net31447: 15 loads over the 320 ps limit, up to 603.8 ps at SS,
-  and two far loads of net30510 at 346.6 ps (r19). The driver of net31447
-  stands beside two of its loads while the other 15 sit about 50 um east, and
-  the router gave it 204 um of wire with 234 vias, where the global route had
-  read its slew under 288 ps. The timing ECO stage can put a repeater at each
-  far cluster (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`), but routing its
-  11 nets among the kept wires left 1,496 violations after the router's first
-  iteration, 1,284 of them M1 and M2 spacing spread over the whole die, the
-  same count at 6 and at 12 threads. The marker report puts almost all of
-  them on the first net of each gated clock's tree, at its M1 and M2 pin
-  shapes beside the rails: the tree builder gave 364 clock nets a
-  non-default rule, and the router holds their kept wires to its wider
-  spacing when it reads them back. Clearing that rule on the kept clock nets
-  before such routing has not been tried.
-* ECO revision: the same routing among kept wires is what the revision needs
-  for the 320 moved `dp1_*` nets. With the moved nets estimated, its budgets
-  meet setup and hold at both corners with no cell touched (r16), but its
-  routing left 5,135 violations after the first iteration and was stopped.
-  Routing every net again (`ECO_ROUTE=all`, about four hours here) has not
-  been run. The revision's GDS, views and sign-off do not exist yet.
+* The slew of long nets after detailed routing (r18 and r19: 17 pins, up to
+  603.8 ps on net31447) is closed by a slew repair round on the final global
+  route ahead of detailed routing (`flow/pre_route.tcl`, r20): 38 pins over
+  the limit went to none with 15 buffers, and sign-off reads no pin over the
+  limit, the worst at 307.8 ps (r21).
+* ECO revision: the revision's budgets meet setup and hold at both corners
+  with no cell touched (r16, r21), so only the 320 moved `dp1_*` nets need
+  routing, among the base's kept wires. With the tree builder's non-default
+  rule cleared on the 364 kept clock nets, the M1 and M2 spacing markers of
+  r16 and r19 are gone (M2 27, M1 none), but the first iteration still left
+  3,971 violations, shorts and cut spacing on M3 to M6 where the new wires
+  cross kept ones over channel 1's macros (r21). The run was stopped in the
+  second iteration to land the work, so whether the router clears them is not
+  known. Routing every net again (`ECO_ROUTE=all`, about 1 h 40 min at 14
+  threads on this machine's base routing) has not been run. The revision's
+  GDS, views and sign-off do not exist yet.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
@@ -108,16 +103,12 @@ from the freeze on.
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
-* Run time: from an empty build folder, synthesis to the tree takes about
-  45 minutes, the global-route stage with its three repair rounds 2 h 5 min,
-  detailed routing 3 h 21 min at 14 threads with a peak of 47.8 GB (so the
-  machine needs a swap file beside the flow), the timing ECO and final stages
-  about 40 minutes and sign-off about 45 minutes (r18, r19). `make signoff`
-  therefore needs about 8 hours for the base alone and has not run as one
-  command. r19's final database came from r18's routed one, built by the same
-  committed files, with `FLOW_KEEP=groute` because 31b6f5b changed the
-  global-route script after r18's global route. That change, which routes
-  every net again when an incremental route ends with overflow, has not run.
+* Run time: from an empty build folder the base's stages take 3 h 21 min at
+  8 threads (detailed routing 1 h 38 min at 14 threads, with a peak of
+  47.8 GB, so the machine needs a swap file beside the flow), and its full
+  sign-off 80 minutes beside the ECO's routing (r21). `make -j2 signoff`
+  reached the base's verdict about 5 h after its start; the ECO part did not
+  end, so the whole command has not finished.
 * In r11 the router stopped on one pin of a pool flop with DRT-1231 (no
   access point) in every attempt to route the changed nets, though a separate
   `pin_access` run found an access point for it. The full reroutes did not
@@ -131,7 +122,7 @@ from the freeze on.
   the time: the flow through placement 835 s, early sign-off 118 s and the
   floorplan checks 94 s, while the function sign-off beside them ended within
   that time.
-* One control mutant survives in the draw of r19: the REF term of a
+* One control mutant survives in the draws of r19 and r21: the REF term of a
   channel's bank-busy flags stuck at 0. Sign-off proves it equivalent. A REF
   only goes out with every bank of its rank closed and the rank still blocked
   in the cycle of its broadcast, so the term changes nothing at the ports.
