@@ -178,6 +178,7 @@ On r21's base the repair again touched no cell. With the tree builder's
 non-default rule cleared on the kept clock nets, routing stopped once with
 DRT-1231 at a scan-enable pin in channel 0, and the next attempt's first
 iteration left 3,971 violations with almost none at M1 and M2 spacing: shorts
-and cut spacing on M3 to M6 where the new wires cross kept ones. That run was
-stopped in its second iteration (``runs/r21``). ``eco-final``, the views and
+and cut spacing on M3 to M6 where the new wires cross kept ones. The count
+stayed at 1,546 from the third iteration on, each marker between a moved net
+and a kept net (``runs/r21``). ``eco-final``, the views and
 ``eco-signoff`` have not been run, so no figure here is a sign-off figure.

@@ -193,4 +193,13 @@ proc route_taken_up {reports label} {
   if {![design_is_routed]} {
     error "$label: nets left unrouted"
   }
+
+  # The router ends with every net wired even where markers stand, as r21's revision did with
+  # 1,546 shorts, so the marker report decides
+  set report [open $reports/${stem}_drc.rpt]
+  set markers [regexp -all {violation type} [read $report]]
+  close $report
+  if {$markers > 0} {
+    error "$label: $markers violations left after detailed routing"
+  }
 }

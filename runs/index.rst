@@ -276,11 +276,11 @@ uncertainty and 5% derate; hold is at FF.
        folder on a new machine
      - final database, GDS, own checks and the base's full sign-off
        (SIGNOFF OPEN on sdc); the ECO revision's routing among kept wires
-       stopped in its second iteration
+       ended with 1,546 markers
      - +35.91 on the final stage's extraction; +35.9 in sign-off at SS
      - 0
      - +4.8 in sign-off at FF; -2.10 on the flow's extraction
      - as r20
-     - 0 on the base; 3,971 after the ECO's first routing iteration
+     - 0 on the base; 1,546 left by the ECO routing (3,971 after its first iteration)
      - 151,606
      - 22,752 (54% of the core)

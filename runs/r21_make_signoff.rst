@@ -127,18 +127,40 @@ With the non-default rule cleared, the M1 and M2 spacing markers that r16
 (595 and 1,000) and r19 (655 and 629) showed are gone: M1 has none and M2 has
 27. What is left are shorts and cut spacing on M3 to M6 where the new wires,
 about 24,000 um, cross the kept ones over channel 1's macros, the pattern
-r16 also showed. The run was stopped in the second iteration so that the
-work could land; it wrote no routed database.
+r16 also showed. The next iterations brought the count to 1,611, 1,573 and
+then 1,546, where it stayed through iteration 64, each later iteration taking
+no time:
+
+.. code-block:: text
+
+   violation type: Short
+           srcs: net:dp1_wr_data[48] net:net34619
+           bbox = (194.4960, 17.0130) - (194.5200, 17.1010) on Layer M5
+   violation type: Short
+           srcs: net:dp1_wr_data[182] net:g_channel\[1\].u_datapath.g_buffer\[1\].u_sram.read_data\[11\]
+           bbox = (232.1640, 32.7730) - (232.1820, 32.8130) on Layer M3
+
+Every one of the 1,546 markers has a moved ``dp1_*`` net on one side and a
+kept net on the other. The router does not take up a kept net, which has no
+guides, and does not move the new wire off it either. The next attempt should
+take up the kept nets named in the marker report, give them guides and route
+again, or route every net again (``ECO_ROUTE=all``).
+
+The stage then went on as if routing had ended clean, because it checked only
+that every net had wires, and wrote ``eco.odb`` with those markers. The final
+stage of the revision had started on it when the run was stopped to land the
+work. ``route_taken_up`` now fails when the router's marker report lists any
+violation. Its count was run by hand on this report (1,546) and has not yet
+failed inside a flow run.
 
 Not run or not checked
 ======================
 
-- The ECO revision's routed database, GDS, views and sign-off. Whether later
-  iterations clear the shorts among kept wires was not seen.
+- A clean routed ECO database, its GDS, views and sign-off.
 - ``make views`` ran on the base (the hand-off views); their content was not
   read.
 - The one ``make signoff`` did not end, because it was stopped in the ECO's
-  routing, so its total time is not known. The base part, from the empty
+  final stage, so its total time is not known. The base part, from the empty
   folder to the verdict, took about 5 h (12:27 to 17:27) at ``-j2``.
 
 Before and after

@@ -21,8 +21,8 @@ clock slew at TT reads 38.0 ps against 60 ps, and DRC, LVS, routing,
 equivalence, gate-level simulation, crossings, power and IR drop pass. What
 stays open is the `scan_en` shift bound against the limits (below). The ECO
 revision has no routed database yet: routing its 320 moved nets among the
-base's kept wires left 3,971 violations after the router's first iteration
-in r21 and was stopped to land the work.
+base's kept wires ended with 1,546 shorts and spacing markers in r21, each
+between a moved net and a kept one.
 
 ![Routed layout, runs r20 and r21](runs/final_r20.png)
 
@@ -89,9 +89,10 @@ from the freeze on.
   rule cleared on the 364 kept clock nets, the M1 and M2 spacing markers of
   r16 and r19 are gone (M2 27, M1 none), but the first iteration still left
   3,971 violations, shorts and cut spacing on M3 to M6 where the new wires
-  cross kept ones over channel 1's macros (r21). The run was stopped in the
-  second iteration to land the work, so whether the router clears them is not
-  known. Routing every net again (`ECO_ROUTE=all`, about 1 h 40 min at 14
+  cross kept ones over channel 1's macros, and the count stayed at 1,546 from
+  the third iteration to the 64th (r21). Every marker pairs a moved net with
+  a kept net, which the router does not take up. Taking up the kept nets
+  named in the marker report has not been tried. Routing every net again (`ECO_ROUTE=all`, about 1 h 40 min at 14
   threads on this machine's base routing) has not been run. The revision's
   GDS, views and sign-off do not exist yet.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
