@@ -1,8 +1,8 @@
 // Per-bank candidates (E5): one read and one write candidate per bank.
 // Entries of one bank share its timing, so the oldest-first channel pick already takes the
 // oldest of a bank for a given command. Here we only keep a row miss from closing a row that
-// still has a schedulable row hit of its pool, and let the oldest forcing entry of each pool
-// take its bank. The registered ready bit means that the entry's next command meets timing.
+// still has a schedulable row hit of its own pool or of the pool that goes first, and let the
+// oldest forcing entry of each pool take its bank. The registered ready bit means that the entry's next command meets timing.
 module mcs_ch_bank_pick
   import lodwar_mcs_pkg::*;
 #(
@@ -16,6 +16,7 @@ module mcs_ch_bank_pick
   input  logic [ENTRIES-1:0]                 entry_row_hit,
   input  logic [ENTRIES-1:0]                 entry_over_age,
   input  logic [BANKS-1:0]                   table_open,
+  input  logic                               read_first,
 
   // Oldest forcing entry of each pool and its bank
   input  logic [ENTRIES-1:0]                 forced_entry,
@@ -90,7 +91,10 @@ module mcs_ch_bank_pick
 
   // Per-bank flags with the rank gates folded in, for a column command and for a row miss
   // (PRE on an open bank, else ACT). A row miss of an open bank also waits while its pool has
-  // a schedulable row hit there, except for a forcing entry.
+  // a schedulable row hit there, except for a forcing entry. A write's row miss waits on read
+  // row hits too while reads go first, because its PRE comes due at T_RAS after a read's ACT
+  // and would close the row before the read's RD. Reads never wait on write row hits, since
+  // in read mode a write may not reach its column command for as long as reads stream.
   logic [BANKS-1:0] read_column_ok;
   logic [BANKS-1:0] write_column_ok;
   logic [BANKS-1:0] miss_forced_ok;
@@ -105,7 +109,7 @@ module mcs_ch_bank_pick
       write_column_ok[b] = write_base[b] & rank_ok_next[rank];
       miss_forced_ok[b] = table_open[b] ? (pre_base[b] & rank_ok_next[rank]) : (act_base[b] & act_rank_ok_next[rank]);
       read_miss_ok[b] = miss_forced_ok[b] & ~(table_open[b] & read_hit_bank[b]);
-      write_miss_ok[b] = miss_forced_ok[b] & ~(table_open[b] & write_hit_bank[b]);
+      write_miss_ok[b] = miss_forced_ok[b] & ~(table_open[b] & (write_hit_bank[b] | (read_first & read_hit_bank[b])));
     end
   end
 

@@ -1,5 +1,5 @@
 // Start-up precharge, per-rank refresh and idle-row close of one channel.
-// After reset each rank waits the reset value of tRFC and gets a precharge-all once
+// After reset each rank waits the largest tRFC that the register holds and gets a precharge-all once
 // init_complete has been seen. From then on a rank whose tREFI count expires is closed to
 // pool commands, precharged if any bank is open and refreshed. A bank whose row sees no
 // command and no pending request for the idle timeout is precharged. These side commands are
@@ -43,10 +43,12 @@ module mcs_ch_refresh
 );
 
   localparam int RANK_BANKS = BANK_GROUPS * BANKS_PER_GROUP;
-  localparam logic [8:0] START_WAIT = 9'd280;
+  // A REF may have issued just before the reset, and the reset returns T_RFC to its reset value,
+  // so the wait covers the largest T_RFC that the register holds.
+  localparam logic [10:0] START_WAIT = 11'd1024;
 
   // Start-up wait, counted from reset release whether or not init_complete is seen
-  logic [8:0] start_count;
+  logic [10:0] start_count;
   logic start_done;
   logic init_seen_next;
 

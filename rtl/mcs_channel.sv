@@ -220,6 +220,7 @@ module mcs_channel
     .entry_row_hit       (entry_row_hit),
     .entry_over_age      (entry_over_age),
     .table_open          (table_open),
+    .read_first          (read_first),
     .forced_entry        (forced_entry),
     .read_forced         (read_forced),
     .read_forced_bank    (read_forced_bank),
