@@ -133,11 +133,62 @@ proc take_up_cell_of {pin_name} {
   return [take_up $names]
 }
 
+# Markers of a router report, and the signal nets that they name, clock and supply nets aside
+proc marker_nets {report_file} {
+  set block [ord::get_db_block]
+  set report [open $report_file]
+  set text [read $report]
+  close $report
+  set markers [regexp -all {violation type} $text]
+  set names {}
+  foreach {line sources} [regexp -all -inline -line {^\s*srcs:(.*)$} $text] {
+    # Split on blanks, since a name can hold backslashes and brackets that a list would take
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[regexp {^net:(.+)$} $source -> name]} {
+        set net [$block findNet $name]
+      } elseif {[regexp {^iterm:(.+)/([^/]+)$} $source -> inst_name pin]} {
+        set inst [$block findInst $inst_name]
+        set net [expr {$inst eq "NULL" ? "NULL" : [[$inst findITerm $pin] getNet]}]
+      } elseif {[regexp {^bterm:(.+)$} $source -> name]} {
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+      } else {
+        continue
+      }
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        lappend names [$net getName]
+      }
+    }
+  }
+  return [list $markers [lsort -unique $names]]
+}
+
 # Routing of the nets taken up, among the kept wires. The router can stop with DRT-1231 (a pin
 # without an access point) at a cell whose nets kept their wires, as it did 41 minutes into
 # r16's first ECO attempt. That cell's signal nets are then taken up as well, and routing starts
 # again with new guides, at most four times. $label starts each line of the log.
-proc route_taken_up {reports label} {
+#
+# The router never moves a kept wire, so where a new wire can only pass through one it leaves a
+# short, as 1,546 markers of r21's revision did from the third iteration to the 64th. After
+# such a round the signal nets that the markers name, kept ones included, are taken up and
+# routed again together, for at most $rounds rounds.
+proc route_taken_up {reports label {rounds 4}} {
+  set stem [string tolower $label]
+
+  for {set round 1} {1} {incr round} {
+    route_round $reports $label
+    file copy -force $reports/${stem}_drc.rpt $reports/${stem}_drc_round$round.rpt
+    lassign [marker_nets $reports/${stem}_drc.rpt] markers names
+    puts "$label: round $round left $markers violations naming [llength $names] signal nets"
+    if {$markers == 0} break
+    if {$round >= $rounds || [llength $names] == 0} {
+      error "$label: $markers violations left after detailed routing"
+    }
+    puts "$label: [take_up $names] nets taken up for round [expr {$round + 1}]"
+  }
+}
+
+proc route_round {reports label} {
   set block [ord::get_db_block]
   set stem [string tolower $label]
 
@@ -192,14 +243,5 @@ proc route_taken_up {reports label} {
   }
   if {![design_is_routed]} {
     error "$label: nets left unrouted"
-  }
-
-  # The router ends with every net wired even where markers stand, as r21's revision did with
-  # 1,546 shorts, so the marker report decides
-  set report [open $reports/${stem}_drc.rpt]
-  set markers [regexp -all {violation type} [read $report]]
-  close $report
-  if {$markers > 0} {
-    error "$label: $markers violations left after detailed routing"
   }
 }
