@@ -33,10 +33,10 @@ Integration rules
   mclk reset, following the programming rules in *Interface*. Until then every
   request is unmapped and returns an error tag on ``dp0``.
 * DRAM timing registers are written only while both channels are idle.
-* An mclk reset during traffic loses every queued request. A WR registered in
-  the two cycles before the reset takes effect may lose its beats, and its line
-  is then undefined, so the data path and software must treat lines being
-  written at that moment as lost.
+* An mclk reset during traffic loses every queued request. A WR registered at
+  the last edge before ``mclk_rst_n`` falls, or at the first two edges after
+  it, may leave its line undefined, so the data path and software must treat
+  lines being written at that moment as lost.
 
 
 Clocks and resets
@@ -166,7 +166,10 @@ them to ``build/views``).
    * - View
      - Notes
    * - GDS
-     - the routed layout, with the macros' own GDS merged
+     - the routed layout. The SRAM macros (``fakeregfile_64x64``,
+       ``fakeregfile_32x46``) are placeholders with LEF and typical Liberty
+       only, so their cells in the GDS are empty, and the chip merges the
+       SRAMs' layout.
    * - abstract LEF
      - outline, pins and obstructions, with the reserved M7 tracks left open
    * - Liberty

@@ -220,7 +220,8 @@ Ports
      - out
      - east
      - mclk
-     - ``host_req_addr[5]`` of the request
+     - ``host_req_addr[5]`` of a read or of an unmapped request, 0 on a
+       WR's tag
    * - ``dpN_tag_id``, ``_source``, ``_qos``
      - 12, 10, 4
      - out
@@ -389,6 +390,9 @@ that keep them.
 * Two regions never reach the same row of the same channel. An interleaved
   region reaches rows BASE/2 to LIMIT/2 on both channels, and a fixed region
   rows BASE to LIMIT on its own channel, all taken modulo 2^18.
+* Every row that a region reaches lies below the devices' row count (2^17
+  for 16 Gb x8 devices, 2^16 for 8 Gb x8). The devices ignore the higher
+  row bits, which would make two rows one.
 * A region is changed only while no request to it is in flight.
 
 With these rules the map is one-to-one, and two requests are to the same line
@@ -562,19 +566,25 @@ goes only to an open bank whose open row is its row, an ACT only to a closed
 bank, a single-bank PRE only to an open bank, and a REF only when every bank of
 the rank is closed.
 
+Each _L value is programmed at least as large as its _S partner.
+
 Initialization
 --------------
 
 After an mclk reset a channel issues nothing until its ``dfiN_init_complete``
-has been seen high (through a two-flop synchronizer). A count of 280 cycles
-(the reset value of T_RFC, whatever T_RFC has been programmed to since) starts
-when the internal reset ends, whether or not ``dfiN_init_complete`` is high.
-Once the count has run out and ``dfiN_init_complete`` has been seen, rank 0
-gets a PRE all as its first command, and rank 1 gets its own PRE all at least
-three edges later. With ``dfiN_init_complete`` already high, rank 0's PRE all
-is registered at the 286th rising edge after ``mclk_rst_n`` rises and rank 1's
-at the 289th. Requests are accepted and queued meanwhile. A later fall of
-``dfiN_init_complete`` has no effect, because retraining belongs to the PHY.
+has been seen high (through a two-flop synchronizer). A count of 1,024 cycles,
+which covers every value of the 10-bit T_RFC field, starts when the internal
+reset ends, whether or not ``dfiN_init_complete`` is high. Once the count has
+run out and ``dfiN_init_complete`` has been seen, rank 0 gets a PRE all as its
+first command, and rank 1 gets its own PRE all three edges later.
+
+With ``dfiN_init_complete`` already high, rank 0's PRE all is registered at the
+1,030th rising edge after ``mclk_rst_n`` rises and rank 1's at the 1,033rd.
+Otherwise rank 0's PRE all is registered at the later of the 1,030th edge and
+the fourth edge after the first edge that samples ``dfiN_init_complete`` high,
+and rank 1's three edges after it. Requests are accepted and queued meanwhile.
+A later fall of ``dfiN_init_complete`` has no effect, because retraining
+belongs to the PHY.
 
 
 Scheduling as seen at the ports
@@ -597,13 +607,17 @@ Modes
    Reads go first while the write pool holds fewer than WRITE_HIGH_MARK valid
    entries, and writes issue when no read can. From WRITE_HIGH_MARK until the
    pool is down to WRITE_LOW_MARK, no RD, ACT or PRE of a read issues while
-   any write is schedulable. A forced mode overrides both. A schedulable entry
-   that is over age, or a schedulable write that a read waits on, forces its
-   own kind, and no command of the other kind issues on the channel while it
-   does. Within a pool the oldest forcing entry decides, and between the pools
-   the entry with the larger age count (in units of 16 cycles) decides, the
-   write on equal counts. A force or hold takes effect two cycles after its
-   condition arises.
+   any write is schedulable. When both marks apply, the high mark decides. A
+   forced mode overrides both. A schedulable entry that is over age, or a
+   schedulable write that a read waits on, forces its own kind, and no command
+   of the other kind issues on the channel while it does. Within a pool the
+   oldest forcing entry decides, and between the pools the entry with the
+   larger age count (in units of 16 cycles) decides, the write on equal
+   counts. While reads go first (read mode with no forced write, or a forced
+   read), a schedulable read row hit holds back the PREs of writes to its
+   bank, so a write's PRE does not close a row that a waiting read hits. Write
+   row hits never hold back a read. A force or hold takes effect two cycles
+   after its condition arises.
 
 Age
    An entry becomes over age between 16 x (AGE_CAP - 1) + 1 and 16 x AGE_CAP
@@ -613,11 +627,19 @@ Age
 
 Refresh
    While ``CTRL.REFRESH_ENABLE`` is 1, each rank's refresh comes due every
-   T_REFI cycles, counted from its initial PRE all or from the write that sets
-   REFRESH_ENABLE again. From the moment a rank's refresh is due the rank gets
-   no ACT, PRE, RD or WR until the REF. Its open banks are closed by one PRE
-   all, and the REF follows. When both ranks are due, rank 0 goes first. With
-   the bit at 0 no REF is issued.
+   T_REFI cycles, counted from the edge that registers its initial PRE all or
+   from the write that sets REFRESH_ENABLE again. Pool commands registered up
+   to one edge after the due point, and an idle-close PRE up to two edges
+   after it, may still go to the rank. From then on it gets no ACT, PRE, RD or
+   WR until the REF. Its open banks are closed by one PRE all, and the REF
+   follows.
+
+   Refresh, start-up and idle-close commands are at least three cycles apart.
+   When both ranks' refresh commands could go in one cycle, rank 0's goes
+   first. Otherwise each rank proceeds as its own timing allows. After a write
+   to T_REFI a rank falls due once its count since the last due point reaches
+   the new value, at once if it already has. Clearing REFRESH_ENABLE stops
+   refreshes from falling due. A refresh already due still completes.
 
 Idle close
    With IDLE_TIMEOUT above 0, a bank becomes due for closing once it has had
@@ -626,6 +648,8 @@ Idle close
    the bank's PRE timing and for a cycle in which no column command can issue.
    The PRE never comes earlier than (IDLE_TIMEOUT - 1) x 16 cycles after the
    bank's last command. A request counts as pending for its bank from its E4.
+   The close is chosen two cycles ahead, so a request whose E4 is one edge
+   before the PRE, or later, does not hold it back.
 
 The testbench holds the design to the following bounds. They are limits for
 verification, not figures of merit.
@@ -642,27 +666,31 @@ verification, not figures of merit.
        requests of one kind to one channel are accepted
      - ``pool_full``
    * - age cap
-     - a write under a stream of row-hit reads, a read in the other rank under
-       such a stream, and a write to another row of a bank that receives
-       row-hit reads each have their RD or WR registered within
-       AGE_CAP x 16 + 200 cycles of acceptance (AGE_CAP 8)
+     - with refresh off, a write under a stream of row-hit reads, a read in
+       the other rank under such a stream, and a write to another row of a
+       bank that receives row-hit reads each have their RD or WR registered
+       within AGE_CAP x 16 + 200 cycles of acceptance (AGE_CAP 8)
      - ``starvation``
    * - forcing write
-     - with AGE_CAP 0, in a read-write-read chain on one line under a row-hit
-       read stream, the write's WR is registered within 200 cycles of its
-       acceptance and the second read's RD within 400
+     - with refresh off and AGE_CAP 0, in a read-write-read chain on one line
+       under a row-hit read stream, the write's WR is registered within 200
+       cycles of its acceptance and the second read's RD within 400
      - ``starvation``
    * - write drain
-     - with marks 12 and 4 under a row-hit read stream, the write pool is down
-       to the low mark within 400 cycles of reaching the high mark
+     - with refresh off and marks 12 and 4 under a row-hit read stream, the
+       write pool is down to the low mark within 400 cycles of reaching the
+       high mark
      - ``drain_refresh``
    * - refresh
-     - each rank gets a REF at least once in T_REFI + 300 cycles, counted from
-       its initial PRE all, its last REF or a change of T_REFI
+     - with T_REFI at least T_RFC, each rank gets a REF at least once in
+       T_REFI + 300 cycles, counted from its initial PRE all, its last REF or
+       a change of T_REFI
      - every run
    * - idle close
-     - an open bank is closed within IDLE_TIMEOUT x 16 + 100 cycles after the
-       last request to it completes
+     - an open bank with no request pending is closed within
+       IDLE_TIMEOUT x 16 + 100 cycles after the later of its last command and
+       the first cycle in which its PRE is legal, unless its rank's refresh
+       falls due first
      - every run
    * - lone request
      - with refresh off, IDLE_TIMEOUT 0 and no other request pending on the
@@ -688,9 +716,9 @@ edge *c* puts its write tag (write 1) in cycle *c* + 2, its first beat on
 on the host port. Column commands are at least two cycles apart, so beats of
 two WRs never overlap.
 
-Tags carry the ID, source, QoS and critical half of their request. Read tags
-leave in RD order, which is not request order, and the data path matches them
-by ID.
+Tags carry the ID, source and QoS of their request, and the critical bit
+given in the port table. Read tags leave in RD order, which is not request
+order, and the data path matches them by ID.
 
 
 Register port
@@ -920,13 +948,18 @@ events meet on one address or resource.
        arrival order with their byte enables. This holds whatever cycle the
        older command issues in relative to the newer request's pipeline stage.
    * - same bank, different rows
-     - Order free within the scheduling rules (in a bank, a pool's row hits
-       before that pool's older misses, oldest across banks, age cap). Each request returns its own
-       line's data, and every PRE and ACT meets the timing rules.
+     - Order free within the scheduling rules. In a bank a pool's row hits
+       go before that pool's older misses, and while reads go first a read
+       row hit also goes before a write's PRE (see Modes). Across banks the
+       oldest ready command goes first, and the age cap applies. Each request
+       returns its own line's data, and every PRE and ACT meets the timing
+       rules.
    * - refresh due while requests are pending to the rank
-     - The rank gets no ACT, PRE, RD or WR from the pools from the moment
-       refresh is due until T_RFC after the REF. Its rows are closed, so the
-       requests need a new ACT afterwards. Data is not affected.
+     - Pool commands registered up to one edge after the due point, and an
+       idle-close PRE up to two edges after it, may still go to the rank.
+       From then on it gets no ACT, PRE, RD or WR until the REF, and nothing
+       until T_RFC after it. Its rows are closed, so the requests need a new
+       ACT afterwards. Data is not affected.
    * - register write during traffic
      - As given under "Writes during traffic" above.
    * - reset of one clock domain during traffic
@@ -958,8 +991,9 @@ is in reset.
   take place at the second edge. From the third edge the DFI outputs are idle
   and ``dpN_wr_valid`` and ``dpN_tag_valid`` are low. Commands registered at
   the first two edges are complete and legal. Tags and beats due at the third
-  edge or later are not sent, so a WR registered at the first two edges may
-  leave its line undefined, and the testbench marks such a line unknown.
+  edge or later are not sent, so a WR registered at the last edge before
+  ``mclk_rst_n`` falls, or at the first two edges after it, may leave its line
+  undefined, and the testbench marks such a line unknown.
 * Requests and beats that transferred up to and including the second edge are
   lost, with everything in the pools. Pools, buffers, credits, schedulers,
   open-row state, timing and refresh state and every register return to their
@@ -1008,7 +1042,7 @@ rising mclk edge after ``mclk_rst_n`` falls and high again at the first edge
 after it rises. ``reg_ack`` is low from the first rising cfg_clk edge after
 ``cfg_rst_n`` falls, and a read held through the reset is acknowledged at the
 first edge after ``cfg_rst_n`` rises. The DFI and data-path outputs are idle
-while either reset is in effect.
+while the mclk reset is in effect.
 
 Test mode is for scan only. It opens every clock gate, so the pools' gated
 fields load every cycle, and requests sent in test mode are not scheduled

@@ -26,9 +26,14 @@ DRAM organisation
 =================
 
 Each channel has two ranks of x8 devices on a 64-bit bus. A rank has four bank
-groups of four banks, so a channel has 32 banks. A row has 18 address bits and
-holds 8 KiB, which is 128 lines of 64 bytes. Every access is one BL8 burst of
-one line, and auto-precharge is never used.
+groups of four banks, so a channel has 32 banks. A rank's row holds 8 KiB,
+which is 128 lines of 64 bytes. Every access is one BL8 burst of one line, and
+auto-precharge is never used.
+
+The mapper and the ACT carry an 18-bit row (A17 to A0), but x8 devices decode
+17 row bits at 16 Gb and 16 at 8 Gb (JESD79-4, addressing). Rows that differ
+only in an undecoded bit are one row, so the programming rules in *Interface*
+keep every region's rows below the devices' row count.
 
 One DFI cycle is one mclk cycle and two DRAM clocks. We issue at most one
 command per channel per cycle, always in phase 0. Phase 1 has no ports, and
@@ -152,9 +157,10 @@ over several.
 Bounds are stripe-granular because a stripe is exactly one row across every
 bank, rank and (for interleaved regions) both channels. With line-granular
 bounds, two regions with different layouts could map two addresses to one DRAM
-location. With stripes, and the programming rule that two regions never reach
-the same row of a channel, the map is one-to-one. The layouts, the permutation
-and the programming rules are given in *Interface*.
+location. With stripes, and the programming rules that two regions never reach
+the same row of a channel and that every row lies below the devices' row
+count, the map is one-to-one. The layouts, the permutation and the programming
+rules are given in *Interface*.
 
 A request that matches no region is not queued. Its tag leaves on channel 0's
 data-path port with the error bit set, its write data is drained, and a status
@@ -265,6 +271,16 @@ flags. A schedulable row hit in a bank keeps the row misses of the same pool in
 that bank from being ready, so the oldest row hit goes before the oldest
 request, unless the miss is that pool's oldest forcing entry (below).
 
+While reads go first (read mode or a forced read, below), a schedulable read
+row hit also keeps the write row misses of its bank from being ready. Otherwise
+a write's PRE, which comes due at T_RAS after a read's ACT, could close the row
+while the read still waits for a larger T_RCD, and with AGE_CAP 0 the read's
+ACT and the write's PRE could take turns on the bank for ever. Write row hits
+never hold reads back, because in read mode a write may not reach its column
+command while reads stream, and a read held by it could starve. In drain mode
+and forced write mode reads do not go first, so read row hits hold no write PRE
+there.
+
 At E6 the channel makes two 32-way oldest-first picks in parallel, one over the
 ready reads and one over the ready writes, each on its pool's age matrix. The
 mode chooses between the two winners late in the cycle.
@@ -313,19 +329,23 @@ prescaler, in 8 bits that stop at 255 and never wrap, and an entry is over age
 when its age reaches ``AGE_CAP`` (0 disables the cap). An entry therefore becomes over age between
 16 x (AGE_CAP - 1) + 1 and 16 x AGE_CAP cycles after its E4.
 
-Refresh, the start-up precharge and idle closes are decided a cycle ahead and
-take their cycle from the pools. Each rank has a refresh counter of ``T_REFI``
+Refresh, the start-up precharge and idle closes are side commands. They are
+decided a cycle ahead, take their cycle from the pools and go one at a time,
+at least three cycles apart, so that the open-row table has caught up with one
+before the next is chosen. Each rank has a refresh counter of ``T_REFI``
 cycles, enabled by ``CTRL.REFRESH_ENABLE``, which starts at the rank's start-up
-PRE all. The two counters run in step, apart from the three cycles between
-the ranks' start-up PRE alls, and rank 0 goes first when both are due. With
-the start-up PRE all of a rank registered in the DFI output register at edge P,
-its refresh falls due at P + k x T_REFI. While a rank's refresh is pending, all
-pool commands to that rank (ACT, PRE, RD and WR) are held, from the edge two
-after the due point, since the ready bits are registered a cycle ahead. Its
-open banks are closed by one PRE with A10 high one cycle after T_RAS, T_RTP and
-T_WR of the commands already issued allow, because the side command is chosen
-a cycle ahead, REF follows one cycle after T_RP has passed, and the rank gets
-nothing for T_RFC. Refresh is never postponed for more traffic.
+PRE all. The two counters run in step, apart from the three cycles between the
+ranks' start-up PRE alls. Rank 0's command goes first only in a cycle that
+both ranks' refresh commands could use, and neither rank waits for the other's
+refresh to complete. With the start-up PRE all of a rank registered in the DFI
+output register at edge P, its refresh falls due at P + k x T_REFI. Pool
+commands registered up to one edge after the due point, and an idle-close PRE
+up to two edges after it, may still go to the rank, because the ready bits and
+the side command are chosen ahead. From then on it gets no ACT, PRE, RD or WR
+until the REF. Its open banks are closed by one PRE with A10 high one cycle
+after T_RAS, T_RTP and T_WR of the commands already issued allow, REF follows
+one cycle after T_RP has passed, and the rank gets nothing for T_RFC. Refresh
+is never postponed for more traffic.
 
 A bank whose row has seen no command and no pending request for
 ``IDLE_TIMEOUT`` units of 16 cycles is precharged (0 disables this). The units
@@ -334,11 +354,13 @@ between IDLE_TIMEOUT - 1 and IDLE_TIMEOUT units. It then waits for a cycle in
 which no column command can issue, so that it does not take a slot from a
 row-hit stream.
 
-After an mclk reset a 280-cycle count starts at reset release. Once it has run
-out and ``dfiN_init_complete`` has been seen high, rank 0 gets a PRE to all
-banks, and rank 1 follows. Nothing else is issued to a rank before its PRE
-all, because rows may have been left open by traffic before the reset. The
-exact edges are given in *Interface*.
+After an mclk reset a 1,024-cycle count starts at reset release. A REF may have
+been issued just before the reset, and the reset returns T_RFC to 280 while the
+DRAM keeps its own tRFC, so the count covers every value of the 10-bit T_RFC
+field. Once it has run out and ``dfiN_init_complete`` has been seen high, rank
+0 gets a PRE to all banks, and rank 1 follows. Nothing else is issued to a rank
+before its PRE all, because rows may have been left open by traffic before the
+reset. The exact edges are given in *Interface*.
 
 
 Pick-loop timing budget

@@ -141,7 +141,7 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make synth floorplan place cts groute route mend final` | the physical flow, one database per stage under `build/flow`; `mend` is the timing ECO on the routed database (Vt swaps; `MEND_ROUTE=repeaters` adds repeaters for far loads); with `FIX_REROUTE=1` the `fix` round, which repairs with every move and routes every net again, comes ahead of it |
-| `make views` | the hand-off views: GDS, abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
+| `make views` | the hand-off views: GDS (the placeholder SRAM macros have LEF and typical Liberty only, so their cells are empty and the chip merges the SRAMs' layout), abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
 | `make port-clocks` | clock insertion delay at each interface's port registers |
