@@ -67,7 +67,7 @@ eco-final-run:
 	for kind in gds spef v sdc odb; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_BUILD)/final.$$kind; done
 
 eco-views: eco-final
-	$(call write_views,$(ECO_BUILD),$(ECO_BUILD)/views)
+	$(call write_views,$(ECO_BUILD),$(ECO_BUILD)/views,signoff/lodwar_mcs_eco.toml,eco)
 
 eco-signoff: eco-final eco-views
 	signoff run signoff/lodwar_mcs_eco.toml -D flow=$(ECO_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)

@@ -272,23 +272,30 @@ final-run:
 	cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_BUILD)/final.sdc
 	cp $(FLOW_RESULTS)/6_final.odb $(FLOW_BUILD)/final.odb
 
-# Hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty and SDC of each corner
-# $(1) folder with final.odb, final.spef and final.gds, $(2) views folder
+# Hand-off views: GDS, abstract LEF, netlist, SPEF, Liberty and SDC of each corner, then the
+# check of their port budgets. The SDC files are those of mode func in the sign-off
+# configuration, read in its order.
+# $(1) folder with final.odb, final.spef and final.gds, $(2) views folder, $(3) sign-off
+# configuration, $(4) revision, base or eco
 define write_views
 mkdir -p $(2)
+sdc=$$(python3 -c 'import sys, tomllib; modes = tomllib.load(open(sys.argv[1], "rb"))["mode"]; print(*next(mode["sdc"] for mode in modes if mode["name"] == "func"))' $(3)) \
+  || { echo "no SDC of mode func in $(3)"; exit 1; }; \
 for corner in slow fast; do \
-  VIEW_CORNER=$$corner VIEWS=$(2) FINAL_DB=$(1)/final.odb FINAL_SPEF=$(1)/final.spef \
+  VIEW_CORNER=$$corner VIEW_SDC="$$sdc" VIEWS=$(2) FINAL_DB=$(1)/final.odb FINAL_SPEF=$(1)/final.spef \
     FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) scripts/write_views.tcl \
     > $(2)/views_$$corner.log 2>&1 || { tail -20 $(2)/views_$$corner.log; exit 1; }; \
 done
 cp $(1)/final.gds $(2)/lodwar_mcs.gds
 cp $(1)/final.spef $(2)/lodwar_mcs.spef
+set -o pipefail; VIEWS=$(2) VIEW_REVISION=$(4) openroad -exit -no_init scripts/check_views.tcl 2>&1 \
+  | tee $(2)/check_views.log | grep '^ok\|^FAIL\|^check_views'
 endef
 
 VIEWS ?= $(BUILD)/views
 .PHONY: views
 views: final
-	$(call write_views,$(FLOW_BUILD),$(VIEWS))
+	$(call write_views,$(FLOW_BUILD),$(VIEWS),signoff/lodwar_mcs.toml,base)
 
 flow-clean:
 	rm -rf $(FLOW_BUILD)
@@ -312,10 +319,11 @@ check-floorplan:
 	CHECK_DB=$(FLOW_BUILD)/floorplan.odb openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_DB=$(FLOW_BUILD)/placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
 
-# The same targets on the routed database, where the M7 check also covers the signal wires
+# The same targets on the routed database, where the M7 check also covers the signal wires and
+# the abstract LEF of the views
 .PHONY: check-final
 check-final:
-	CHECK_DB=$(FLOW_BUILD)/final.odb openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_DB=$(FLOW_BUILD)/final.odb CHECK_LEF=$(VIEWS)/lodwar_mcs.lef openroad -exit -no_init scripts/check_floorplan.tcl
 
 # Scan shift through every chain of a database's netlist, and the same check on a copy with two
 # broken chains
@@ -356,3 +364,8 @@ check-floorplan-faults:
 	    echo "$$fault: rejected, $$(grep -m1 ^FAIL $(FLOW_BUILD)/fault_$$fault.log)"; \
 	  fi; \
 	done
+
+# Faulty copies of the views, and a faulty abstract LEF, that the view checks must reject
+.PHONY: check-views-faults
+check-views-faults:
+	tests/cases/views_faults.sh $(VIEWS) $(FLOW_BUILD)/final.odb $(BUILD)/views_faults

@@ -411,6 +411,116 @@ if {[dict get $supply_straps VDD] > 0 && [dict get $supply_straps VSS] > 0} {
   fail "M7 straps: [dict get $supply_straps VDD] on VDD, [dict get $supply_straps VSS] on VSS"
 }
 
+# Abstract LEF (CHECK_LEF): no M7 pin or obstruction within spacing of a reserved track, and
+# every M7 shape of the block under one of the LEF's. The LEF's x = 0 is the die's west edge.
+if {[info exists ::env(CHECK_LEF)]} {
+  set lef_file $::env(CHECK_LEF)
+  set lef_shapes {}
+  set lef_macros {}
+  set size {}
+  set unread 0
+  if {![file exists $lef_file]} {
+    fail "abstract LEF $lef_file is missing"
+    set lef_lines {}
+  } else {
+    set in [open $lef_file]
+    set lef_lines [split [read $in] "\n"]
+    close $in
+  }
+  set number 0
+  set owner ""
+  set layer ""
+  foreach line $lef_lines {
+    incr number
+    set line [string trim [regsub {#.*} $line ""]]
+    set xs {}
+    if {$line eq ""} {
+      continue
+    } elseif {[regexp {^MACRO\s+(\S+)$} $line -> name]} {
+      lappend lef_macros $name
+    } elseif {[regexp {^SIZE\s+(\S+)\s+BY\s+(\S+)\s*;$} $line -> width height]} {
+      set size [list $width $height]
+    } elseif {[regexp {^ORIGIN\s+(\S+)\s+(\S+)\s*;$} $line -> x y]} {
+      if {$x != 0 || $y != 0} { fail "abstract LEF line $number: origin $x $y, not the die's corner" }
+    } elseif {[regexp {^PIN\s+(\S+)$} $line -> name]} {
+      set owner "pin $name"
+    } elseif {[regexp {^OBS$} $line]} {
+      set owner obstruction
+      set layer ""
+    } elseif {[regexp {^(PORT|END)\M} $line]} {
+      set layer ""
+    } elseif {[regexp {^LAYER\s+(\S+)(\s+(SPACING|DESIGNRULEWIDTH)\s+\S+)?\s*;$} $line -> layer]} {
+    } elseif {[regexp {^RECT\s+(MASK\s+\d+\s+)?(\S+)\s+\S+\s+(\S+)\s+\S+\s*;$} $line -> mask x0 x1]} {
+      set xs [list $x0 $x1]
+    } elseif {[regexp {^POLYGON\s+(MASK\s+\d+\s+)?(.*);$} $line -> mask points]} {
+      foreach {x y} $points { lappend xs $x }
+    } elseif {![regexp {^(VERSION|BUSBITCHARS|DIVIDERCHAR|DATABASE|FOREIGN|CLASS|SYMMETRY|SITE|DIRECTION|USE|SHAPE|ANTENNA\w*)\M.*;$|^UNITS$} $line]} {
+      incr unread
+      if {$unread <= 5} { fail "abstract LEF line $number not understood: $line" }
+    }
+    if {[llength $xs] > 0} {
+      if {$layer eq "" || [lsearch -not -regexp $xs {^-?[0-9]+(\.[0-9]*)?$}] >= 0} {
+        incr unread
+        if {$unread <= 5} { fail "abstract LEF line $number: a shape outside a layer or with bad coordinates" }
+      } elseif {$layer eq "M7"} {
+        lappend lef_shapes [list [expr {round([tcl::mathfunc::min {*}$xs] * $dbu) + [$die xMin]}] \
+          [expr {round([tcl::mathfunc::max {*}$xs] * $dbu) + [$die xMin]}] $owner]
+      }
+    }
+  }
+  if {$unread > 5} { fail "abstract LEF: $unread lines in all not understood" }
+  if {[llength $lef_macros] != 1} {
+    fail "abstract LEF: [llength $lef_macros] macros, not one"
+  }
+  if {[llength $size] != 2 || abs([lindex $size 0] * $dbu - [$die dx]) > 1 || abs([lindex $size 1] * $dbu - [$die dy]) > 1} {
+    fail [format "abstract LEF: size '%s' is not the die's %.3f by %.3f um" $size $die_width $die_height]
+  }
+  if {[lsearch -index 2 $lef_shapes obstruction] < 0} {
+    fail "abstract LEF: no M7 obstruction"
+  }
+
+  set touching 0
+  foreach shape $lef_shapes {
+    lassign $shape x0 x1 owner
+    set track [expr {$first + int(floor(double($x0 - $clearance - $first) / (3 * $pitch)) + 1) * 3 * $pitch}]
+    if {$track < $x1 + $clearance} {
+      incr touching
+      if {$touching <= 5} {
+        fail [format "abstract LEF: M7 %s at x %.3f to %.3f um is within spacing of the reserved track at %.3f" \
+          $owner [expr {$x0 / $dbu}] [expr {$x1 / $dbu}] [expr {$track / $dbu}]]
+      }
+    }
+  }
+  if {$touching > 5} { fail "abstract LEF: $touching M7 shapes on reserved tracks in all" }
+
+  # The block's own M7 metal must stay closed to the top level
+  set covered {}
+  foreach shape [lsort -integer -index 0 $lef_shapes] {
+    lassign $shape x0 x1
+    if {[llength $covered] > 0 && $x0 <= [lindex $covered end 1]} {
+      lset covered end 1 [expr {max($x1, [lindex $covered end 1])}]
+    } else {
+      lappend covered [list $x0 $x1]
+    }
+  }
+  set uncovered 0
+  foreach shape $shapes {
+    lassign $shape x0 x1 owner
+    set index [lsearch -bisect -integer -index 0 $covered $x0]
+    if {$index < 0 || [lindex $covered $index 1] < $x1} {
+      incr uncovered
+      if {$uncovered <= 5} {
+        fail [format "abstract LEF: M7 shape of %s at x %.3f to %.3f um lies outside its M7 shapes" \
+          $owner [expr {$x0 / $dbu}] [expr {$x1 / $dbu}]]
+      }
+    }
+  }
+  if {$uncovered > 5} { fail "abstract LEF: $uncovered M7 shapes of the block outside its M7 shapes in all" }
+  if {$touching == 0 && $uncovered == 0 && $unread == 0 && [llength $lef_shapes] > 0} {
+    pass "abstract LEF: [llength $lef_shapes] M7 shapes, none within spacing of a reserved track, covering all [llength $shapes] M7 shapes of the block"
+  }
+}
+
 # Vt mix: SLVT at most a quarter of the cells, clock gates and clock buffers in LVT, flops in
 # LVT or, where the timing ECO stage mended hold at a launching flop, RVT
 set flavours {L 0 R 0 SL 0}
