@@ -20,7 +20,7 @@ ECO_RESUME ?= 0
 ECO_KEY = $(call stage_key,final,$(ECO_FILES),HOLD_SLACK_MARGIN,,$(FLOW_DONT_USE_REPAIR) $(ECO_REPAIR) $(ECO_ROUTE))
 ECO_FINAL_KEY = $(call stage_key,eco,,$(FINAL_SETTINGS))
 
-.PHONY: eco eco-run eco-final eco-final-run eco-timing eco-views eco-signoff
+.PHONY: eco eco-run eco-final eco-final-run eco-timing eco-views eco-check-final eco-signoff
 
 eco: final
 	$(call flow_stage,eco,$(ECO_BUILD)/eco.odb,$(ECO_KEY))
@@ -69,5 +69,14 @@ eco-final-run:
 eco-views: eco-final
 	$(call write_views,$(ECO_BUILD),$(ECO_BUILD)/views,signoff/lodwar_mcs_eco.toml,eco)
 
+# Floorplan, pin, M7, Vt and scan targets on the revision's database and abstract LEF, with
+# channel 1's data-path pins on the south edge's east half
+eco-check-final:
+	CHECK_DB=$(ECO_BUILD)/final.odb CHECK_LEF=$(ECO_BUILD)/views/lodwar_mcs.lef CHECK_REVISION=eco \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+
 eco-signoff: eco-final eco-views
-	signoff run signoff/lodwar_mcs_eco.toml -D flow=$(ECO_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+	status=0; \
+	$(MAKE) --no-print-directory eco-check-final || status=1; \
+	signoff run signoff/lodwar_mcs_eco.toml -D flow=$(ECO_BUILD) -D base=$(FLOW_BUILD) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	exit $$status

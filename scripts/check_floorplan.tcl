@@ -130,12 +130,19 @@ proc pin_side {bterm} {
   if {[$box yMax] >= [$die yMax]} { return north }
   return inside
 }
+# In the ECO revision channel 1's data-path bus moves to the east half of the south edge
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "base"}]
+if {$revision ni {base eco}} {
+  puts "FAIL unknown revision $revision"
+  exit 1
+}
+set dp1_side [expr {$revision eq "eco" ? "south" : "east"}]
 set sides {
   host_*      north
   dfi0_*      south
   dfi1_*      south
   dp0_*       east
-  dp1_*       east
+  dp1_*       $dp1_side
   reg_*       west
   mclk*       west
   cfg_*       west
@@ -160,7 +167,7 @@ foreach bterm [$block getBTerms] {
   set centre_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
   set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
   set expected ""
-  foreach {pattern edge} $sides {
+  foreach {pattern edge} [subst $sides] {
     if {[string match $pattern $name]} {
       set expected $edge
       set group $pattern
@@ -175,8 +182,12 @@ foreach bterm [$block getBTerms] {
     fail "port $name is on the $side edge, not $expected"
     incr wrong
   }
-  if {$side eq "south" && $centre_x > $die_width / 2.0} {
+  if {$side eq "south" && $group ne "dp1_*" && $centre_x > $die_width / 2.0} {
     fail [format "port %s at x = %.2f um is on the south edge's east half" $name $centre_x]
+    incr wrong
+  }
+  if {$side eq "south" && $group eq "dp1_*" && $centre_x <= $die_width / 2.0} {
+    fail [format "port %s at x = %.2f um is on the south edge's west half" $name $centre_x]
     incr wrong
   }
   foreach {key value} [list $group,min_x $centre_x $group,min_y $centre_y] {
@@ -187,7 +198,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 if {$wrong == 0 && $unplaced == 0} {
-  pass "every port on its interface's edge, none on the south edge's east half"
+  pass "every port on its interface's edge, as the $revision revision places them"
 }
 if {[dict get $extent dfi0_*,max_x] < [dict get $extent dfi1_*,min_x]} {
   pass "dfi0 pins west of dfi1 pins"
