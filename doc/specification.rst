@@ -844,11 +844,15 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - reads and writes on open and closed idle banks, prints
        ``FIGURE idle_latency_cycles``
    * - ``same_line``
-     - same-line pairs in every order, swept over the older command's issue cycle
+     - same-line pairs in every order, swept over the older command's issue
+       cycle, and a read behind each write entry of both channels whose beats
+       are held back
    * - ``pool_full``
      - back-pressure of each pool with nothing able to issue
    * - ``row_conflict``
-     - row conflicts in one bank, including the stale row-hit cases
+     - a read and a write to two rows of one bank with T_RCD above T_RAS and
+       AGE_CAP 0 (no PRE between the read's ACT and its RD), then row conflicts
+       in one bank, including the stale row-hit cases
    * - ``starvation``
      - a waiting write under a row-hit read stream, the read-write-read forcing
        case, and a read in the other rank under a row-hit stream; the same
@@ -863,8 +867,10 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
      - register reads and writes during traffic
    * - ``reset_mclk``
      - mclk reset alone in mid-traffic with writes and a register read in
-       flight, then an access in the first cycle after it ends, and idle
-       reset pulses checked edge by edge, in use and in test mode
+       flight, then an access in the first cycle after it ends, idle
+       reset pulses checked edge by edge, in use and in test mode, and a
+       two-cycle reset right after a REF with T_RFC at 440 (no command to
+       the rank within the device's T_RFC)
    * - ``reset_cfg``
      - cfg_clk reset alone in mid-traffic, an access right after it,
        ``dfiN_init_complete`` held low and then raised, and a read held

@@ -6,7 +6,10 @@ module lodwar_mcs_tb;
 
   // Pool depth of the block's default build
   localparam int READ_POOL_DEPTH = READ_POOL_DEPTH_DEFAULT;
-  localparam int RESET_T_RFC = 280;
+
+  // Start-up count, and the edge after mclk_rst_n rises that registers rank 0's PRE all
+  localparam int START_WAIT = 1024;
+  localparam int START_EDGE = START_WAIT + 6;
 
   // Register addresses
   localparam logic [15:0] REG_ID = 16'h000;
@@ -593,6 +596,12 @@ module lodwar_mcs_tb;
   int      hold_exact [2][RANKS];
   issued_t recent_commands [2][$];
 
+  // Start-up PRE alls, counted in edges after mclk_rst_n rises
+  bit      startup_waiting [2][RANKS];
+  longint  startup_edge [2][RANKS];
+  longint  init_low_cycle [2];
+  bit      release_in_use = 0;
+
   // Spacing survey of column commands and ACTs
   bit            spacing_survey = 0;
   longint        previous_column [2];
@@ -608,6 +617,7 @@ module lodwar_mcs_tb;
   initial
     for (int ch = 0; ch < 2; ch++) begin
       command_count[ch] = 0;
+      init_low_cycle[ch] = 0;
       column_count[ch] = 0;
       write_count[ch] = 0;
       for (int r = 0; r < RANKS; r++) begin
@@ -615,6 +625,8 @@ module lodwar_mcs_tb;
         startup_prea[ch][r] = -1;
         refresh_due[ch][r] = -1;
         refresh_started[ch][r] = 0;
+        startup_waiting[ch][r] = 0;
+        startup_edge[ch][r] = -1;
         last_pool_command[ch][r] = -1;
         hold_exact[ch][r] = 0;
       end
@@ -672,6 +684,34 @@ module lodwar_mcs_tb;
         slot++;
     end while (taken);
     return slot;
+  endfunction
+
+  // A command registered at edge k after the release is stamped release_edge + k. With init_complete
+  // high well before the count runs out, rank 0's PRE all goes at START_EDGE, and rank 1's always
+  // three edges after rank 0's. Test mode shortens the reset pipeline, so its counts are not checked.
+  function automatic void startup_step(int ch, int kind, logic rank, longint t);
+    longint edge_count = t - release_edge;
+    bit init_early = init_low_cycle[ch] + 16 < release_edge + START_WAIT;
+    string bound = init_early ? "" : "no earlier than ";
+    if (!startup_waiting[ch][rank] || kind != CMD_PREA)
+      return;
+    startup_waiting[ch][rank] = 0;
+    startup_edge[ch][rank] = edge_count;
+    if (!release_in_use)
+      return;
+
+    if (rank == 0 && (edge_count < START_EDGE || (init_early && edge_count != START_EDGE)))
+      fail($sformatf("cycle %0d ch%0d: start-up PRE all of rank 0 at edge %0d after mclk_rst_n rose, expected %s%0d",
+                     t, ch, edge_count, bound, START_EDGE));
+    if (rank == 1) begin
+      if (startup_waiting[ch][0])
+        fail($sformatf("cycle %0d ch%0d: start-up PRE all of rank 1 ahead of rank 0's", t, ch));
+      else if (edge_count != startup_edge[ch][0] + 3)
+        fail($sformatf("cycle %0d ch%0d: start-up PRE all of rank 1 at edge %0d after mclk_rst_n rose, rank 0's at %0d",
+                       t, ch, edge_count, startup_edge[ch][0]));
+      $display("start-up: ch%0d PRE alls at edges %0d and %0d after mclk_rst_n rose", ch, startup_edge[ch][0],
+               edge_count);
+    end
   endfunction
 
   // From the due point until the REF, the rank gets no pool command, its PRE all goes as soon as the
@@ -764,6 +804,7 @@ module lodwar_mcs_tb;
         previous_act[ch] = command_cycle[ch];
         previous_act_target[ch] = target;
       end
+      startup_step(ch, command_kind[ch], command_rank[ch], command_cycle[ch]);
       refresh_hold_step(ch, command_kind[ch], command_rank[ch], command_cycle[ch], command_earliest[ch]);
       if (exact_timing && command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
         check_lone_command(ch, target);
@@ -908,9 +949,16 @@ module lodwar_mcs_tb;
     end else if (mclk_reset_edges != 0) begin
       mclk_reset_edges = 0;
       release_edge = e;
+      release_in_use = !test_mode;
+      for (int ch = 0; ch < 2; ch++)
+        for (int r = 0; r < RANKS; r++)
+          startup_waiting[ch][r] = 1;
       first_ready_after_reset = -1;
       first_accept_after_reset = -1;
     end
+    for (int ch = 0; ch < 2; ch++)
+      if (!dfi_init_complete[ch])
+        init_low_cycle[ch] = e;
 
     if (reset_applied)
       for (int ch = 0; ch < 2; ch++)
@@ -986,6 +1034,18 @@ module lodwar_mcs_tb;
     end
     if (accept_count < count)
       fail($sformatf("only %0d of %0d requests accepted", accept_count, count));
+  endtask
+
+  task automatic wait_start_up();
+    int waited = 0;
+    while ((startup_waiting[0][0] || startup_waiting[0][1] || startup_waiting[1][0] || startup_waiting[1][1]) &&
+           waited < START_WAIT + 2000) begin
+      @(posedge mclk);
+      waited++;
+    end
+    if (startup_waiting[0][0] || startup_waiting[0][1] || startup_waiting[1][0] || startup_waiting[1][1])
+      fail($sformatf("cycle %0d: start-up PRE alls still missing %0d cycles after the release", cycle,
+                     cycle - release_edge));
   endtask
 
   task automatic wait_drain(int limit = 5000);
@@ -1129,7 +1189,8 @@ module lodwar_mcs_tb;
 
     // Rows stay open during the run, so that no idle-row PRE lands in a measurement
     register_write(REG_IDLE_TIMEOUT, 255);
-    wait_cycles(RESET_T_RFC + 60);
+    wait_start_up();
+    wait_cycles(60);
 
     for (int ch = 0; ch < 2; ch++)
       for (int write = 0; write < 2; write++)
@@ -1358,12 +1419,57 @@ module lodwar_mcs_tb;
           wait_drain();
         end
     $display("same_line: %0d pairs, %0d reads checked", cases, model.checked_reads);
+
+    for (int ch = 0; ch < 2; ch++) begin
+      reads_behind_held_writes(ch, 16, 0);
+      reads_behind_held_writes(ch, 32, 16);
+    end
+  endtask
+
+  // Reads of lines whose writes wait for their beats, so that only each read's pointer keeps its RD
+  // behind the WR. Write entries are taken lowest first, so a stream of writes into an empty pool
+  // fills them in order. The writes below first get their beats and issue, which returns the credits
+  // that the reads need, and the writes from first on keep theirs held. The reads come long after
+  // their writes, which are then in the pool and no longer in a pipeline stage.
+  task automatic reads_behind_held_writes(int ch, int count, int first);
+    int accepted = accept_count;
+    int waited = 0;
+    logic [LINE_W-1:0] lines [$];
+
+    for (int k = 0; k < count; k++) begin
+      host_item_t write = make_request(1, stream_line(ch, k % 2, (k / 2) % 4, (k / 8) % 4, 1, 100 + k), 0);
+      write.hold_beats = k == 0 || k == first;
+      request_queue.push_back(write);
+      if (k >= first)
+        lines.push_back(write.addr[ADDR_W-1:6]);
+    end
+    beats_held = 1;
+    while (request_queue.size() > 0 && waited < 200) begin
+      @(posedge mclk);
+      waited++;
+    end
+    if (first > 0 && beat_queue.size() > 0)
+      beat_queue[0].hold = 0;
+    waited = 0;
+    while (model.pending_writes(ch) > count - first && waited < 1000) begin
+      @(posedge mclk);
+      waited++;
+    end
+
+    foreach (lines[i])
+      send(0, lines[i]);
+    wait_cycles(100);
+    $display("same_line: ch%0d %0d writes, %0d reads behind the held writes from entry %0d, %0d requests in while held",
+             ch, count, lines.size(), first, accept_count - accepted);
+    beats_held = 0;
+    wait_drain();
   endtask
 
   task automatic run_pool_full();
     bring_up();
     program_stream_region(1);
-    wait_cycles(RESET_T_RFC + 40);
+    wait_start_up();
+    wait_cycles(40);
 
     for (int ch = 0; ch < 2; ch++)
       for (int kind = 0; kind < 2; kind++) begin
@@ -1405,9 +1511,107 @@ module lodwar_mcs_tb;
       end
   endtask
 
+  // A read and then a write to another row of its bank, accepted on consecutive edges, with T_RCD
+  // above T_RAS and no age cap. The write's PRE meets T_RAS while the read still waits for T_RCD, so
+  // it must wait for the RD, or the read's ACT and the write's PRE take turns on the bank for ever.
+  task automatic read_write_row_pair();
+    region_config_t pair_region = make_region(1, 0, 0, 4'b1111, 'h598, 'h59B);
+    host_item_t read;
+    host_item_t write;
+    int accepted = accept_count;
+    int second_act;
+    int bound;
+    int acts = 0;
+    int pres = 0;
+    longint read_accept;
+    longint deadline;
+    longint act_seen = -1;
+    longint rd_seen = -1;
+    longint wr_seen = -1;
+    longint closed_at = -1;
+
+    program_region(1, pair_region);
+    register_write(REG_CTRL, 0);
+    register_write(REG_IDLE_TIMEOUT, 0);
+    register_write(REG_AGE_CAP, 0);
+    register_write(REG_TIMING0, {8'd91, 8'd26, 8'd11, 8'd50});
+    wait_start_up();
+    if (bank_open[0] != '0 || bank_open[1] != '0)
+      fail($sformatf("row_conflict: banks open ahead of the row pair (0x%08h, 0x%08h)", bank_open[0], bank_open[1]));
+
+    read = make_request(0, compose_line(pair_region, 0, 0, 2'd1, 2'd2, 18'h2CC, 7'd5), 0);
+    write = make_request(1, compose_line(pair_region, 0, 0, 2'd1, 2'd2, 18'h2CD, 7'd9), 0);
+    request_queue.push_back(read);
+    request_queue.push_back(write);
+    wait_accepted(accepted + 2);
+    read_accept = model.accept_cycle_of[int'(read.id)];
+    if (model.accept_cycle_of[int'(write.id)] != read_accept + 1)
+      fail($sformatf("row_conflict: row pair accepted at %0d and %0d, not on consecutive edges", read_accept,
+                     model.accept_cycle_of[int'(write.id)]));
+
+    // Bound from the read's accept edge to the write's tag: the read's ACT at E6, the write's ACT
+    // after RD + T_RTP + T_RP or ACT + T_RC, whichever is later, then T_RCD to the WR, and 20 cycles
+    // for the tag and the pick's blocking.
+    second_act = int'(timing_config.t_rcd) + int'(timing_config.t_rtp) + int'(timing_config.t_rp);
+    if (second_act < int'(timing_config.t_rc))
+      second_act = int'(timing_config.t_rc);
+    bound = 7 + second_act + int'(timing_config.t_rcd) + 20;
+    deadline = read_accept + bound;
+
+    while ((model.outstanding.exists(int'(read.id)) || model.outstanding.exists(int'(write.id))) &&
+           cycle < deadline) begin
+      @(posedge mclk);
+      #(period_ns * 0.1);
+      if (command_valid[0] && command_rank[0] == 1'b0 &&
+          (command_kind[0] == CMD_PREA || (command_bg[0] == 2'd1 && command_bank[0] == 2'd2)))
+        case (command_kind[0])
+          CMD_ACT: begin
+            acts++;
+            if (act_seen < 0)
+              act_seen = command_cycle[0];
+          end
+          CMD_RD:
+            if (rd_seen < 0)
+              rd_seen = command_cycle[0];
+          CMD_WR:
+            wr_seen = command_cycle[0];
+          default: begin
+            pres++;
+            if (act_seen >= 0 && rd_seen < 0 && closed_at < 0)
+              closed_at = command_cycle[0];
+          end
+        endcase
+    end
+
+    $display("row_conflict: row pair on ch0 rank 0 bg 1 bank 2, ACT at %0d, RD at %0d, WR at %0d, %0d ACTs, %0d PREs",
+             act_seen - 1, rd_seen - 1, wr_seen - 1, acts, pres);
+    if (closed_at >= 0)
+      fail($sformatf("row_conflict: PRE at %0d closed row 0x2cc %0d cycles after its ACT, before the read's RD",
+                     closed_at - 1, closed_at - act_seen));
+    if (act_seen >= 0 && rd_seen >= 0 && rd_seen - act_seen != timing_config.t_rcd)
+      fail($sformatf("row_conflict: row pair RD %0d cycles after its ACT, expected T_RCD %0d", rd_seen - act_seen,
+                     timing_config.t_rcd));
+
+    // A read of the written line would force the write out, so it is sent only once the pair is done
+    if (model.outstanding.exists(int'(read.id)) || model.outstanding.exists(int'(write.id))) begin
+      string missing = (rd_seen < 0) ? "no RD" : (wr_seen < 0) ? "no WR" : "a tag missing";
+      fail($sformatf("row_conflict: read id 0x%0h and write id 0x%0h to rows 0x2cc and 0x2cd of one bank not done %0d cycles after acceptance, %0d ACTs, %0d PREs, %s",
+                     read.id, write.id, bound, acts, pres, missing));
+    end else
+      send(0, compose_line(pair_region, 0, 0, 2'd1, 2'd2, 18'h2CD, 7'd9));
+
+    // the age cap also ends a pair that is stuck, so that T_RCD goes back only once the channel is idle
+    register_write(REG_AGE_CAP, 32);
+    register_write(REG_IDLE_TIMEOUT, 8);
+    register_write(REG_CTRL, 1);
+    wait_drain();
+    register_write(REG_TIMING0, 32'h251A_0B0B);
+  endtask
+
   task automatic run_row_conflict();
     bring_up();
     program_stream_region(3);
+    read_write_row_pair();
 
     // stale row-hit pattern swept over the gap between the conflict and the next hit
     for (int gap = 0; gap < 16; gap++) begin
@@ -1787,7 +1991,7 @@ module lodwar_mcs_tb;
     register_write(REG_TIMING3, {6'd0, 10'd100, 10'd0, 6'd22});
     register_write(REG_TIMING4, interval);
     dfi_init_complete = 2'b11;
-    wait_cycles(RESET_T_RFC);
+    wait_start_up();
     for (int ch = 0; ch < 2; ch++)
       for (int r = 0; r < RANKS; r++) begin
         if (startup_prea[ch][r] < 0)
@@ -2225,12 +2429,16 @@ module lodwar_mcs_tb;
     if (pending_value !== 32'h0)
       fail($sformatf("reset_mclk: register read made during the reset returned 0x%08h, expected 0", pending_value));
 
-    // traffic again, including reads of lines written before the reset
+    // Traffic again, including reads of lines written before the reset. T_RFC and T_REFI are set
+    // before the start-up PRE alls, which load the refresh counters.
     program_stream_region(2);
+    register_write(REG_TIMING3, {6'd0, 10'd440, 10'd0, 6'd22});
+    register_write(REG_TIMING4, 2000);
     random_traffic(300, 50);
     wait_drain();
     if (model.unmapped_queue.size() != 0)
       fail("reset_mclk: error tags still owed");
+    reset_after_refresh();
 
     // idle reset pulses edge by edge, in use and then in test mode
     reset_pulse_edges(0);
@@ -2239,6 +2447,45 @@ module lodwar_mcs_tb;
     reset_pulse_edges(1);
     @(negedge mclk);
     test_mode = 1'b0;
+  endtask
+
+  // A short mclk reset right after a REF. The DRAM is not reset and still counts the 440-cycle T_RFC of
+  // that REF, while the register returns to 280, so the monitor holds the rank to the older value.
+  task automatic reset_after_refresh();
+    int waited = 0;
+    bit refresh_seen = 0;
+    longint ref_cycle;
+
+    // REF to rank 0 of channel 0 on the pins, registered at the edge before
+    while (!refresh_seen && waited < int'(timing_config.t_refi) + 1500) begin
+      @(negedge mclk);
+      waited++;
+      refresh_seen = dfi_cs_n[0] === 2'b10 && dfi_act_n[0] === 1'b1 && dfi_address[0] === 18'h04000;
+    end
+    if (!refresh_seen) begin
+      fail($sformatf("reset_mclk: no REF to ch0 rank 0 within %0d cycles", waited));
+      return;
+    end
+    ref_cycle = cycle;
+    mclk_rst_n = 1'b0;
+    model.reset_begin();
+    timing_config = reset_config();
+    repeat (2) @(negedge mclk);
+    model.reset_end();
+    mclk_rst_n = 1'b1;
+
+    // requests to every rank wait for the start-up PRE alls
+    program_stream_region(2);
+    for (int ch = 0; ch < 2; ch++)
+      for (int r = 0; r < RANKS; r++) begin
+        send(1, stream_line(ch, r, 2, 1, 0, 40 + r));
+        send(0, stream_line(ch, r, 2, 1, 0, 40 + r));
+        send(0, stream_line(ch, r, 3, 0, 1, 7));
+      end
+    wait_start_up();
+    $display("reset_mclk: REF to ch0 rank 0 at cycle %0d, mclk_rst_n low for two cycles, start-up PRE alls %0d and %0d cycles after the REF",
+             ref_cycle - 1, release_edge + startup_edge[0][0] - ref_cycle, release_edge + startup_edge[0][1] - ref_cycle);
+    wait_drain();
   endtask
 
   // An mclk reset with nothing in flight. In test mode the pin bypasses the synchronizer and the two
@@ -2293,7 +2540,7 @@ module lodwar_mcs_tb;
 
     // requests wait while both channels are untrained
     random_traffic(30, 50);
-    wait_cycles(RESET_T_RFC + 150);
+    wait_cycles(START_WAIT + 150);
     if (command_count[0] != 0 || command_count[1] != 0)
       fail("reset_cfg: commands issued before dfi init_complete");
     dfi_init_complete[0] = 1'b1;
@@ -2426,12 +2673,12 @@ module lodwar_mcs_tb;
       "latency": watchdog_cycles = 30000;
       "same_line": watchdog_cycles = 16000;
       "pool_full": watchdog_cycles = 5000;
-      "row_conflict": watchdog_cycles = 7000;
+      "row_conflict": watchdog_cycles = 8000;
       "starvation": watchdog_cycles = 16000;
       "drain_refresh": watchdog_cycles = 24000;
       "unmapped": watchdog_cycles = 7000;
       "registers": watchdog_cycles = 30000;
-      "reset_mclk": watchdog_cycles = 6000;
+      "reset_mclk": watchdog_cycles = 8000;
       "reset_cfg": watchdog_cycles = 6000;
       default: ;
     endcase

@@ -32,7 +32,7 @@ module mcs_tb_dfi_monitor
 );
 
   localparam longint LONG_AGO = -1000000;
-  localparam int RESET_T_RFC = 280;
+  localparam int START_WAIT = 1024;
   localparam int REFRESH_SLACK = 300;
 
   // Bank state
@@ -54,6 +54,8 @@ module mcs_tb_dfi_monitor
   longint last_rd_rank [RANKS];
   longint last_wr_rank [RANKS];
   longint last_ref [RANKS];
+  int     ref_t_rfc [RANKS];
+  int     programmed_t_rfc = 0;
   longint refresh_base [RANKS];
   bit     refresh_late_reported [RANKS];
   longint act_window [RANKS][$];
@@ -85,6 +87,7 @@ module mcs_tb_dfi_monitor
       last_rd_rank[r] = LONG_AGO;
       last_wr_rank[r] = LONG_AGO;
       last_ref[r] = LONG_AGO;
+      ref_t_rfc[r] = 0;
       refresh_base[r] = 0;
       refresh_late_reported[r] = 0;
       rank_ready[r] = 0;
@@ -199,12 +202,14 @@ module mcs_tb_dfi_monitor
         if (kind != CMD_PREA)
           fail($sformatf("cycle %0d ch%0d: rank %0d gets a %s before its PRE all after reset", t, CHANNEL, r,
                          command_name(kind)));
-        else if (t < release_cycle + RESET_T_RFC)
+        else if (t < release_cycle + START_WAIT)
           fail($sformatf("cycle %0d ch%0d: rank %0d PRE all only %0d cycles after reset release, needs %0d", t,
-                         CHANNEL, r, t - release_cycle, RESET_T_RFC));
+                         CHANNEL, r, t - release_cycle, START_WAIT));
       end
 
-      spacing(last_ref[r], timing.t_rfc, "T_RFC (REF to any command)", t, detail);
+      // An mclk reset leaves the DRAM alone, so a REF from before it still holds the rank for the
+      // T_RFC that was programmed when it issued, not for the register's reset value
+      spacing(last_ref[r], ref_t_rfc[r], "T_RFC (REF to any command)", t, detail);
 
       case (kind)
         CMD_ACT: begin
@@ -297,6 +302,7 @@ module mcs_tb_dfi_monitor
             spacing(last_pre[each], timing.t_rp, "T_RP (PRE to REF)", t, detail);
           end
           last_ref[r] = t;
+          ref_t_rfc[r] = programmed_t_rfc;
           refresh_late_reported[r] = 0;
         end
 
@@ -322,6 +328,11 @@ module mcs_tb_dfi_monitor
       command_cycle <= t;
       command_earliest <= earliest_allowed;
     end
+
+    // The bench returns its timing copy to reset values as the reset falls, and a REF registered
+    // just before that is sampled at the next edge, so the T_RFC it gets is the one from before.
+    if (rst_n)
+      programmed_t_rfc = timing.t_rfc;
 
     // refresh interval
     for (int k = 0; k < RANKS; k++) begin
