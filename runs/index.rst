@@ -284,3 +284,16 @@ uncertainty and 5% derate; hold is at FF.
      - 0 on the base; 1,546 left by the ECO routing (3,971 after its first iteration)
      - 151,606
      - 22,752 (54% of the core)
+   * - r22
+     - aa5cc1b (RTL), then 7ec2a65 and a603cdc; clean rebuild on a new
+       machine after two RTL mends
+     - final database, GDS, views, own checks and the base's full sign-off
+       (SIGNOFF FAIL on one hold endpoint at FF, sdc open); the ECO
+       revision's routing rounds among kept wires not finished
+     - +29.74 on the final stage's extraction; +29.7 in sign-off at SS
+     - 0
+     - -0.155 in sign-off at FF (one endpoint); -0.22 on the flow's extraction
+     - none after three global-route repair rounds
+     - 0 on the base; 4,801 after the ECO's first routed iteration
+     - 152,177
+     - 22,791 (54% of the core)

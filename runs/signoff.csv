@@ -1,16 +1,16 @@
 name,figure,value
 lodwar_mcs,bench_idle_latency_cycles,6
 lodwar_mcs,bench_read_gbps,25.6
-lodwar_mcs,cell_area_um2,19556
+lodwar_mcs,cell_area_um2,19595
 lodwar_mcs,core_area_um2,42395.7
 lodwar_mcs,die_area_um2,44231.6
-lodwar_mcs,excepted_endpoints,50948
+lodwar_mcs,excepted_endpoints,50960
 lodwar_mcs,exceptions,11
-lodwar_mcs,hold_slack_ns,0.004799
+lodwar_mcs,hold_slack_ns,-0.000155
 lodwar_mcs,max_delays_ns,11.25
 lodwar_mcs,period_ns,1.25
-lodwar_mcs,power_mw,118.552
-lodwar_mcs,setup_slack_ns,0.035906
-lodwar_mcs,synth_cells,138567
-lodwar_mcs,timed_endpoints,87914
-lodwar_mcs,wire_length_um,1.43255e+06
+lodwar_mcs,power_mw,116.965
+lodwar_mcs,setup_slack_ns,0.029741
+lodwar_mcs,synth_cells,139064
+lodwar_mcs,timed_endpoints,87934
+lodwar_mcs,wire_length_um,1.38791e+06

@@ -10,21 +10,20 @@ command toward the channel's data-path block, and read tags leave with their
 RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
-The design is **not signed off**. The RTL is at full size and frozen, every
-bench run passes on the RTL and on both netlists, and the mutant and coverage
-bars are met. One `make -j2 signoff` from an empty build folder (r21) took
-the base to GDS with no routing violation, ran the project's own checks, which
-pass, and the full `signoff run`, which gives SIGNOFF OPEN: 27 checks pass and
-the one that fails, sdc, is on the pending list. Setup passes at +35.9 ps at
-SS and hold at +4.8 ps at FF in both modes, no pin is over the slew limit,
-clock slew at TT reads 38.0 ps against 60 ps, and DRC, LVS, routing,
-equivalence, gate-level simulation, crossings, power and IR drop pass. What
-stays open is the `scan_en` shift bound against the limits (below). The ECO
-revision has no routed database yet: routing its 320 moved nets among the
-base's kept wires ended with 1,546 shorts and spacing markers in r21, each
-between a moved net and a kept one.
+The design is **not signed off**. The RTL is at full size, every bench run
+passes on the RTL and on both netlists, and the mutant and coverage bars are
+met. After two RTL defects were mended (aa5cc1b, below), r22 rebuilt the base
+from an empty build folder to GDS with no routing violation, wrote the
+hand-off views and ran the project's own checks, which pass, and the full
+`signoff run`, which gives SIGNOFF FAIL: 26 checks pass, sdc is open on the
+pending list, and slack fails on one hold endpoint at FF that misses by
+0.155 ps (`scan_in[7]` into the first flop of the cfg_clk chain), now on the
+pending list with its cause. Setup passes at +29.7 ps at SS, no pin is over
+the slew limit, clock slew at TT reads 38.9 ps against 60 ps, and DRC, LVS,
+routing, equivalence, gate-level simulation, crossings, power and IR drop
+pass. The ECO revision has no clean routed database yet (below).
 
-![Routed layout, runs r20 and r21](runs/final_r20.png)
+![Routed layout, run r22](runs/final_r22.png)
 
 The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
 density by tile: the 14 SRAM macros in two groups of seven in the east,
@@ -40,11 +39,11 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
-| mclk after the tree | the same, propagated clock | +12.75 ps setup, +1.24 ps hold on placement estimates (4,540 hold buffers); on the first global route -361.7 ps, and after three repair rounds with incremental routing, aiming 20 ps past zero, +17.69 ps setup (TNS 0) and +5.01 ps hold; the slew round ahead of detailed routing ends at +17.90 ps with no pin over the slew limit | r21, 1604c66 (as r20) |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +35.9 ps at SS with no violation, hold +13.6 ps at SS and +4.8 ps at FF, in both modes (the flow's own extraction: +35.91 ps setup, -2.10 ps hold) | r21, 1604c66 |
-| timing ECO stage | Vt swaps on the routed database (`make mend`) | 114 cells change flavour for hold (114 endpoints under 5 ps before, two left under 0 ps on the flow's extraction, which sign-off reads at +4.8 ps); no pin over the slew limit, so no repeater | r21, 1604c66 |
-| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew at SS 24.5 ps on the mclk port registers (limit 62.5 ps), mean arrival 380.8 ps; `make port-clocks` at SS: mean insertion 399.4 to 413.7 ps on the mclk interfaces (spread 12.3 to 41.9 ps, dfi0 widest), 90.6 ps on the register port, all 16,790 mclk registers 351.0 to 544.5 ps | r21, 1604c66 |
-| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,864 flops, 512 bits through each (SCAN PASS) | r21, 1604c66 |
+| mclk after the tree | the same, propagated clock | +3.70 ps setup, +6.72 ps hold on placement estimates; on the first global route -398.2 ps, and after two more repair rounds with incremental routing, aiming 20 ps past zero, +20.08 ps setup and +5.05 ps hold; the slew round ahead of detailed routing takes 7 pins over the slew limit to none | r22, aa5cc1b |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +29.7 ps at SS with no violation, hold +13.3 ps at SS; at FF hold misses by 0.155 ps on one endpoint in both modes (`scan_in[7]` to the cfg_clk chain's first flop, pending); flow's own extraction +29.74 ps setup, -0.22 ps hold | r22, aa5cc1b |
+| timing ECO stage | Vt swaps on the routed database (`make mend`) | 75 cells change flavour for hold (77 endpoints under 5 ps before); the one left under 0 ps is launched by an input port through an RVT buffer, which a Vt swap cannot slow (pending); no pin over the slew limit, so no repeater | r22, aa5cc1b |
+| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew at SS 16.4 ps on the mclk port registers (limit 62.5 ps), mean arrival 381.9 ps; `make port-clocks` at SS: mean insertion 402.6 to 419.0 ps on the mclk interfaces (spread 8.6 to 30.6 ps, dfi0 widest), 93.7 ps on the register port, all 16,794 mclk registers 374.5 to 523.6 ps | r22, aa5cc1b |
+| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,868 flops, 512 bits through each (SCAN PASS) | r22, aa5cc1b |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -52,16 +51,16 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
-| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the reserved M7 tracks free; routed with no violation (1 h 38 min at 14 threads); sign-off's routing group passes | r21, 1604c66 |
+| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the reserved M7 tracks free, and the abstract LEF's 1,436 M7 shapes off every reserved track; routed with no violation (1 h 48 min at 14 threads); sign-off's routing group passes | r22, aa5cc1b |
 | macro region (review R8) | pin channels that route | global route: busiest 10 um tile of the macro region 78%, of the whole block 93% (`make congestion`); routed with no violation | r20, ca22e9b |
-| Vt mix | SLVT at most 25% of cells | 8.9% SLVT on the final database (13,461 of 151,606 cells; LVT 34,057, RVT 104,088), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r21, 1604c66 |
-| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power of 118.6 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r21, 1604c66 |
-| idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, 8f04b67 |
-| read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, 8f04b67 |
-| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 138,567 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 151,606 on the final database (sign-off's size check passes) | r21, 1604c66 |
-| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | signoff mutants, r21, 1604c66 |
-| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | signoff coverage, r21, 1604c66 (RTL 8b2a9d6) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS within one `make -j2 signoff` (80 min at 6 jobs): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, electrical, equivalence, gate-level simulation, crossings, clocks, slack, power, IR drop and goals among them); open: sdc (the `scan_en` shift bound); the ECO revision has no routed database, so its sign-off has not run | r21, 1604c66 |
+| Vt mix | SLVT at most 25% of cells | 7.5% SLVT on the final database (11,454 of 152,177 cells; LVT 35,114, RVT 105,609), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r22, aa5cc1b |
+| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power of 117.0 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r22, aa5cc1b |
+| idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, r22, aa5cc1b |
+| read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, r22, aa5cc1b |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,064 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,177 on the final database (sign-off's size check passes) | r22, aa5cc1b |
+| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | signoff mutants, r22, a603cdc |
+| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | signoff coverage, r22, a603cdc (RTL aa5cc1b) |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (98 min at 6 jobs beside the ECO's routing): SIGNOFF FAIL, 26 checks pass (DRC, LVS, routing, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them); failed: slack (hold at FF, -0.155 ps, since listed in pending); open: sdc (the `scan_en` shift bound); the ECO revision has no clean routed database, so its sign-off has not run | r22, a603cdc |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -71,30 +70,45 @@ derate on that view.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8b2a9d6, the RTL of every physical run from r08
-on. From here an RTL change needs a reason from a report, a review finding or a
-failing test, and the run record in `runs/` that gives it. CI runs coverage
+The RTL was frozen at commit 8b2a9d6, the RTL of the physical runs r08 to
+r21. Two defects found by failing tests after the freeze were mended at
+aa5cc1b, the RTL of r22 on: a read and a write to two rows of one bank
+livelocked with T_RCD above T_RAS and AGE_CAP 0, and the start-up PRE all
+could come inside the DRAM's T_RFC after a short mclk reset that followed a
+REF. From here an RTL change needs a reason from a report, a review finding or
+a failing test, and the run record in `runs/` that gives it. CI runs coverage
 from the freeze on.
+
+Scripts for repairs that the present layout does not need stay in the tree,
+outside the default build and CI: the repeaters for far loads of slew
+violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
+839d82e, and the fix round that routes every net again (`FIX_REROUTE=1`,
+`flow/fix_timing.tcl`) in r13 at 332fa64.
 
 ## Open items
 
-* The slew of long nets after detailed routing (r18 and r19: 17 pins, up to
-  603.8 ps on net31447) is closed by a slew repair round on the final global
-  route ahead of detailed routing (`flow/pre_route.tcl`, r20): 38 pins over
-  the limit went to none with 15 buffers, and sign-off reads no pin over the
-  limit, the worst at 307.8 ps (r21).
+* Hold at FF misses by 0.155 ps on one endpoint in both modes (r22):
+  `scan_in[7]` through its RVT port buffer to the SI pin of the first flop of
+  the cfg_clk chain. Sign-off times the input from a port register's clock
+  pin, 9.5 ps ahead of the capturing flop's, where the flow's estimate read
+  +5.05 ps, so no repair saw it. The timing ECO stage swaps Vt only, and the
+  buffer is already RVT. The mend is a slower cell of the same footprint
+  (HB2xp67) on that buffer, with its two nets routed again. It stands in
+  `signoff/pending`.
 * ECO revision: the revision's budgets meet setup and hold at both corners
-  with no cell touched (r16, r21), so only the 320 moved `dp1_*` nets need
-  routing, among the base's kept wires. With the tree builder's non-default
-  rule cleared on the 364 kept clock nets, the M1 and M2 spacing markers of
-  r16 and r19 are gone (M2 27, M1 none), but the first iteration still left
-  3,971 violations, shorts and cut spacing on M3 to M6 where the new wires
-  cross kept ones over channel 1's macros, and the count stayed at 1,546 from
-  the third iteration to the 64th (r21). Every marker pairs a moved net with
-  a kept net, which the router does not take up. Taking up the kept nets
-  named in the marker report has not been tried. Routing every net again (`ECO_ROUTE=all`, about 1 h 40 min at 14
-  threads on this machine's base routing) has not been run. The revision's
-  GDS, views and sign-off do not exist yet.
+  with no cell touched (r16, r21, r22), so only the 320 moved `dp1_*` nets
+  need routing, among the base's kept wires. In r21 the router left 1,546
+  shorts and spacing markers on M3 to M6, each between a moved net and a kept
+  one, which it does not take up. The routing now takes up the signal nets
+  that the markers name, kept ones included, and routes them again together
+  for up to four rounds (7faf049). In r22 the first two attempts stopped near
+  the end of their first iteration with DRT-1231 at kept pool flops of
+  channel 1, after 26 and 45 minutes, and were started again with those cells'
+  nets taken up. The third attempt finished its first
+  iteration with 4,801 markers, and its later iterations and the rounds that
+  take up the kept nets the markers name had not ended when this was written.
+  The revision's GDS, views and sign-off do not exist yet. Routing every net
+  again (`ECO_ROUTE=all`, about 1 h 40 min at 14 threads) has not been run.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
@@ -104,26 +118,27 @@ from the freeze on.
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
-* Run time: from an empty build folder the base's stages take 3 h 21 min at
-  8 threads (detailed routing 1 h 38 min at 14 threads, with a peak of
-  47.8 GB, so the machine needs a swap file beside the flow), and its full
-  sign-off 80 minutes beside the ECO's routing (r21). `make -j2 signoff`
-  reached the base's verdict about 5 h after its start; the ECO part did not
-  end, so the whole command has not finished.
-* In r11 the router stopped on one pin of a pool flop with DRT-1231 (no
-  access point) in every attempt to route the changed nets, though a separate
-  `pin_access` run found an access point for it. The full reroutes did not
-  stop so; the cause is not known.
+* Run time: from an empty build folder the base's stages take 3 h 0 min at
+  8 threads (detailed routing 1 h 48 min at 14 threads, with a peak of about
+  46 GB, so the machine needs a swap file beside the flow), and its full
+  sign-off about 80 minutes beside the ECO's routing (r21, r22). The whole
+  `make -j2 signoff` has not finished, because the ECO revision's routing has
+  not ended clean.
+* Routing among kept wires stops with DRT-1231 (no access point) at pins of
+  kept pool flops: in every attempt of r11, once in r16 and r21, and twice in
+  r22, each time at another cell. A separate `pin_access` run found an access
+  point for r11's pin, and the full reroutes never stopped so. The cause is
+  not known.
 * The hold repair after the tree needs about 4,500 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
-* CI took 1,051 s (17.5 minutes) from an empty build folder with an empty
-  HOME, in a separate checkout of 1604c66 beside the global-route stage of
-  r21, and 1,292 s on an idle machine in r20 (7ad138b). The flow steps set
-  the time: the flow through placement 835 s, early sign-off 118 s and the
-  floorplan checks 94 s, while the function sign-off beside them ended within
-  that time.
-* One control mutant survives in the draws of r19 and r21: the REF term of a
+* CI took 2,046 s (34 minutes) on 70c253e from an empty build folder with an
+  empty HOME, in a separate checkout at lowered priority beside r22's
+  detailed routing at 14 threads, where the flow through placement took
+  1,816 s. On an idle machine it took 1,292 s in r20 (7ad138b), and 1,051 s
+  beside r21's global route (1604c66). CI has not been timed on an idle
+  machine since r20.
+* One control mutant survives in the draws of r19, r21 and r22: the REF term of a
   channel's bank-busy flags stuck at 0. Sign-off proves it equivalent. A REF
   only goes out with every bank of its rank closed and the rank still blocked
   in the cycle of its broadcast, so the term changes nothing at the ports.
@@ -141,8 +156,10 @@ does not contain. The Murphi models need Debian's `rumur`.
 | `make bench` | every bench run on the RTL, through `signoff` |
 | `make model` | the two Murphi models of the ordering protocol (outside CI) |
 | `make synth floorplan place cts groute route mend final` | the physical flow, one database per stage under `build/flow`; `mend` is the timing ECO on the routed database (Vt swaps; `MEND_ROUTE=repeaters` adds repeaters for far loads); with `FIX_REROUTE=1` the `fix` round, which repairs with every move and routes every net again, comes ahead of it |
-| `make views` | the hand-off views: GDS (the placeholder SRAM macros have LEF and typical Liberty only, so their cells are empty and the chip merges the SRAMs' layout), abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
+| `make views` | the hand-off views, with a check of their port budgets (`make check-final` reads the abstract LEF): GDS (the placeholder SRAM macros have LEF and typical Liberty only, so their cells are empty and the chip merges the SRAMs' layout), abstract LEF, netlist, SPEF, and Liberty and SDC for each corner |
 | `make check-floorplan` | the project's check of floorplan, pins, macros, keep-outs, M7 reservation, Vt mix and scan chains |
+| `make check-views-faults` | the view checks (abstract LEF's reserved M7 tracks, port budgets of the views) on planted faults, each of which must be rejected |
+| `make eco-check-final` | the floorplan, pin, M7, Vt and scan targets on the ECO revision's database and abstract LEF |
 | `make scan-shift` | a shift simulation through every scan chain of the final netlist |
 | `make port-clocks` | clock insertion delay at each interface's port registers |
 | `make congestion` | the global router's usage by tiles of 10 um, from the route guides |
