@@ -168,17 +168,14 @@ Limits and how they are held
 Status
 ======
 
-On r16's base database the Vt repair touched no cell, and setup and hold met
-at both corners on the base's extraction with the moved nets estimated
-(``runs/r16``). Routing the 320 moved nets among the kept wires stopped twice
-with DRT-1231 at scan-enable pins of untouched flops in channel 0. The third
-attempt left 5,135 violations after its first iteration, on the layers that
-the new wires cross and at M1 and M2 spacing, and was stopped.
-On r21's base the repair again touched no cell. With the tree builder's
-non-default rule cleared on the kept clock nets, routing stopped once with
-DRT-1231 at a scan-enable pin in channel 0, and the next attempt's first
-iteration left 3,971 violations with almost none at M1 and M2 spacing: shorts
-and cut spacing on M3 to M6 where the new wires cross kept ones. The count
-stayed at 1,546 from the third iteration on, each marker between a moved net
-and a kept net (``runs/r21``). ``eco-final``, the views and
-``eco-signoff`` have not been run, so no figure here is a sign-off figure.
+The revision has no clean routed database yet. On the base the Vt repair
+touches no cell, and setup and hold meet at both corners on the base's
+extraction with the moved nets estimated, so only the 320 moved nets are
+routed. Among the kept wires the router stops now and then with DRT-1231 at
+an untouched flop, whose nets are then taken up, and its first iteration
+leaves shorts and spacing markers where the new wires cross kept ones (4,801
+on r22's base). After such a round the signal nets that the markers name,
+kept ones included, are taken up and routed again together, for up to four
+rounds. Whether that converges is not known yet (``runs/r22``).
+``eco-final``, the views, ``eco-check-final`` and ``eco-signoff`` have not
+run on a routed revision, so no figure here is a sign-off figure.
