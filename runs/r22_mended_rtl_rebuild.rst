@@ -155,10 +155,24 @@ Each of the first two attempts stopped at about 90% of its first iteration,
 kept flop of channel 1's pool whose nets no ECO step had touched. The third
 attempt finished its first iteration after 36 minutes with 4,801 markers, of
 the kinds r21 showed (shorts 2,259, end-of-line keep-out 1,110, cut spacing
-680, on M2 to M7). Its later iterations, and the rounds
-that take up the kept nets that the markers name and route them again, had
-not ended when this record was written, so whether the rounds converge is
-not known.
+680, on M2 to M7). Its next iteration brought the count
+to 2,706 and then stopped with DRT-1231 at a third kept flop, outside channel
+1's pool:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2706.
+   [ERROR DRT-1231] Pin u_write_data.queue\[33\]$_DFFE_PP_/SI does not have access point
+   ECO: routing attempt 3 stopped at u_write_data.queue\[33\]$_DFFE_PP_/SI, 4 wires of its cell taken up
+
+So the stops also come after the first iteration, each at a new cell, and
+each costs a whole attempt. The fourth attempt had not ended when this record
+was written, and no round that takes up the kept nets named by markers had
+begun, so whether the rounds converge is not known. With at most five
+attempts a round, the stage is likely to stop on DRT-1231 before it gets
+there. Taking up every signal net of the cells beside the moved nets' guides
+ahead of the first attempt, or routing every net again (``ECO_ROUTE=all``),
+are the next choices.
 
 Not run or not checked
 ======================

@@ -104,9 +104,12 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
   for up to four rounds (7faf049). In r22 the first two attempts stopped near
   the end of their first iteration with DRT-1231 at kept pool flops of
   channel 1, after 26 and 45 minutes, and were started again with those cells'
-  nets taken up. The third attempt finished its first
-  iteration with 4,801 markers, and its later iterations and the rounds that
-  take up the kept nets the markers name had not ended when this was written.
+  nets taken up. The third attempt went from 4,801
+  markers after its first iteration to 2,706 after its second, then stopped
+  with DRT-1231 at `u_write_data.queue[33]` (kept, in the write-data FIFO),
+  so the stops are not limited to the first iteration. The fourth attempt
+  had not ended, and no round that takes up kept nets had begun, when this
+  was written.
   The revision's GDS, views and sign-off do not exist yet. Routing every net
   again (`ECO_ROUTE=all`, about 1 h 40 min at 14 threads) has not been run.
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
