@@ -51,7 +51,7 @@ signoff-early: place
 # the project's own checks and the full sign-off runs of the base and the revision. The ECO comes
 # first, so that under make -j2 it routes while the base is signed off.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_JOBS ?= 6
+SIGNOFF_JOBS ?= 5
 SIGNOFF_ARGS ?=
 .PHONY: base-signoff
 signoff: eco-signoff base-signoff

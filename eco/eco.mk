@@ -2,19 +2,22 @@
 # keyed like the flow's, on the base's final stage and on their own files.
 
 ECO_BUILD ?= $(BUILD)/eco
-# Eight threads, so that the revision routes beside the base's sign-off (make -j2 signoff)
-ECO_THREADS ?= 8
+# Ten threads, so that the revision routes beside the base's sign-off at five jobs (make -j2 signoff)
+ECO_THREADS ?= 10
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/lodwar_mcs/base
 ECO_FILES = eco/eco.tcl eco/pins.tcl eco/timing.tcl eco/lodwar_mcs_eco.sdc flow/routed_session.tcl \
   flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl flow/vt_swaps.tcl $(FLOW_SDC)
 
 # ECO_REPAIR=vt repairs by Vt swaps alone, and moves repairs with buffers, sizes and moves.
-# ECO_ROUTE=changed routes only the nets taken up, all every signal net again on its guides.
+# ECO_ROUTE=all takes up every wire and routes the block again on a new global route, and
+# changed routes only the nets taken up among the kept wires. In r22 routing among the kept
+# wires stopped three times with DRT-1231 at kept flops that no ECO step had touched, after 26
+# to 45 minutes each, so the full route is the default.
 # ECO_STOP_BEFORE_ROUTE=1 ends after the repair, with the database saved as eco_repaired.odb,
 # and ECO_RESUME=1 goes on from there to detailed routing. ECO_ACCESS_PINS, set in the
 # environment, names pins where an earlier attempt stopped with DRT-1231.
 ECO_REPAIR ?= vt
-ECO_ROUTE ?= changed
+ECO_ROUTE ?= all
 ECO_STOP_BEFORE_ROUTE ?= 0
 ECO_RESUME ?= 0
 ECO_KEY = $(call stage_key,final,$(ECO_FILES),HOLD_SLACK_MARGIN,,$(FLOW_DONT_USE_REPAIR) $(ECO_REPAIR) $(ECO_ROUTE))

@@ -157,6 +157,7 @@ if {!$resume} {
     source $flow_dir/vt_swaps.tcl
     repair_slew_by_vt
     repair_hold_by_vt 5 20
+    repair_hold_by_delay_cell 5 20
   } else {
     # Repair on extracted parasitics. The repair estimates every net that it changes, and every
     # net at a cell that it resizes, by a Steiner tree, which read 38 ps better than extraction of
@@ -261,11 +262,11 @@ if {[info exists ::env(ECO_STOP_BEFORE_ROUTE)] && $::env(ECO_STOP_BEFORE_ROUTE) 
   exit
 }
 
-# With ECO_ROUTE=changed (the default) only the nets taken up above are routed. ECO_ROUTE=all
-# takes up every wire and routes it again, as the base's fix stage does, for a repair that moves
-# cells: kept wires stalled the router at M1 and M2 spacing beside changed cells in the base's
-# runs r11 and r12.
-set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "changed"}]
+# With ECO_ROUTE=all (the default) every wire is taken up and routed again on a new global
+# route, clock nets included, whose cells and sinks stay as they are. Among kept wires the router
+# stopped with DRT-1231 at untouched flops (r22) and stalled at M1 and M2 spacing beside changed
+# cells (r11, r12). ECO_ROUTE=changed routes only the nets taken up above.
+set route_mode [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : "all"}]
 if {$route_mode eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

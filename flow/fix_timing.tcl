@@ -28,8 +28,14 @@ proc annotate_extracted {db spef} {
 # FIX_ROUTE=repeaters adds repeaters for far loads over the slew limit ahead of the Vt swaps,
 # and routes their nets.
 set route_mode $::env(FIX_ROUTE)
+# Buffers that took a delay cell over their own wires, with their former masters
+set wire_kept_swaps {}
 proc footprint {inst} {
-  regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] {} name
+  set master [[$inst getMaster] getName]
+  if {[dict exists $::wire_kept_swaps [$inst getName]]} {
+    set master [dict get $::wire_kept_swaps [$inst getName]]
+  }
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} name
   return [list $name {*}[$inst getLocation]]
 }
 proc net_pins {net} {
@@ -87,6 +93,7 @@ if {!$resume} {
     # 34 pins over the slew limit by at most 25 ps and 7 hold misses of at most 5 ps.
     repair_slew_by_vt
     repair_hold_by_vt $::env(FIX_HOLD_MARGIN) 20
+    set wire_kept_swaps [repair_hold_by_delay_cell $::env(FIX_HOLD_MARGIN) 20]
   } else {
     source [file join [file dirname [info script]] split_clock_nets.tcl]
     split_clock_leaves 60.0 fix
@@ -100,6 +107,9 @@ if {!$resume} {
 
   # Unchanged cells stay locked unless every net is routed again
   legalize_new_cells [expr {$route_mode eq "all" ? {} : $cells_before}]
+  foreach name [dict keys $wire_kept_swaps] {
+    [$block findInst $name] setPlacementStatus PLACED
+  }
 
   set changed 0
   foreach inst [$block getInsts] {

@@ -1,6 +1,6 @@
-# Slew and hold repair by Vt swaps alone, for the timing ECO on a routed database. A cell keeps
-# its layout across the L, R and SL flavours, so nothing needs routing. Clock tree cells and
-# clock gates are never swapped.
+# Slew and hold repair by Vt swaps, and by delay cells that fit the wires of a buffer, for the
+# timing ECO on a routed database. A cell keeps its layout across the L, R and SL flavours, so
+# nothing needs routing. Clock tree cells and clock gates are never swapped.
 
 # The inst's cell in another Vt flavour, or "" where the library has none
 proc vt_flavour {inst vt} {
@@ -112,6 +112,24 @@ proc repair_slew_by_vt {} {
   return $left
 }
 
+# Endpoints below a hold slack, each with the output pins of its worst early path. Path ends
+# live only until the next query, so their pins are taken at once.
+proc hold_paths {margin} {
+  set paths {}
+  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+                 -slack_max $margin] {
+    set outputs {}
+    foreach point [get_property $end points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] eq "output"} {
+        lappend outputs $pin
+      }
+    }
+    lappend paths [list [get_property $end endpoint] $outputs]
+  }
+  return $paths
+}
+
 # The next slower flavour, or "" for R
 proc slower_vt {vt} {
   return [dict get {SL L L R R ""} $vt]
@@ -124,19 +142,7 @@ proc repair_hold_by_vt {hold_margin setup_reserve} {
   # No swap may take the worst setup slack under the reserve, or under its start if lower
   set setup_floor [expr {min($setup_reserve, [sta::worst_slack_cmd max] * 1e12)}]
   for {set round 1} {$round <= 4} {incr round} {
-    # Path ends live only until the next query, so their pins are taken first
-    set paths {}
-    foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-                   -slack_max $hold_margin] {
-      set outputs {}
-      foreach point [get_property $end points] {
-        set pin [get_property $point pin]
-        if {[get_property $pin direction] eq "output"} {
-          lappend outputs $pin
-        }
-      }
-      lappend paths [list [get_property $end endpoint] $outputs]
-    }
+    set paths [hold_paths $hold_margin]
     puts "Vt hold round $round: [llength $paths] endpoints below $hold_margin ps"
     if {[llength $paths] == 0} {
       return 0
@@ -173,8 +179,179 @@ proc repair_hold_by_vt {hold_margin setup_reserve} {
       break
     }
   }
-  set left [llength [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
-    -slack_max 0]]
+  set left [llength [hold_paths 0]]
   puts "Vt hold: $left endpoints left below 0 ps"
   return $left
+}
+
+# Via landings on M1 within the inst's outline, as boxes in the master's frame, by pin name.
+# Returns "" for an orientation other than R0 and MX, or a net without wires.
+proc m1_landings {inst} {
+  set orient [$inst getOrient]
+  if {$orient ni {R0 MX}} {
+    return ""
+  }
+  set outline [$inst getBBox]
+  set x0 [$outline xMin]
+  set y0 [$outline yMin]
+  set y1 [$outline yMax]
+  set ops {}
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set ops [set ::odb::dbWireDecoder_$name] $name
+  }
+  set landings {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return ""
+    }
+    set boxes {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set point {}
+    while {[set op [dict get $ops [$decoder next]]] ne "END_DECODE"} {
+      if {$op in {POINT POINT_EXT}} {
+        set point [lrange [$decoder getPoint] 0 1]
+        continue
+      }
+      if {$op ne "TECH_VIA"} continue
+      lassign $point x y
+      foreach box [[$decoder getTechVia] getBoxes] {
+        if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M1"} continue
+        set xl [expr {$x + [$box xMin]}]
+        set xh [expr {$x + [$box xMax]}]
+        set yl [expr {$y + [$box yMin]}]
+        set yh [expr {$y + [$box yMax]}]
+        if {$xh <= $x0 || $xl >= [$outline xMax] || $yh <= $y0 || $yl >= $y1} continue
+        if {$orient eq "R0"} {
+          lappend boxes [list [expr {$xl - $x0}] [expr {$yl - $y0}] [expr {$xh - $x0}] [expr {$yh - $y0}]]
+        } else {
+          lappend boxes [list [expr {$xl - $x0}] [expr {$y1 - $yh}] [expr {$xh - $x0}] [expr {$y1 - $yl}]]
+        }
+      }
+    }
+    rename $decoder ""
+    dict set landings [[$iterm getMTerm] getName] $boxes
+  }
+  return $landings
+}
+
+# M1 shapes of a master in its own frame: {pin boxes ...}, with OBS for obstructions
+proc m1_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+          dict lappend shapes [$mterm getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M1"} {
+      dict lappend shapes OBS [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shapes
+}
+
+proc box_gap {a b} {
+  lassign $a axl ayl axh ayh
+  lassign $b bxl byl bxh byh
+  set dx [expr {max(0, max($bxl - $axh, $axl - $bxh))}]
+  set dy [expr {max(0, max($byl - $ayh, $ayl - $byh))}]
+  return [expr {hypot($dx, $dy)}]
+}
+
+# A master fits the landings when each one overlaps a shape of its own pin and keeps M1 spacing
+# from every other shape
+proc landings_fit {landings master} {
+  set shapes [m1_shapes $master]
+  set spacing [[[[ord::get_db] getTech] findLayer M1] getSpacing]
+  dict for {pin boxes} $landings {
+    if {![dict exists $shapes $pin]} {
+      return 0
+    }
+    foreach landing $boxes {
+      lassign $landing lxl lyl lxh lyh
+      set joined 0
+      foreach shape [dict get $shapes $pin] {
+        lassign $shape sxl syl sxh syh
+        if {min($lxh, $sxh) > max($lxl, $sxl) && min($lyh, $syh) > max($lyl, $syl)} {
+          set joined 1
+        }
+      }
+      if {!$joined} {
+        return 0
+      }
+      dict for {other others} $shapes {
+        if {$other eq $pin} continue
+        foreach shape $others {
+          if {[box_gap $landing $shape] < $spacing} {
+            return 0
+          }
+        }
+      }
+    }
+  }
+  return 1
+}
+
+# Hold misses that Vt swaps leave behind a buffer already in the slowest flavour: the buffer
+# takes an HB delay cell of the same flavour and no greater width, in its place, whose M1 pins
+# take the vias of the buffer's wires and keep M1 spacing from them. The wires then stay as they
+# are, and the fill afterwards closes the gap that a narrower cell leaves. r22's base sign-off
+# failed hold at FF by 0.155 ps on a scan input's RVT port buffer, which no Vt swap could slow.
+# Swapped cells are locked in place and returned in a dict of name and former master.
+proc repair_hold_by_delay_cell {hold_margin setup_reserve} {
+  set setup_floor [expr {min($setup_reserve, [sta::worst_slack_cmd max] * 1e12)}]
+  set swapped {}
+  set paths [hold_paths $hold_margin]
+  puts "Delay cell hold: [llength $paths] endpoints below $hold_margin ps"
+  set slew_over [llength [slew_violators]]
+  foreach path $paths {
+    lassign $path endpoint outputs
+    foreach pin $outputs {
+      if {[get_property $endpoint slack_min] >= $hold_margin} {
+        break
+      }
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set old [$inst getMaster]
+      if {![regexp {^BUFx[0-9]+[a-z0-9]*_ASAP7_75t_R$} [$old getName]] || [is_clock_cell $inst]
+          || [dict exists $swapped [$inst getName]]} continue
+      set landings [m1_landings $inst]
+      if {$landings eq ""} continue
+      set best ""
+      set best_slack [get_property $endpoint slack_min]
+      foreach name [lsort -unique [get_name [get_lib_cells */HB*xp67_ASAP7_75t_R]]] {
+        set cell [lindex [get_lib_cells */$name] 0]
+        set master [[ord::get_db] findMaster $name]
+        if {$master eq "NULL" || [$master getWidth] > [$old getWidth] || ![landings_fit $landings $master]} continue
+        replace_cell [sta::find_instance [$inst getName]] $cell
+        set slack [get_property $endpoint slack_min]
+        set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
+        set fits [expr {[get_property $pin slack_max] >= $setup_reserve && $worst >= $setup_floor
+                        && [llength [slew_violators]] <= $slew_over}]
+        puts [format "Delay cell hold: %s as %s, hold slack %.2f ps, setup at its output %.2f ps%s" \
+          [$inst getName] [get_name $cell] $slack [get_property $pin slack_max] [expr {$fits ? "" : ", rejected"}]]
+        if {$fits && $slack > $best_slack} {
+          set best $cell
+          set best_slack $slack
+        }
+      }
+      replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
+      if {$best eq ""} continue
+      replace_cell [sta::find_instance [$inst getName]] $best
+      $inst setPlacementStatus LOCKED
+      dict set swapped [$inst getName] [$old getName]
+      puts [format "Delay cell hold: %s to %s for %s, hold slack %.2f ps" [$inst getName] [get_name $best] \
+        [get_full_name $endpoint] [get_property $endpoint slack_min]]
+    }
+  }
+  set left [llength [hold_paths 0]]
+  puts "Delay cell hold: [dict size $swapped] buffers swapped, $left endpoints left below 0 ps"
+  return $swapped
 }
