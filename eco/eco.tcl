@@ -4,6 +4,7 @@ set eco_dir [file dirname [info script]]
 set flow_dir [file join $eco_dir .. flow]
 source $eco_dir/timing.tcl
 source $flow_dir/routed_session.tcl
+source $flow_dir/vt_swaps.tcl
 
 set reports $::env(ECO_REPORTS)
 set repaired_db [file rootname $::env(ECO_DB_OUT)]_repaired.odb
@@ -89,6 +90,22 @@ proc compare_cells {before after clock_cells} {
   return [dict merge $counts [dict create connection_nets $connection_nets cell_nets $cell_nets]]
 }
 
+# Touched cells against the base, at most 3% of its standard cells; returns the changes
+proc count_touched {before standard_cells clock_cells} {
+  set changes [compare_cells $before [cell_states] $clock_cells]
+  set touched 0
+  foreach kind {added removed resized moved} {
+    incr touched [dict get $changes $kind]
+  }
+  set touched_percent [expr {100.0 * $touched / $standard_cells}]
+  puts [format "ECO: touched cells %d (%d added, %d removed, %d resized, %d moved) of %d standard cells, %.2f%%" \
+    $touched {*}[lmap kind {added removed resized moved} {dict get $changes $kind}] $standard_cells $touched_percent]
+  if {$touched_percent > 3.0} {
+    error "ECO: touched cells over 3% of the standard cells"
+  }
+  return $changes
+}
+
 # A cell's master, place and orientation, with the master's Vt flavour left out
 proc layout_of {state} {
   regsub {_ASAP7_75t_(L|R|SL)$} [lindex $state 0] {} master
@@ -154,7 +171,6 @@ if {!$resume} {
   set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "vt"}]
   if {$repair_mode eq "vt"} {
     repair_timing -setup -setup_margin 10 -repair_tns 100 -sequence vt_swap -verbose
-    source $flow_dir/vt_swaps.tcl
     repair_slew_by_vt
     repair_hold_by_vt 5 20
     repair_hold_by_delay_cell 5 20
@@ -197,18 +213,14 @@ if {!$resume} {
     legalize_new_cells $kept
   }
 
-  # Touched cells against the base
-  set changes [compare_cells $before [cell_states] $clock_cells]
-  set touched 0
-  foreach kind {added removed resized moved} {
-    incr touched [dict get $changes $kind]
-  }
-  set touched_percent [expr {100.0 * $touched / $standard_cells}]
-  puts [format "ECO: touched cells %d (%d added, %d removed, %d resized, %d moved) of %d standard cells, %.2f%%" \
-    $touched {*}[lmap kind {added removed resized moved} {dict get $changes $kind}] $standard_cells $touched_percent]
-  if {$touched_percent > 3.0} {
-    error "ECO: touched cells over 3% of the standard cells"
-  }
+  # The base's cells are kept on file for the count after routing, which a resumed run makes too
+  set base_file [open $reports/eco_base_cells.tcl w]
+  puts $base_file [list set before $before]
+  puts $base_file [list set standard_cells $standard_cells]
+  puts $base_file [list set clock_cells $clock_cells]
+  close $base_file
+
+  set changes [count_touched $before $standard_cells $clock_cells]
 
   # Timing as the repair leaves it, with the nets whose connections changed estimated and
   # every other net on its extracted parasitics
@@ -285,6 +297,25 @@ if {[info exists ::env(ECO_ACCESS_PINS)]} {
 
 route_taken_up $reports ECO
 check_antennas -report_file $reports/eco_antennas.log
+
+# Timing on the new wires. Their parasitics are extracted from a saved copy in a session of its
+# own, and the misses that routing leaves are repaired by Vt swaps and delay cells that keep
+# every wire, as in the base's timing ECO stage.
+set routed_db [file rootname $::env(ECO_DB_OUT)]_routed.odb
+set routed_spef [file rootname $::env(ECO_DB_OUT)]_routed.spef
+write_db $routed_db
+exec env EXTRACT_DB=$routed_db EXTRACT_SPEF=$routed_spef openroad -exit -no_init $flow_dir/extract.tcl \
+  >@ stdout 2>@ stderr
+annotate_parasitics $routed_spef
+report_corners "ECO constraints, routed"
+repair_timing -setup -setup_margin 5 -repair_tns 100 -sequence vt_swap -verbose
+repair_slew_by_vt
+repair_hold_by_vt 5 20
+repair_hold_by_delay_cell 5 20
+report_corners "ECO constraints, routed and repaired"
+source $reports/eco_base_cells.tcl
+count_touched $before $standard_cells $clock_cells
+
 fill_and_connect
 
 write_db $::env(ECO_DB_OUT)

@@ -326,7 +326,8 @@ proc repair_hold_by_delay_cell {hold_margin setup_reserve} {
       if {$landings eq ""} continue
       set best ""
       set best_slack [get_property $endpoint slack_min]
-      foreach name [lsort -unique [get_name [get_lib_cells */HB*xp67_ASAP7_75t_R]]] {
+      set names [lsort -unique [lmap cell [get_lib_cells */HB*xp67_ASAP7_75t_R] {get_name $cell}]]
+      foreach name $names {
         set cell [lindex [get_lib_cells */$name] 0]
         set master [[ord::get_db] findMaster $name]
         if {$master eq "NULL" || [$master getWidth] > [$old getWidth] || ![landings_fit $landings $master]} continue
