@@ -111,26 +111,32 @@ estimates for the others, with 1.25 times the platform's wire capacitance
 
 The repair takes out fill and, by default (``ECO_REPAIR=vt``), swaps Vt alone:
 setup repair limited to Vt swaps, then ``flow/vt_swaps.tcl`` for slew and hold,
-as in the base's timing ECO stage. A swap keeps the cell's layout and its
-wires, so only the moved ports' nets need routing (``ECO_ROUTE=changed``). On
-r16's base the revision's budgets needed no swap at all.
+as in the base's timing ECO stage. A swap keeps the cell's layout. On the
+bases of r16 to r23 the revision's budgets needed no swap at all.
 
 ``ECO_REPAIR=moves`` runs ``repair_design`` and setup repair with every move
 instead, in rounds, with the parasitics read again after each one, and
 repairs hold to 5 ps with buffers. Only the new and resized cells are then
 legalized, because every other cell is locked for ``detailed_placement``.
-Such a repair goes with ``ECO_ROUTE=all``, which takes up every wire, routes
-the block globally for new guides and routes every net again, because kept
-wires stalled the router at M1 and M2 spacing beside changed cells in the
-base's runs r11 and r12.
+By default (``ECO_ROUTE=all``) every wire is then taken up, clock nets
+included, the block is routed globally for new guides, and every net is
+routed again. The clock tree keeps its cells, places and sinks, and its nets
+keep the tree builder's non-default rule. Routing only the moved nets among
+the kept wires (``ECO_ROUTE=changed``) never gave a clean database: in r21
+the router left 1,546 shorts and spacing markers between new and kept wires,
+which it does not move, and in r22 it stopped three times with DRT-1231 (a
+pin without an access point) at flops that no ECO step had touched. In that
+mode the nets taken up get new guides, every net that keeps its wires gives
+its guides up, a cell where the router stops with DRT-1231 has its nets
+taken up for the next attempt, and the nets that the markers name are taken
+up and routed again for up to four rounds.
 
-With ``ECO_ROUTE=changed`` the nets taken up lose the base's guides and get
-new ones from a global route, and every net that keeps its wires gives its
-guides up, so that the router leaves it alone. When the router stops with
-DRT-1231 (a pin without an access point) at a cell whose nets kept their
-wires, that cell's signal nets are taken up too and routing starts again,
-at most four times. The clock tree keeps its cells, places, sinks and wires.
-Antenna check, fill and ``global_connect`` follow.
+A full route moves every path by a few picoseconds, so the routed database is
+saved, extracted in a session of its own, and timed again with the revision's
+budgets. Setup, slew and hold are then repaired by Vt swaps, and by HB delay
+cells that fit a buffer's wires, so that no wire changes, and the touched
+cells are counted against the base once more. Antenna check, fill and
+``global_connect`` follow.
 
 
 Limits and how they are held

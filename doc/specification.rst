@@ -788,7 +788,10 @@ on critical paths (mostly the pick loop and the E3 compare), for at most 25% of
 cells. LVT is not limited. On the routed database the timing ECO stage mends
 hold by moving cells on the early path to a slower flavour, launching flops
 included, because that keeps every cell's layout. A flop may therefore be RVT,
-never SLVT, and clock gates and clock buffers stay LVT.
+never SLVT, and clock gates and clock buffers stay LVT. Where the early path's
+buffer is already RVT (a scan input's port buffer, for example), it becomes an
+HB delay cell of no greater width whose M1 pins take the vias of the
+buffer's wires, so that no net is routed again.
 
 
 Clock tree and scan
