@@ -266,36 +266,170 @@ proc box_gap {a b} {
   return [expr {hypot($dx, $dy)}]
 }
 
-# A master fits the landings when each one overlaps a shape of its own pin and keeps M1 spacing
-# from every other shape
-proc landings_fit {landings master} {
-  set shapes [m1_shapes $master]
-  set spacing [[[[ord::get_db] getTech] findLayer M1] getSpacing]
-  dict for {pin boxes} $landings {
-    if {![dict exists $shapes $pin]} {
-      return 0
+proc box_overlaps {box shapes} {
+  lassign $box bxl byl bxh byh
+  set overlaps {}
+  foreach shape $shapes {
+    lassign $shape sxl syl sxh syh
+    set xl [expr {max($bxl, $sxl)}]
+    set yl [expr {max($byl, $syl)}]
+    set xh [expr {min($bxh, $sxh)}]
+    set yh [expr {min($byh, $syh)}]
+    if {$xh > $xl && $yh > $yl} {
+      lappend overlaps [list $xl $yl $xh $yh]
     }
+  }
+  return [lsort $overlaps]
+}
+
+# Shifts along M2 (in x) that let another master take the landings: each landing, moved by its
+# shift, meets the new master's pin exactly as it met the old one's, and keeps M1 spacing from
+# every other shape. Returns a dict of pin and shifts, or "" where a landing has no such shift
+# within 30 nm.
+proc landing_shifts {landings old new} {
+  set old_shapes [m1_shapes $old]
+  set new_shapes [m1_shapes $new]
+  set spacing [[[[ord::get_db] getTech] findLayer M1] getSpacing]
+  set shifts {}
+  dict for {pin boxes} $landings {
+    if {![dict exists $new_shapes $pin] || ![dict exists $old_shapes $pin]} {
+      return ""
+    }
+    set pin_shifts {}
     foreach landing $boxes {
-      lassign $landing lxl lyl lxh lyh
-      set joined 0
-      foreach shape [dict get $shapes $pin] {
-        lassign $shape sxl syl sxh syh
-        if {min($lxh, $sxh) > max($lxl, $sxl) && min($lyh, $syh) > max($lyl, $syl)} {
-          set joined 1
-        }
-      }
-      if {!$joined} {
-        return 0
-      }
-      dict for {other others} $shapes {
-        if {$other eq $pin} continue
-        foreach shape $others {
-          if {[box_gap $landing $shape] < $spacing} {
-            return 0
+      set met [box_overlaps $landing [dict get $old_shapes $pin]]
+      set found ""
+      foreach dx {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 8 -8 10 -10 12 -12 15 -15 20 -20 25 -25 30 -30} {
+        lassign $landing xl yl xh yh
+        set moved [list [expr {$xl + $dx}] $yl [expr {$xh + $dx}] $yh]
+        set met_moved [lmap box $met {lassign $box a b c d; list [expr {$a + $dx}] $b [expr {$c + $dx}] $d}]
+        if {[box_overlaps $moved [dict get $new_shapes $pin]] ne $met_moved} continue
+        set clear 1
+        dict for {other others} $new_shapes {
+          if {$other eq $pin} continue
+          foreach shape $others {
+            if {[box_gap $moved $shape] < $spacing} {
+              set clear 0
+            }
           }
         }
+        if {$clear} {
+          set found $dx
+          break
+        }
+      }
+      if {$found eq ""} {
+        return ""
+      }
+      lappend pin_shifts $found
+    }
+    dict set shifts $pin $pin_shifts
+  }
+  return $shifts
+}
+
+# A net's wire as paths of {layer type items}, each item {point x y}, {via name}, {rect dx1 dy1
+# dx2 dy2}, {iterm id} or {bterm id}. Returns "" for a wire with junctions, shorts, virtual
+# wires, block vias or rules. The decoder gives no rectangle in Tcl, so rectangles are read
+# from the wire's own codes in the same order.
+proc wire_paths {wire} {
+  set ops {}
+  foreach name {PATH JUNCTION SHORT VWIRE POINT POINT_EXT VIA TECH_VIA RECT ITERM BTERM RULE END_DECODE} {
+    dict set ops [set ::odb::dbWireDecoder_$name] $name
+  }
+  set rects {}
+  for {set i 0} {$i < [$wire length]} {incr i} {
+    if {([$wire getOpcode $i] & 31) == 14} {
+      lappend rects [list [$wire getData $i] [$wire getData [expr {$i + 1}]] [$wire getData [expr {$i + 2}]] \
+        [$wire getData [expr {$i + 3}]]]
+    }
+  }
+  set paths {}
+  set path ""
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set op [dict get $ops [$decoder next]]] ne "END_DECODE"} {
+    switch $op {
+      PATH {
+        if {$path ne ""} { lappend paths $path }
+        set path [list [[$decoder getLayer] getName] [$decoder getWireType] {}]
+      }
+      POINT { lset path 2 end+1 [list point {*}[lrange [$decoder getPoint] 0 1]] }
+      TECH_VIA { lset path 2 end+1 [list via [[$decoder getTechVia] getName]] }
+      RECT {
+        lset path 2 end+1 [list rect {*}[lindex $rects 0]]
+        set rects [lrange $rects 1 end]
+      }
+      ITERM { lset path 2 end+1 [list iterm [[$decoder getITerm] getId]] }
+      BTERM { lset path 2 end+1 [list bterm [[$decoder getBTerm] getId]] }
+      default {
+        rename $decoder ""
+        return ""
       }
     }
+  }
+  rename $decoder ""
+  if {$path ne ""} { lappend paths $path }
+  return $paths
+}
+
+proc encode_paths {wire paths} {
+  set tech [[ord::get_db] getTech]
+  set block [ord::get_db_block]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  foreach path $paths {
+    lassign $path layer type items
+    $encoder newPath [$tech findLayer $layer] $type
+    foreach item $items {
+      switch [lindex $item 0] {
+        point { $encoder addPoint [lindex $item 1] [lindex $item 2] }
+        via { $encoder addTechVia [$tech findVia [lindex $item 1]] }
+        rect { $encoder addRect {*}[lrange $item 1 4] }
+        iterm { $encoder addITerm [odb::dbITerm_getITerm $block [lindex $item 1]] }
+        bterm { $encoder addBTerm [odb::dbBTerm_getBTerm $block [lindex $item 1]] }
+      }
+    }
+  }
+  $encoder end
+  rename $encoder ""
+}
+
+# Each M1 via of the inst's nets moves by its pin's shift along M2, joined to its old place by
+# an M2 segment. Returns 0, and changes nothing, where a wire can't be read.
+proc move_landings {inst shifts} {
+  set outline [$inst getBBox]
+  set edits {}
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![dict exists $shifts $pin]} continue
+    set pin_shifts [dict get $shifts $pin]
+    if {[lsearch -exact -not $pin_shifts 0] < 0} continue
+    set wire [[$iterm getNet] getWire]
+    set paths [wire_paths $wire]
+    if {$paths eq ""} {
+      return 0
+    }
+    set index 0
+    set added {}
+    for {set p 0} {$p < [llength $paths]} {incr p} {
+      lassign [lindex $paths $p] layer type items
+      lassign [lindex $items 0] kind x y
+      if {$layer ne "M1" || $kind ne "point" || [lindex $items 1 0] ne "via"
+          || $x < [$outline xMin] || $x > [$outline xMax] || $y < [$outline yMin] || $y > [$outline yMax]} continue
+      set dx [lindex $pin_shifts $index]
+      incr index
+      if {$dx == 0} continue
+      lset paths $p 2 0 [list point [expr {$x + $dx}] $y]
+      lappend added [list M2 $type [list [list point $x $y] [list point [expr {$x + $dx}] $y]]]
+    }
+    if {$index != [llength $pin_shifts]} {
+      return 0
+    }
+    lappend edits $wire [concat $paths $added]
+  }
+  foreach {wire paths} $edits {
+    encode_paths $wire $paths
   }
   return 1
 }
@@ -330,7 +464,9 @@ proc repair_hold_by_delay_cell {hold_margin setup_reserve} {
       foreach name $names {
         set cell [lindex [get_lib_cells */$name] 0]
         set master [[ord::get_db] findMaster $name]
-        if {$master eq "NULL" || [$master getWidth] > [$old getWidth] || ![landings_fit $landings $master]} continue
+        if {$master eq "NULL" || [$master getWidth] > [$old getWidth]} continue
+        set shifts [landing_shifts $landings $old $master]
+        if {$shifts eq ""} continue
         replace_cell [sta::find_instance [$inst getName]] $cell
         set slack [get_property $endpoint slack_min]
         set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
@@ -340,11 +476,12 @@ proc repair_hold_by_delay_cell {hold_margin setup_reserve} {
           [$inst getName] [get_name $cell] $slack [get_property $pin slack_max] [expr {$fits ? "" : ", rejected"}]]
         if {$fits && $slack > $best_slack} {
           set best $cell
+          set best_shifts $shifts
           set best_slack $slack
         }
       }
       replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */[$old getName]] 0]
-      if {$best eq ""} continue
+      if {$best eq "" || ![move_landings $inst $best_shifts]} continue
       replace_cell [sta::find_instance [$inst getName]] $best
       $inst setPlacementStatus LOCKED
       dict set swapped [$inst getName] [$old getName]
