@@ -10,18 +10,13 @@ command toward the channel's data-path block, and read tags leave with their
 RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
-The design is **not signed off**. The RTL is at full size, every bench run
-passes on the RTL and on both netlists, and the mutant and coverage bars are
-met. After two RTL defects were mended (aa5cc1b, below), r22 rebuilt the base
-from an empty build folder to GDS with no routing violation, wrote the
-hand-off views and ran the project's own checks, which pass, and the full
-`signoff run`, which gives SIGNOFF FAIL: 26 checks pass, sdc is open on the
-pending list, and slack fails on one hold endpoint at FF that misses by
-0.155 ps (`scan_in[7]` into the first flop of the cfg_clk chain), now on the
-pending list with its cause. Setup passes at +29.7 ps at SS, no pin is over
-the slew limit, clock slew at TT reads 38.9 ps against 60 ps, and DRC, LVS,
-routing, equivalence, gate-level simulation, crossings, power and IR drop
-pass. The ECO revision has no clean routed database yet (below).
+The design is **not signed off**. In r23 the last hold miss of the base was
+mended by a delay cell in the timing ECO stage, and the base sign-off passes
+slack, LVS, DRC and IR but fails routing on two M1 spacing markers at that
+cell's moved output via. The ECO revision was routed in full to 0 violations
+and passes the frozen check, but its sign-off fails on 94 nets that lost
+their wires in the post-route repair, 5 slew pins and one hold endpoint
+(-0.085 ps). See `runs/r23_hold_delay_cell_and_eco_reroute.rst`.
 
 ![Routed layout, run r22](runs/final_r22.png)
 
