@@ -787,11 +787,13 @@ Flops and the clock tree use LVT. Logic starts in LVT, and repair may use SLVT
 on critical paths (mostly the pick loop and the E3 compare), for at most 25% of
 cells. LVT is not limited. On the routed database the timing ECO stage mends
 hold by moving cells on the early path to a slower flavour, launching flops
-included, because that keeps every cell's layout. A flop may therefore be RVT,
-never SLVT, and clock gates and clock buffers stay LVT. Where the early path's
-buffer is already RVT (a scan input's port buffer, for example), it becomes an
-HB delay cell of no greater width whose M1 pins take the vias of the
-buffer's wires, so that no net is routed again.
+included, because that keeps every cell's layout. The capturing flop comes
+last, since its hold time falls with a slower flavour (SDFHx1 at SI, FF
+corner: 6.8 ps in LVT, 0.8 ps in RVT). A flop may therefore be RVT, never
+SLVT, and clock gates and clock buffers stay LVT. Where the early path's
+buffer is still RVT after that, it becomes an HB delay cell of no greater
+width whose M1 pins take the vias of the buffer's wires, so that no net is
+routed again.
 
 
 Clock tree and scan

@@ -86,7 +86,7 @@ if {!$resume} {
 
     # Vt swaps alone keep every cell's layout, so nothing needs routing. Routing a few hundred
     # changed nets among the kept wires stalled at M1 and M2 spacing in r11 and r12.
-    repair_timing -setup -setup_margin $::env(FIX_SETUP_MARGIN) -repair_tns 100 -sequence vt_swap -verbose
+    repair_setup_by_vt $::env(FIX_SETUP_MARGIN) $::env(FIX_HOLD_MARGIN)
 
     # Slew and hold by Vt as well. A slow driver takes the fast flavour, and a cell on a hold
     # path the slower one where 20 ps of setup stays at its output. r15's routed database left

@@ -233,8 +233,9 @@ FIX_SETUP_MARGIN = 10
 FIX_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' $(FLOW_CONFIG))
 MEND_SETUP_MARGIN = 5
 MEND_HOLD_MARGIN = 5
-# mend swaps Vt for setup, slew and hold, and a buffer that is already RVT on a hold path for
-# an HB delay cell that fits its wires, so it routes nothing (MEND_ROUTE=vt).
+# mend swaps Vt for setup, slew and hold (the capturing register too), and a buffer that is
+# already RVT on a hold path for an HB delay cell that fits its wires, so it routes nothing
+# (MEND_ROUTE=vt).
 # MEND_ROUTE=repeaters first puts repeaters at far loads over the slew limit and routes only
 # their nets among the kept wires; on r18's database that routing left 1,496 violations after
 # its first iteration, 1,438 halfway through the second, and was stopped (r19). MEND_ROUTE=changed repairs with every move and routes the changed nets

@@ -112,11 +112,11 @@ proc repair_slew_by_vt {} {
   return $left
 }
 
-# Endpoints below a hold slack, each with the output pins of its worst early path. Path ends
-# live only until the next query, so their pins are taken at once.
-proc hold_paths {margin} {
+# Endpoints below a slack (path_delay min for hold, max for setup), each with the output pins of
+# its worst path. Path ends live only until the next query, so their pins are taken at once.
+proc timing_paths {path_delay margin} {
   set paths {}
-  foreach end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
+  foreach end [find_timing_paths -path_delay $path_delay -group_path_count 10000 -endpoint_path_count 1 \
                  -slack_max $margin] {
     set outputs {}
     foreach point [get_property $end points] {
@@ -130,14 +130,89 @@ proc hold_paths {margin} {
   return $paths
 }
 
+proc hold_paths {margin} {
+  return [timing_paths min $margin]
+}
+
+# The next faster flavour, or "" for SL
+proc faster_vt {vt} {
+  return [dict get {R L L SL SL ""} $vt]
+}
+
+# Setup misses by Vt swaps alone. repair_timing -sequence vt_swap does the same, but on a routed
+# database read in a fresh session its first swap crashed in the global router's callback
+# (r24), so the swaps are made here with replace_cell. Cells on the worst late path into each
+# endpoint below the margin take the next faster flavour, from the endpoint back, where the
+# endpoint gains and the hold slack at the cell's output stays above hold_reserve or its old
+# value. Registers never become SLVT.
+proc repair_setup_by_vt {setup_margin hold_reserve} {
+  for {set round 1} {$round <= 4} {incr round} {
+    set paths [timing_paths max $setup_margin]
+    puts "Vt setup round $round: [llength $paths] endpoints below $setup_margin ps"
+    if {[llength $paths] == 0} {
+      return 0
+    }
+    set swapped 0
+    foreach path $paths {
+      lassign $path endpoint outputs
+      foreach pin [lreverse $outputs] {
+        set setup_before [get_property $endpoint slack_max]
+        if {$setup_before >= $setup_margin} {
+          break
+        }
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set vt [faster_vt [vt_of $inst]]
+        if {$vt eq "" || [is_clock_cell $inst] || ($vt eq "SL" && [[$inst getMaster] isSequential])} {
+          continue
+        }
+        set old [[$inst getMaster] getName]
+        set hold_before [get_property $pin slack_min]
+        if {![swap_vt $inst $vt]} {
+          continue
+        }
+        set setup_after [get_property $endpoint slack_max]
+        set hold_after [get_property $pin slack_min]
+        if {$setup_after <= $setup_before || $hold_after < min($hold_reserve, $hold_before)} {
+          replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$old] 0]
+          continue
+        }
+        puts [format "Vt setup: %s to %s for %s, setup slack %.2f ps, hold at its output %.2f ps" [$inst getName] \
+          [[$inst getMaster] getName] [get_full_name $endpoint] $setup_after $hold_after]
+        incr swapped
+      }
+    }
+    if {$swapped == 0} {
+      break
+    }
+  }
+  set left [llength [timing_paths max 0]]
+  puts "Vt setup: $left endpoints left below 0 ps"
+  return $left
+}
+
 # The next slower flavour, or "" for R
 proc slower_vt {vt} {
   return [dict get {SL L L R R ""} $vt]
 }
 
+# Output pins of an STA instance
+proc instance_outputs {instance} {
+  set outputs {}
+  set pins [$instance pin_iterator]
+  while {[$pins has_next]} {
+    set pin [$pins next]
+    if {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  $pins finish
+  return $outputs
+}
+
 # Cells on the worst early path into each endpoint below the hold margin get a slower flavour,
-# from the launch side on, where the cell's worst setup slack, and the block's, keep setup_reserve
-# after the swap
+# from the launch side on, and then the capturing register itself, whose hold time falls with a
+# slower flavour (SDFHx1 at SI, FF corner: 6.8 ps in LVT, 0.8 ps in RVT). A swap stands where
+# the setup slack at the cell's pins, and the block's worst, keep setup_reserve.
 proc repair_hold_by_vt {hold_margin setup_reserve} {
   # No swap may take the worst setup slack under the reserve, or under its start if lower
   set setup_floor [expr {min($setup_reserve, [sta::worst_slack_cmd max] * 1e12)}]
@@ -150,11 +225,17 @@ proc repair_hold_by_vt {hold_margin setup_reserve} {
     set swapped 0
     foreach path $paths {
       lassign $path endpoint outputs
-      foreach pin $outputs {
+      set candidates [lmap pin $outputs {list [$pin instance] [list $pin]}]
+      if {[string first / [get_full_name $endpoint]] >= 0} {
+        set register [$endpoint instance]
+        lappend candidates [list $register [list $endpoint {*}[instance_outputs $register]]]
+      }
+      foreach candidate $candidates {
         if {[get_property $endpoint slack_min] >= $hold_margin} {
           break
         }
-        set inst [sta::sta_to_db_inst [$pin instance]]
+        lassign $candidate instance setup_pins
+        set inst [sta::sta_to_db_inst $instance]
         set vt [slower_vt [vt_of $inst]]
         if {$vt eq "" || [is_clock_cell $inst]} {
           continue
@@ -164,9 +245,10 @@ proc repair_hold_by_vt {hold_margin setup_reserve} {
           continue
         }
         set worst [expr {[sta::worst_slack_cmd max] * 1e12}]
-        if {[get_property $pin slack_max] < $setup_reserve || $worst < $setup_floor} {
-          puts [format "Vt hold: %s kept as %s, setup at its output %.2f ps, worst %.2f ps" [$inst getName] \
-            $old [get_property $pin slack_max] $worst]
+        set setup [expr {min(1e6, [tcl::mathfunc::min {*}[lmap pin $setup_pins {get_property $pin slack_max}]])}]
+        if {$setup < $setup_reserve || $worst < $setup_floor} {
+          puts [format "Vt hold: %s kept as %s, setup at its pins %.2f ps, worst %.2f ps" [$inst getName] \
+            $old $setup $worst]
           replace_cell [sta::find_instance [$inst getName]] [lindex [get_lib_cells */$old] 0]
           continue
         }
@@ -284,8 +366,10 @@ proc box_overlaps {box shapes} {
 
 # Shifts along M2 (in x) that let another master take the landings: each landing, moved by its
 # shift, meets the new master's pin exactly as it met the old one's, and keeps M1 spacing from
-# every other shape. Returns a dict of pin and shifts, or "" where a landing has no such shift
-# within 30 nm.
+# every other shape, its own pin's shapes that it does not touch included. Without that last
+# rule r23's via on an HB1xp67 output stood 15 nm from the pin's other bar, a notch that failed
+# M1 spacing at sign-off. Returns a dict of pin and shifts, or "" where a landing has no such
+# shift within 30 nm.
 proc landing_shifts {landings old new} {
   set old_shapes [m1_shapes $old]
   set new_shapes [m1_shapes $new]
@@ -306,9 +390,9 @@ proc landing_shifts {landings old new} {
         if {[box_overlaps $moved [dict get $new_shapes $pin]] ne $met_moved} continue
         set clear 1
         dict for {other others} $new_shapes {
-          if {$other eq $pin} continue
           foreach shape $others {
-            if {[box_gap $moved $shape] < $spacing} {
+            set gap [box_gap $moved $shape]
+            if {$gap < $spacing && !($other eq $pin && $gap == 0)} {
               set clear 0
             }
           }
