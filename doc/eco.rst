@@ -79,9 +79,10 @@ Building it
    * - Target
      - What it does
    * - ``make eco``
-     - builds the base to ``final`` if needed, extracts its ``final.odb`` in a
-       session of its own, then runs ``eco/eco.tcl`` and writes
-       ``build/eco/eco.odb`` with its SDC
+     - builds the base to ``final`` if needed, extracts its ``final.odb``, then
+       runs ``eco/eco.tcl`` (pins and repair), ``eco/route.tcl`` (routing) and
+       ``eco/finish.tcl`` (repair on the routed wires and fill), each in a
+       session of its own, and writes ``build/eco/eco.odb`` with its SDC
    * - ``make eco-timing``
      - mode func with the revision's budgets on a database of the ECO
        (``ECO_TIMING_DB``, by default ``eco_timing.odb``, which the ECO
@@ -98,9 +99,9 @@ Building it
 
 ``eco`` and ``eco-final`` are stages with keys like the flow's: each runs again
 when the base's final stage or its own scripts and settings change, and not
-for a new date. ``ECO_STOP_BEFORE_ROUTE=1`` stops after the repair and its
-global routing and keeps ``eco_repaired.odb``. ``ECO_RESUME=1`` goes on from
-that database to detailed routing.
+for a new date. The three sessions save ``eco_repaired.odb`` and
+``eco_routed.odb`` on the way, and ``ECO_FROM=route`` or ``ECO_FROM=finish``
+starts the stage again from the session whose script changed.
 
 ``eco/eco.tcl`` reads the base database with both corners loaded and the flow
 SDC with the revision's budgets. It moves the pins (``eco/pins.tcl``) and takes
@@ -121,7 +122,15 @@ legalized, because every other cell is locked for ``detailed_placement``.
 By default (``ECO_ROUTE=all``) every wire is then taken up, clock nets
 included, the block is routed globally for new guides, and every net is
 routed again. The clock tree keeps its cells, places and sinks, and its nets
-keep the tree builder's non-default rule. Routing only the moved nets among
+keep the tree builder's non-default rule. The new global route differs from
+the base's wires on every net, so it gets the repair that the base gets after
+its own global route: ``repair_design`` with a 20% slew margin, setup repair
+with every move to 0 ps (the global route reads setup about 40 ps worse than
+extraction of the routed wires), and hold repair to 8 ps with at most 1% of
+the cells in buffers. Clock cells stay dont_touch, and registers keep their
+masters, so that every leaf keeps its load. The new and resized cells are
+legalized among the locked rest, and their nets are routed globally again
+before detailed routing. Routing only the moved nets among
 the kept wires (``ECO_ROUTE=changed``) never gave a clean database: in r21
 the router left 1,546 shorts and spacing markers between new and kept wires,
 which it does not move, and in r22 it stopped three times with DRT-1231 (a
@@ -131,11 +140,14 @@ its guides up, a cell where the router stops with DRT-1231 has its nets
 taken up for the next attempt, and the nets that the markers name are taken
 up and routed again for up to four rounds.
 
-A full route moves every path by a few picoseconds, so the routed database is
-saved, extracted in a session of its own, and timed again with the revision's
-budgets. Setup, slew and hold are then repaired by Vt swaps, and by HB delay
-cells that fit a buffer's wires, so that no wire changes, and the touched
-cells are counted against the base once more. Antenna check, fill and
+Detailed routing moves every path by a few picoseconds, so the routed
+database is extracted and timed again with the revision's budgets in
+``eco/finish.tcl``. Setup, slew and hold are repaired there by Vt swaps, and
+by HB delay cells that fit a buffer's wires, so that no wire changes, and the
+touched cells are counted against the base once more. That session never
+routes and loads no routing settings: with them, the global router's
+callbacks mark a swapped cell's nets for routing again, which took up the
+wires of 94 nets in r23. It stops if any net has no wires. Fill and
 ``global_connect`` follow.
 
 

@@ -5,21 +5,22 @@ ECO_BUILD ?= $(BUILD)/eco
 # Ten threads, so that the revision routes beside the base's sign-off at five jobs (make -j2 signoff)
 ECO_THREADS ?= 10
 ECO_RESULTS = $(ECO_BUILD)/results/asap7/lodwar_mcs/base
-ECO_FILES = eco/eco.tcl eco/pins.tcl eco/timing.tcl eco/lodwar_mcs_eco.sdc flow/routed_session.tcl \
-  flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl flow/vt_swaps.tcl $(FLOW_SDC)
+ECO_FILES = eco/eco.tcl eco/route.tcl eco/finish.tcl eco/session.tcl eco/cells.tcl eco/pins.tcl eco/timing.tcl \
+  eco/lodwar_mcs_eco.sdc flow/routed_session.tcl flow/extract.tcl flow/parasitics.tcl flow/fastroute.tcl \
+  flow/vt_swaps.tcl $(FLOW_SDC)
 
+# The stage runs three sessions: eco.tcl (pins and repair, eco_repaired.odb), route.tcl
+# (eco_routed.odb) and finish.tcl (repair on the routed wires, fill, eco.odb). ECO_FROM=route
+# or finish starts again from the database that the session before it saved.
 # ECO_REPAIR=vt repairs by Vt swaps alone, and moves repairs with buffers, sizes and moves.
-# ECO_ROUTE=all takes up every wire and routes the block again on a new global route, and
-# changed routes only the nets taken up among the kept wires. In r22 routing among the kept
-# wires stopped three times with DRT-1231 at kept flops that no ECO step had touched, after 26
-# to 45 minutes each, so the full route is the default.
-# ECO_STOP_BEFORE_ROUTE=1 ends after the repair, with the database saved as eco_repaired.odb,
-# and ECO_RESUME=1 goes on from there to detailed routing. ECO_ACCESS_PINS, set in the
-# environment, names pins where an earlier attempt stopped with DRT-1231.
+# ECO_ROUTE=all takes up every wire and routes the block again on a new global route, with a
+# repair on it, and changed routes only the nets taken up among the kept wires. In r22 routing
+# among the kept wires stopped three times with DRT-1231 at kept flops that no ECO step had
+# touched, after 26 to 45 minutes each, so the full route is the default. ECO_ACCESS_PINS, set
+# in the environment, names pins where an earlier attempt stopped with DRT-1231.
 ECO_REPAIR ?= vt
 ECO_ROUTE ?= all
-ECO_STOP_BEFORE_ROUTE ?= 0
-ECO_RESUME ?= 0
+ECO_FROM ?= repair
 ECO_KEY = $(call stage_key,final,$(ECO_FILES),HOLD_SLACK_MARGIN,,$(FLOW_DONT_USE_REPAIR) $(ECO_REPAIR) $(ECO_ROUTE))
 ECO_FINAL_KEY = $(call stage_key,eco,,$(FINAL_SETTINGS))
 
@@ -28,21 +29,28 @@ ECO_FINAL_KEY = $(call stage_key,eco,,$(FINAL_SETTINGS))
 eco: final
 	$(call flow_stage,eco,$(ECO_BUILD)/eco.odb,$(ECO_KEY))
 
+# $(1) script, $(2) log
+define eco_session
+set -o pipefail; ECO_DB_IN=$(FLOW_BUILD)/final.odb ECO_DB_OUT=$(ECO_BUILD)/eco.odb \
+  ECO_SPEF=$(ECO_BUILD)/start.spef ECO_REPORTS=$(abspath $(ECO_BUILD)/reports) ECO_ROUTE=$(ECO_ROUTE) \
+  ECO_REPAIR=$(ECO_REPAIR) \
+  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \
+  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
+  openroad -exit -no_init -threads $(ECO_THREADS) $(1) 2>&1 | tee $(ECO_BUILD)/$(2)
+endef
+
 # Parasitics of the base layout are extracted in a session of their own
 eco-run:
 	mkdir -p $(ECO_BUILD)/reports
-	[ "$(ECO_RESUME)" = 1 ] || rm -f $(ECO_BUILD)/eco_repaired.odb
 	rm -f $(ECO_BUILD)/eco.odb
-	EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(ECO_BUILD)/start.spef FLOW_HOME=$(FLOW_HOME) \
-	  openroad -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_BUILD)/extract.log 2>&1
-	set -o pipefail; ECO_DB_IN=$(FLOW_BUILD)/final.odb ECO_DB_OUT=$(ECO_BUILD)/eco.odb \
-	  ECO_SPEF=$(ECO_BUILD)/start.spef ECO_REPORTS=$(abspath $(ECO_BUILD)/reports) ECO_ROUTE=$(ECO_ROUTE) \
-	  ECO_REPAIR=$(ECO_REPAIR) \
-	  ECO_STOP_BEFORE_ROUTE=$(ECO_STOP_BEFORE_ROUTE) ECO_RESUME=$(ECO_RESUME) \
-	  LODWAR_SDC=$(abspath constraints/lodwar_mcs_flow.sdc) LODWAR_CONSTRAINTS=$(abspath constraints) \
-	  DONT_USE_CELLS='$(FLOW_DONT_USE_REPAIR)' FLOW_HOME=$(FLOW_HOME) \
-	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M4 \
-	  openroad -exit -no_init -threads $(ECO_THREADS) eco/eco.tcl 2>&1 | tee $(ECO_BUILD)/eco.log
+	case "$(ECO_FROM)" in repair|route|finish) ;; *) echo "ECO_FROM must be repair, route or finish"; exit 1 ;; esac
+	if [ "$(ECO_FROM)" = repair ]; then rm -f $(ECO_BUILD)/eco_repaired.odb; \
+	  EXTRACT_DB=$(FLOW_BUILD)/final.odb EXTRACT_SPEF=$(ECO_BUILD)/start.spef FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads $(ECO_THREADS) flow/extract.tcl > $(ECO_BUILD)/extract.log 2>&1; fi
+	[ "$(ECO_FROM)" != repair ] || { $(call eco_session,eco/eco.tcl,eco.log); }
+	[ "$(ECO_FROM)" = finish ] || { rm -f $(ECO_BUILD)/eco_routed.odb; $(call eco_session,eco/route.tcl,eco_route.log); }
+	$(call eco_session,eco/finish.tcl,eco_finish.log)
 	[ -f $(ECO_BUILD)/eco.odb ]
 
 # Mode func with the revision's budgets on one of its databases (by default the repaired one,
