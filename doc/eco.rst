@@ -127,8 +127,8 @@ the base's wires on every net, so it gets the repair that the base gets after
 its own global route: ``repair_design`` with a 20% slew margin, setup repair
 with every move to 0 ps (the global route reads setup about 40 ps worse than
 extraction of the routed wires), and hold repair to 8 ps with at most 1% of
-the cells in buffers. Clock cells stay dont_touch, and registers keep their
-masters, so that every leaf keeps its load. The new and resized cells are
+the cells in buffers. Clock buffers stay dont_touch, and registers and clock
+gates keep their masters, so that every leaf keeps its load. The new and resized cells are
 legalized among the locked rest, and their nets are routed globally again
 before detailed routing. Routing only the moved nets among
 the kept wires (``ECO_ROUTE=changed``) never gave a clean database: in r21

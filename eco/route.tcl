@@ -33,9 +33,12 @@ if {$route_mode eq "all"} {
   # leaf of the frozen tree keeps its load, and the HB delay cells serve hold repair only. The
   # registers are barred as masters rather than set dont_touch, because the resizer then
   # refuses a buffer on any net that reaches them (RSZ-3006 on a scan enable in r24).
-  # The macros are fixed, so they lose dont_touch for the same reason.
+  # The macros and the clock gates lose dont_touch for the same reason (RSZ-3006 at a gate's
+  # enable, in r24). The macros are fixed, the gates' masters are barred below, and every
+  # unchanged cell is locked for legalization. Clock buffers keep it, since only clock nets,
+  # which stay dont_touch, reach them.
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
+    if {[[$inst getMaster] isBlock] || [string match ICG* [[$inst getMaster] getName]]} {
       $inst setDoNotTouch 0
     }
   }
