@@ -35,19 +35,28 @@ proc compare_cells {before after clock_cells} {
     } elseif {[lrange $old 1 3] ne [lrange $state 1 3]} {
       dict incr counts moved
     } elseif {[lindex $old 4] ne [lindex $state 4]} {
-      if {[dict exists $clock_cells $name]} {
-        error "ECO: clock cell $name connected differently"
-      }
+      # A clock gate's enable may take a new net from the repair, but no clock pin may change
       set old_pins [lindex $old 4]
       set new_pins [lindex $state 4]
+      set changed {}
       dict for {pin net} $new_pins {
         if {![dict exists $old_pins $pin] || [dict get $old_pins $pin] ne $net} {
           dict set connection_nets $net 1
+          lappend changed $net
         }
       }
       dict for {pin net} $old_pins {
         if {![dict exists $new_pins $pin] || [dict get $new_pins $pin] ne $net} {
           dict set connection_nets $net 1
+          lappend changed $net
+        }
+      }
+      if {[dict exists $clock_cells $name]} {
+        foreach net_name $changed {
+          set net [[ord::get_db_block] findNet $net_name]
+          if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} {
+            error "ECO: clock cell $name connected differently at $net_name"
+          }
         }
       }
       continue
