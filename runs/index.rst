@@ -297,3 +297,20 @@ uncertainty and 5% derate; hold is at FF.
      - 0 on the base; 4,801 after the ECO's first routed iteration
      - 152,177
      - 22,791 (54% of the core)
+   * - r23
+     - bcd4905 to 59bc684 (timing ECO stage and ECO scripts); r22's stages
+       up to detailed routing kept
+     - base final, views and two full sign-offs (SIGNOFF FAIL on 2 M1
+       spacing markers at a moved via); the ECO revision routed in full, with
+       views and sign-off (SIGNOFF FAIL on 94 open nets, 5 slew pins and one
+       hold endpoint)
+     - +29.74 on the base's extraction; the revision -28.86 after routing,
+       +14.64 after its Vt swaps
+     - 0
+     - +5.00 on the base's extraction, passing in its sign-off; the
+       revision -0.085 in sign-off at FF
+     - none
+     - 2 M1 spacing markers in the base's sign-off; 0 from the revision's
+       router
+     - 152,177
+     - 22,791 (54% of the core)

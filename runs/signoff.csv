@@ -6,7 +6,7 @@ lodwar_mcs,core_area_um2,42395.7
 lodwar_mcs,die_area_um2,44231.6
 lodwar_mcs,excepted_endpoints,50960
 lodwar_mcs,exceptions,11
-lodwar_mcs,hold_slack_ns,0.005001
+lodwar_mcs,hold_slack_ns,0.000788
 lodwar_mcs,max_delays_ns,11.25
 lodwar_mcs,period_ns,1.25
 lodwar_mcs,power_mw,116.965

@@ -10,15 +10,14 @@ command toward the channel's data-path block, and read tags leave with their
 RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
-The design is **not signed off**. In r23 the last hold miss of the base was
-mended by a delay cell in the timing ECO stage, and the base sign-off passes
-slack, LVS, DRC and IR but fails routing on two M1 spacing markers at that
-cell's moved output via. The ECO revision was routed in full to 0 violations
-and passes the frozen check, but its sign-off fails on 94 nets that lost
-their wires in the post-route repair, 5 slew pins and one hold endpoint
-(-0.085 ps). See `runs/r23_hold_delay_cell_and_eco_reroute.rst`.
+The design is **not signed off**. In r24 the base's full sign-off gave
+SIGNOFF OPEN: 27 checks pass, and only the shift-mode bound on `scan_en`
+against the limits stays open (`signoff/pending`). The last hold miss was
+mended by the capturing flop's Vt, with no wire changed. The ECO revision is
+being routed again with a repair on its new global route; its figures below
+are from r23 until that run ends. See `runs/r24_capture_flop_vt_and_eco_sessions.rst`.
 
-![Routed layout, run r22](runs/final_r22.png)
+![Routed layout, run r24](runs/final_r24.png)
 
 The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
 density by tile: the 14 SRAM macros in two groups of seven in the east,
@@ -35,10 +34,10 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
 | mclk after the tree | the same, propagated clock | +3.70 ps setup, +6.72 ps hold on placement estimates; on the first global route -398.2 ps, and after two more repair rounds with incremental routing, aiming 20 ps past zero, +20.08 ps setup and +5.05 ps hold; the slew round ahead of detailed routing takes 7 pins over the slew limit to none | r22, aa5cc1b |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +29.7 ps at SS with no violation, hold +13.3 ps at SS; at FF hold misses by 0.155 ps on one endpoint in both modes (`scan_in[7]` to the cfg_clk chain's first flop, pending); flow's own extraction +29.74 ps setup, -0.22 ps hold | r22, aa5cc1b |
-| timing ECO stage | Vt swaps on the routed database (`make mend`) | 75 cells change flavour for hold (77 endpoints under 5 ps before); the one left under 0 ps is launched by an input port through an RVT buffer, which a Vt swap cannot slow (pending); no pin over the slew limit, so no repeater | r22, aa5cc1b |
-| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew at SS 16.4 ps on the mclk port registers (limit 62.5 ps), mean arrival 381.9 ps; `make port-clocks` at SS: mean insertion 402.6 to 419.0 ps on the mclk interfaces (spread 8.6 to 30.6 ps, dfi0 widest), 93.7 ps on the register port, all 16,794 mclk registers 374.5 to 523.6 ps | r22, aa5cc1b |
-| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,868 flops, 512 bits through each (SCAN PASS) | r22, aa5cc1b |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +29.7 ps at SS, hold +0.79 ps at FF (`scan_in[7]` to the cfg_clk chain's first flop, the thinnest), outputs +34.8 ps hold, +385.8 ps setup; flow's own extraction +29.74 ps setup, +0.73 ps hold | r24, 127b00c |
+| timing ECO stage | Vt swaps on the routed database (`make mend`) | 76 cells change flavour for hold (77 endpoints under 5 ps before), the last of them the capturing flop of `scan_in[7]`'s path (LVT to RVT, hold -0.22 to +0.73 ps); no setup endpoint under 5 ps and no pin over the slew limit; no net routed again | r24, 127b00c |
+| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew passes at SS; `make port-clocks` at SS: mean insertion 402.6 to 419.0 ps on the mclk interfaces (spread 8.6 to 30.6 ps, dfi0 widest), 93.7 ps on the register port, all 16,794 mclk registers 374.5 to 523.6 ps | r24, 127b00c |
+| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,868 flops, 512 bits through each (SCAN PASS) | r24, 127b00c |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
@@ -46,16 +45,16 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
 | outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
-| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the reserved M7 tracks free, and the abstract LEF's 1,436 M7 shapes off every reserved track; routed with no violation (1 h 48 min at 14 threads); sign-off's routing group passes | r22, aa5cc1b |
+| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the 1,342 reserved M7 tracks free, and the abstract LEF's 1,436 M7 shapes off every reserved track; sign-off's routing group passes (0 of 152,980 nets open, 0 violations) | r24, 127b00c |
 | macro region (review R8) | pin channels that route | global route: busiest 10 um tile of the macro region 78%, of the whole block 93% (`make congestion`); routed with no violation | r20, ca22e9b |
-| Vt mix | SLVT at most 25% of cells | 7.5% SLVT on the final database (11,454 of 152,177 cells; LVT 35,114, RVT 105,609), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r22, aa5cc1b |
-| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power of 117.0 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r22, aa5cc1b |
-| idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench, r22, aa5cc1b |
-| read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench, r22, aa5cc1b |
-| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,064 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,177 on the final database (sign-off's size check passes) | r22, aa5cc1b |
-| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | signoff mutants, r22, a603cdc |
-| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | signoff coverage, r22, a603cdc (RTL aa5cc1b) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (98 min at 6 jobs beside the ECO's routing): SIGNOFF FAIL, 26 checks pass (DRC, LVS, routing, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them); failed: slack (hold at FF, -0.155 ps, since listed in pending); open: sdc (the `scan_en` shift bound); the ECO revision has no clean routed database, so its sign-off has not run | r22, a603cdc |
+| Vt mix | SLVT at most 25% of cells | 7.5% SLVT on the final database (11,454 of 152,177 cells; LVT 35,113, RVT 105,610), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r24, 127b00c |
+| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power of 117.0 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r24, 127b00c |
+| idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench in r24's sign-off, RTL aa5cc1b |
+| read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench in r24's sign-off, RTL aa5cc1b |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,064 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,177 on the final database (sign-off's size check passes) | r24's sign-off, 127b00c (RTL aa5cc1b) |
+| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | r24's sign-off, 127b00c (RTL aa5cc1b) |
+| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | r24's sign-off, 127b00c (RTL aa5cc1b) |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (64 min at 5 jobs beside the ECO's routing): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, slack, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them); open: sdc (the `scan_en` shift bound, pending); ECO revision: r23's sign-off FAIL (94 open nets, 5 slew pins, one hold endpoint at -0.085 ps), r24 running | r24, 127b00c (configuration 8bc700d) |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -82,14 +81,12 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
 
 ## Open items
 
-* Hold at FF misses by 0.155 ps on one endpoint in both modes (r22):
-  `scan_in[7]` through its RVT port buffer to the SI pin of the first flop of
-  the cfg_clk chain. Sign-off times the input from a port register's clock
-  pin, 9.5 ps ahead of the capturing flop's, where the flow's estimate read
-  +5.05 ps, so no repair saw it. The timing ECO stage swaps Vt only, and the
-  buffer is already RVT. The mend is a slower cell of the same footprint
-  (HB2xp67) on that buffer, with its two nets routed again. It stands in
-  `signoff/pending`.
+* Hold at FF passes by only 0.79 ps on `scan_in[7]` into the SI pin of the
+  cfg_clk chain's first flop, in both modes (r24). The port buffer and the
+  flop are both RVT, and the one HB delay cell that fits the buffer's place
+  (HB1xp67) leaves an M1 notch at the kept output via, so no wire-keeping
+  step can add more. A top level that reads this input with less than the
+  shift budget's minimum delay of 0 ps would miss hold.
 * ECO revision: the revision's budgets meet setup and hold at both corners
   with no cell touched (r16, r21, r22), so only the 320 moved `dp1_*` nets
   need routing, among the base's kept wires. In r21 the router left 1,546
