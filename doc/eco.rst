@@ -186,14 +186,14 @@ Limits and how they are held
 Status
 ======
 
-The revision has no clean routed database yet. On the base the Vt repair
-touches no cell, and setup and hold meet at both corners on the base's
-extraction with the moved nets estimated, so only the 320 moved nets are
-routed. Among the kept wires the router stops now and then with DRT-1231 at
-an untouched flop, whose nets are then taken up, and its first iteration
-leaves shorts and spacing markers where the new wires cross kept ones (4,801
-on r22's base). After such a round the signal nets that the markers name,
-kept ones included, are taken up and routed again together, for up to four
-rounds. Whether that converges is not known yet (``runs/r22``).
-``eco-final``, the views, ``eco-check-final`` and ``eco-signoff`` have not
-run on a routed revision, so no figure here is a sign-off figure.
+r24 made the revision from r24's base with the default settings. On the new
+global route the repair took setup from -70.9 to -26.6 ps and hold from
+-10.1 to +8.0 ps on the flow's estimates, and put 141 buffers on 74 nets
+that were over the slew limit at a 20% margin. Detailed routing took 2 h 37
+min at 10 threads and ended with no violation (1,406,425 um of wire). On the
+extracted wires setup read +2.1 ps at SS and hold +0.4 ps at FF before the
+finish session's Vt swaps, and +6.9 ps and +0.8 ps after them, with no pin
+over the slew limit. The ECO touched 532 of the base's 152,177 standard cells
+(0.35%: 459 added, 1 removed, 72 resized, none moved). ``eco-check-final``
+and the view checks pass. The sign-off figures are in the README and in
+``runs/r24_capture_flop_vt_and_eco_sessions.rst``.

@@ -314,3 +314,16 @@ uncertainty and 5% derate; hold is at FF.
        router
      - 152,177
      - 22,791 (54% of the core)
+   * - r24
+     - 127b00c to 5b315cc (timing ECO stage and ECO sessions); r22's stages
+       up to detailed routing kept
+     - base final, views, own checks and full sign-off (SIGNOFF OPEN, sdc
+       only); the ECO revision routed in full from r24's base, with views,
+       own checks and full sign-off (SIGNOFF OPEN, sdc only)
+     - base +29.7 in sign-off at SS; the revision +6.9 in sign-off at SS
+     - 0
+     - base +0.79 in sign-off at FF; the revision +1.36
+     - none
+     - 0 on both
+     - 152,177 (base), 152,635 (revision)
+     - 22,791 (54% of the core)

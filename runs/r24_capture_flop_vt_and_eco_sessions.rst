@@ -1,6 +1,6 @@
-==================================================================
+==================================================================================
 r24: the capturing flop's Vt for the last hold miss, and the ECO in three sessions
-==================================================================
+==================================================================================
 
 r23 left the base failing routing on two M1 spacing markers at the via that
 its timing ECO stage had moved for an HB1xp67 delay cell, and the ECO
@@ -12,7 +12,7 @@ The base kept r22's stages up to detailed routing (RTL aa5cc1b). ``mend`` and
 ``final`` ran again at 4 threads on 127b00c.
 
 Base: the capturing flop takes RVT
-===================================
+==================================
 
 The via markers were a notch. The moved via's M1 box reached 11 nm below the
 HB1xp67's Y bar and stood 15 nm from the pin's vertical bar, under the 18 nm
@@ -131,6 +131,95 @@ buffers on 74 nets; setup repair resized 48 cells (28 by Vt alone); hold repair 
 buffers for 317 endpoints. The count came to 508 touched cells (459 added, 1
 removed, 48 resized), 0.33% of the base's 152,177.
 
-Detailed routing of the revision started at 16:41 at 10 threads, beside the
-base's sign-off, and left 56,636 violations after its first iteration
-(r23: 56,606). It had not ended when this record was first written.
+Detailed routing started at 16:41 at 10 threads, beside the base's sign-off
+(up to 28 GB of swap), and ended with no violation after 17 iterations in
+2 h 37 min, 1,406,425 um of wire and 1,891,247 vias:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 56636.    (iteration 0)
+   [INFO DRT-0199]   Number of violations = 10918.    (iteration 1)
+   [INFO DRT-0199]   Number of violations = 9030.     (iteration 2)
+   [INFO DRT-0199]   Number of violations = 0.        (iteration 17)
+   [INFO DRT-0267] cpu time = 22:36:15, elapsed time = 02:36:34, peak = 47179.06 (MB)
+
+The finish session, on the flow's extraction of the new wires:
+
+.. code-block:: text
+
+   Timing: ECO constraints, routed       setup +2.08 ps (SS), hold +0.38 ps (FF)
+   Vt setup round 1: 1 endpoints below 5 ps
+   Vt slew round 1: 0 pins over
+   Vt hold round 1: 24 endpoints below 5 ps
+   Vt hold: 0 endpoints left below 0 ps
+   Delay cell hold: 0 buffers swapped, 0 endpoints left below 0 ps
+   Timing: ECO constraints, routed and repaired   setup +6.89 ps, hold +0.77 ps
+   ECO: touched cells 532 (459 added, 1 removed, 72 resized, 0 moved) of 152177 standard cells, 0.35%
+
+eco-final took 718 s. eco-views wrote the revision's budgets (host 680 ps,
+DFI 625 ps, dp1 560 ps) and check_views passed them; eco-check-final passed
+with the dp1 pins on the south edge's east half and 7.5% SLVT.
+
+ECO sign-off
+============
+
+The full sign-off of the revision ran at 10 jobs once the base's had ended
+(48 min):
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed
+   PASS  slack        45 of 45 items passed
+         setup/func/SS 0.006892 ns, broadcast_pre_all to issue_entry[4]/D
+         hold/func/FF 0.001363 ns, scan_in[7] to u_reg_port.reg_rdata[0]$_SDFFE_PP0P_/SI
+   PASS  electrical   13 of 13 items passed (worst slew 285.2 ps)
+   PASS  routing      6 of 6 items passed (0 of 153438 signal nets open)
+   PASS  goals        3 of 3 items passed (eco_touched_pct 0.35485, at most 3)
+   OPEN  sdc          22 of 23 items passed
+   SIGNOFF OPEN lodwar_mcs_eco (not signed off): 28 passed; open: sdc
+
+Sign-off counts 8 moved cells where the ECO's own count finds none; which
+cells those are was not looked into.
+
+Before and after
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - r23
+     - r24
+   * - base routing (sign-off)
+     - 2 M1 spacing markers
+     - pass
+   * - base hold at FF (sign-off)
+     - +5.0 ps
+     - +0.79 ps
+   * - base verdict
+     - FAIL (routing)
+     - OPEN (sdc, pending)
+   * - revision's open nets (sign-off)
+     - 94
+     - 0
+   * - revision's slew pins over 320 ps (sign-off)
+     - 5
+     - 0 (worst 285.2 ps)
+   * - revision's setup at SS / hold at FF (sign-off)
+     - pass / -0.085 ps
+     - +6.9 ps / +1.36 ps
+   * - revision's touched cells
+     - 139 (0.09%)
+     - 532 (0.35%)
+
+Not run or not checked
+======================
+
+- ``make signoff`` did not run in one piece: the base's stages up to detailed
+  routing are r22's, and the parts after them ran by hand in the same build
+  folder. The three ECO attempts that stopped began from r23's base,
+  the final one from r24's.
+- The base's timing ECO stage kept ``repair_timing -setup -sequence vt_swap``
+  in its first r24 run (0 moves, no crash); its second run, whose database
+  was signed off, used ``repair_setup_by_vt``.
+- CI was not run by hand on these commits.

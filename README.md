@@ -10,12 +10,13 @@ command toward the channel's data-path block, and read tags leave with their
 RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
-The design is **not signed off**. In r24 the base's full sign-off gave
-SIGNOFF OPEN: 27 checks pass, and only the shift-mode bound on `scan_en`
-against the limits stays open (`signoff/pending`). The last hold miss was
-mended by the capturing flop's Vt, with no wire changed. The ECO revision is
-being routed again with a repair on its new global route; its figures below
-are from r23 until that run ends. See `runs/r24_capture_flop_vt_and_eco_sessions.rst`.
+The design is **not signed off**, but both levels now stand at SIGNOFF OPEN
+with nothing failed: in r24 the base's full sign-off passes 27 checks and the
+ECO revision's 28, and the only open item in each is the shift-mode bound on
+`scan_en` against the limits' 1.25 ns (`signoff/pending`). The base's last
+hold miss was mended by the capturing flop's Vt, with no wire changed, and the
+revision now routes every net again after a repair on its new global route.
+See `runs/r24_capture_flop_vt_and_eco_sessions.rst`.
 
 ![Routed layout, run r24](runs/final_r24.png)
 
@@ -54,7 +55,8 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,064 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,177 on the final database (sign-off's size check passes) | r24's sign-off, 127b00c (RTL aa5cc1b) |
 | mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | r24's sign-off, 127b00c (RTL aa5cc1b) |
 | coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | r24's sign-off, 127b00c (RTL aa5cc1b) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (64 min at 5 jobs beside the ECO's routing): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, slack, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them); open: sdc (the `scan_en` shift bound, pending); ECO revision: r23's sign-off FAIL (94 open nets, 5 slew pins, one hold endpoint at -0.085 ps), r24 running | r24, 127b00c (configuration 8bc700d) |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (64 min at 5 jobs beside the ECO's routing): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, slack, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them), open: sdc (the `scan_en` shift bound, pending); ECO revision, full `signoff run signoff/lodwar_mcs_eco.toml --record` (48 min at 10 jobs): SIGNOFF OPEN, 28 checks pass (frozen among them), open: the same sdc bound | r24, 127b00c to 5b315cc (configuration 8bc700d) |
+| ECO revision | host 680 ps, DFI 625 ps, dp1 560 ps on the south edge's east half; frozen tree, at most 3% of cells touched, setup and hold at both corners | sign-off: setup +6.9 ps at SS, hold +1.36 ps at FF, no pin over the slew limit (worst 285.2 ps), 0 of 153,438 nets open; frozen logic, clock tree, ports, pins and outline unchanged; 0.35% of cells touched (459 added, 1 removed, 72 resized, 8 moved by sign-off's count); IR 1.97% / 1.46%; views carry the revision's budgets (`check_views`), `make eco-check-final` passes | r24, 5b315cc |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -87,23 +89,16 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
   (HB1xp67) leaves an M1 notch at the kept output via, so no wire-keeping
   step can add more. A top level that reads this input with less than the
   shift budget's minimum delay of 0 ps would miss hold.
-* ECO revision: the revision's budgets meet setup and hold at both corners
-  with no cell touched (r16, r21, r22), so only the 320 moved `dp1_*` nets
-  need routing, among the base's kept wires. In r21 the router left 1,546
-  shorts and spacing markers on M3 to M6, each between a moved net and a kept
-  one, which it does not take up. The routing now takes up the signal nets
-  that the markers name, kept ones included, and routes them again together
-  for up to four rounds (7faf049). In r22 the first two attempts stopped near
-  the end of their first iteration with DRT-1231 at kept pool flops of
-  channel 1, after 26 and 45 minutes, and were started again with those cells'
-  nets taken up. The third attempt went from 4,801
-  markers after its first iteration to 2,706 after its second, then stopped
-  with DRT-1231 at `u_write_data.queue[33]` (kept, in the write-data FIFO),
-  so the stops are not limited to the first iteration. The fourth attempt
-  had not ended, and no round that takes up kept nets had begun, when this
-  was written.
-  The revision's GDS, views and sign-off do not exist yet. Routing every net
-  again (`ECO_ROUTE=all`, about 1 h 40 min at 14 threads) has not been run.
+* ECO revision: routing only the moved nets among the base's kept wires
+  (`ECO_ROUTE=changed`) never ended clean (r21, r22), so the revision takes
+  up every wire and routes the block again on a new global route, repaired
+  there as the base is after its own global route (r24). That costs 2 h 37 min
+  of detailed routing at 10 threads, and every path moves by a few
+  picoseconds, so hold at FF ends at +0.8 ps on the flow's extraction.
+* OpenROAD's `repair_timing -setup -sequence vt_swap` crashes at its first
+  swap on a routed database read in a fresh session (SIGSEGV in the global
+  router's callback). The timing ECO stage and the ECO's finish use their own
+  Vt swaps by `replace_cell` instead (`flow/vt_swaps.tcl`).
 * Size: the synthesized netlist is about 2.8 times the planned 50,000 cells
   and over the limits' setting of 100,000, within the 1.5 times that the
   sign-off size check allows. The pools' full-line compares, the per-entry
@@ -115,10 +110,11 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
 * Run time: from an empty build folder the base's stages take 3 h 0 min at
   8 threads (detailed routing 1 h 48 min at 14 threads, with a peak of about
-  46 GB, so the machine needs a swap file beside the flow), and its full
-  sign-off about 80 minutes beside the ECO's routing (r21, r22). The whole
-  `make -j2 signoff` has not finished, because the ECO revision's routing has
-  not ended clean.
+  46 GB, so the machine needs a swap file beside the flow), the ECO revision
+  3 h 5 min at 10 threads (its detailed routing peaks at 47 GB), and each full
+  sign-off about an hour (r22, r24). The whole `make -j2 signoff` has not been
+  run in one piece since r21; r24 ran its parts by hand in the same build
+  folder.
 * Routing among kept wires stops with DRT-1231 (no access point) at pins of
   kept pool flops: in every attempt of r11, once in r16 and r21, and twice in
   r22, each time at another cell. A separate `pin_access` run found an access
