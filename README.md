@@ -87,14 +87,14 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
   cfg_clk chain's first flop, in both modes (r24). The port buffer and the
   flop are both RVT, and the one HB delay cell that fits the buffer's place
   (HB1xp67) leaves an M1 notch at the kept output via, so no wire-keeping
-  step can add more. A top level that reads this input with less than the
-  shift budget's minimum delay of 0 ps would miss hold.
+  step can add more. The margin holds only while the top level drives this
+  input no earlier than the minimum input delay of 0 ps.
 * ECO revision: routing only the moved nets among the base's kept wires
   (`ECO_ROUTE=changed`) never ended clean (r21, r22), so the revision takes
   up every wire and routes the block again on a new global route, repaired
   there as the base is after its own global route (r24). That costs 2 h 37 min
   of detailed routing at 10 threads, and every path moves by a few
-  picoseconds, so hold at FF ends at +0.8 ps on the flow's extraction.
+  picoseconds, so hold at FF ends at +1.36 ps in its sign-off.
 * OpenROAD's `repair_timing -setup -sequence vt_swap` crashes at its first
   swap on a routed database read in a fresh session (SIGSEGV in the global
   router's callback). The timing ECO stage and the ECO's finish use their own
@@ -123,13 +123,11 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
 * The hold repair after the tree needs about 4,500 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
-* CI took 2,046 s (34 minutes) on 70c253e from an empty build folder with an
-  empty HOME, in a separate checkout at lowered priority beside r22's
-  detailed routing at 14 threads, where the flow through placement took
-  1,816 s. On an idle machine it took 1,292 s in r20 (7ad138b), and 1,051 s
-  beside r21's global route (1604c66). CI has not been timed on an idle
-  machine since r20.
-* One control mutant survives in the draws of r19, r21 and r22: the REF term of a
+* CI passed in 1,210 s at the landing of r23's commits (704b43e). It has
+  not been run by hand on r24's commits, whose changes lie outside the parts
+  that CI runs (flow through placement, bench and early sign-off), apart from
+  `signoff/pending`.
+* One control mutant survives in the draws of r19, r21, r22 and r24: the REF term of a
   channel's bank-busy flags stuck at 0. Sign-off proves it equivalent. A REF
   only goes out with every bank of its rank closed and the rank still blocked
   in the cycle of its broadcast, so the term changes nothing at the ports.
