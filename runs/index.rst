@@ -315,7 +315,7 @@ uncertainty and 5% derate; hold is at FF.
      - 152,177
      - 22,791 (54% of the core)
    * - r24
-     - 127b00c to 5b315cc (timing ECO stage and ECO sessions); r22's stages
+     - 127b00c (base) and 64f39d3 (ECO); r22's stages
        up to detailed routing kept
      - base final, views, own checks and full sign-off (SIGNOFF OPEN, sdc
        only); the ECO revision routed in full from r24's base, with views,

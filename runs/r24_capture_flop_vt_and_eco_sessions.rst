@@ -218,7 +218,7 @@ Not run or not checked
 - ``make signoff`` did not run in one piece: the base's stages up to detailed
   routing are r22's, and the parts after them ran by hand in the same build
   folder. The three ECO attempts that stopped began from r23's base,
-  the final one from r24's.
+  the final one from r24's, on 64f39d3.
 - The base's timing ECO stage kept ``repair_timing -setup -sequence vt_swap``
   in its first r24 run (0 moves, no crash); its second run, whose database
   was signed off, used ``repair_setup_by_vt``.

@@ -55,8 +55,8 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,064 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,177 on the final database (sign-off's size check passes) | r24's sign-off, 127b00c (RTL aa5cc1b) |
 | mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | r24's sign-off, 127b00c (RTL aa5cc1b) |
 | coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | r24's sign-off, 127b00c (RTL aa5cc1b) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (64 min at 5 jobs beside the ECO's routing): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, slack, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them), open: sdc (the `scan_en` shift bound, pending); ECO revision, full `signoff run signoff/lodwar_mcs_eco.toml --record` (48 min at 10 jobs): SIGNOFF OPEN, 28 checks pass (frozen among them), open: the same sdc bound | r24, 127b00c to 5b315cc (configuration 8bc700d) |
-| ECO revision | host 680 ps, DFI 625 ps, dp1 560 ps on the south edge's east half; frozen tree, at most 3% of cells touched, setup and hold at both corners | sign-off: setup +6.9 ps at SS, hold +1.36 ps at FF, no pin over the slew limit (worst 285.2 ps), 0 of 153,438 nets open; frozen logic, clock tree, ports, pins and outline unchanged; 0.35% of cells touched (459 added, 1 removed, 72 resized, 8 moved by sign-off's count); IR 1.97% / 1.46%; views carry the revision's budgets (`check_views`), `make eco-check-final` passes | r24, 5b315cc |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (64 min at 5 jobs beside the ECO's routing): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, slack, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them), open: sdc (the `scan_en` shift bound, pending); ECO revision, full `signoff run signoff/lodwar_mcs_eco.toml --record` (48 min at 10 jobs): SIGNOFF OPEN, 28 checks pass (frozen among them), open: the same sdc bound | r24, 127b00c (base), 64f39d3 (ECO); configuration 8bc700d |
+| ECO revision | host 680 ps, DFI 625 ps, dp1 560 ps on the south edge's east half; frozen tree, at most 3% of cells touched, setup and hold at both corners | sign-off: setup +6.9 ps at SS, hold +1.36 ps at FF, no pin over the slew limit (worst 285.2 ps), 0 of 153,438 nets open; frozen logic, clock tree, ports, pins and outline unchanged; 0.35% of cells touched (459 added, 1 removed, 72 resized, 8 moved by sign-off's count); IR 1.97% / 1.46%; views carry the revision's budgets (`check_views`), `make eco-check-final` passes | r24, 64f39d3 |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
