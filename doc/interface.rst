@@ -651,6 +651,19 @@ Idle close
    The close is chosen two cycles ahead, so a request whose E4 is one edge
    before the PRE, or later, does not hold it back.
 
+   Refresh commands go ahead of idle closes. Among the banks due for closing,
+   the search starts one past the bank of the last idle close and wraps
+   around, so a bank that is due waits for each other bank's close at most
+   once. This gives the bound in the table below. A due bank is seen at most
+   IDLE_TIMEOUT x 16 + 1 cycles after the later of its last command and the
+   first cycle in which its PRE is legal. Ahead of its PRE there can then be
+   the idle closes of the other 31 banks and, unless its own rank falls due
+   first, two refreshes of the other rank (a PRE all and a REF each). Each of
+   these 35 side commands holds the side-command slot for at most four
+   cycles (three, and one more when a column command is waiting), and the PRE
+   is registered at most two cycles after it is chosen. That adds up to
+   IDLE_TIMEOUT x 16 + 143 cycles.
+
 The testbench holds the design to the following bounds. They are limits for
 verification, not figures of merit.
 
@@ -688,7 +701,7 @@ verification, not figures of merit.
      - every run
    * - idle close
      - an open bank with no request pending is closed within
-       IDLE_TIMEOUT x 16 + 100 cycles after the later of its last command and
+       IDLE_TIMEOUT x 16 + 150 cycles after the later of its last command and
        the first cycle in which its PRE is legal, unless its rank's refresh
        falls due first
      - every run

@@ -352,7 +352,10 @@ A bank whose row has seen no command and no pending request for
 come from the same free-running prescaler, so the close becomes due after
 between IDLE_TIMEOUT - 1 and IDLE_TIMEOUT units. It then waits for a cycle in
 which no column command can issue, so that it does not take a slot from a
-row-hit stream.
+row-hit stream. When several banks are due, the one chosen is the first after
+the bank of the last idle close, counting upwards and wrapping from bank 31 to
+bank 0. With a fixed order, traffic that kept some lower-numbered bank due
+would hold a higher-numbered bank open for as long as the traffic lasted.
 
 After an mclk reset a 1,024-cycle count starts at reset release. A REF may have
 been issued just before the reset, and the reset returns T_RFC to 280 while the

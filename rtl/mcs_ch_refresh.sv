@@ -155,12 +155,18 @@ module mcs_ch_refresh
   // an idle bank cannot fall on the edge in between. One side command at a time, so the
   // open-row table has caught up with the last one before the next is chosen. A side command
   // that the pick did not take is chosen afresh.
+  // The close search starts one past the bank of the last idle close. A fixed order would let
+  // traffic to lower-numbered banks, which keeps some of them due, pass over a bank for ever.
   logic [RANKS-1:0] pre_all_go;
   logic [RANKS-1:0] refresh_go;
   logic [BANKS-1:0] close_go;
+  logic [BANKS-1:0] close_after_last;
   logic side_free;
   logic side_any;
   logic side_rank;
+  logic [BANK_W-1:0] close_last;
+  logic [BANK_W-1:0] close_first;
+  logic [BANK_W-1:0] close_wrapped;
   logic [BANK_W-1:0] close_bank;
 
   always_comb begin
@@ -169,12 +175,20 @@ module mcs_ch_refresh
       refresh_go[r] = refresh_ok[r] & ~rank_busy[r] & ~start_pending[r] & refresh_pending[r] & ~any_open[r];
     end
     close_go = close_request & pre_ok & ~bank_busy;
-    close_bank = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      close_after_last[b] = close_go[b] & (BANK_W'(b) > close_last);
+    end
+    close_first = '0;
+    close_wrapped = '0;
     for (int b = BANKS - 1; b >= 0; b--) begin
+      if (close_after_last[b]) begin
+        close_first = BANK_W'(b);
+      end
       if (close_go[b]) begin
-        close_bank = BANK_W'(b);
+        close_wrapped = BANK_W'(b);
       end
     end
+    close_bank = (close_after_last != '0) ? close_first : close_wrapped;
   end
 
   assign side_free = ~side_taken & ~broadcast_side;
@@ -192,6 +206,14 @@ module mcs_ch_refresh
       side_pre <= ~side_any;
       side_pre_all <= side_any & pre_all_go[side_rank];
       side_bank <= side_any ? {side_rank, {(BANK_W-1){1'b0}}} : close_bank;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      close_last <= '1;
+    end else if (side_taken & side_pre) begin
+      close_last <= side_bank;
     end
   end
 
