@@ -858,9 +858,11 @@ ends with ``BENCH PASS`` or ``BENCH FAIL``.
    * - ``pool_full``
      - back-pressure of each pool with nothing able to issue
    * - ``row_conflict``
-     - a read and a write to two rows of one bank with T_RCD above T_RAS and
-       AGE_CAP 0 (no PRE between the read's ACT and its RD), then row conflicts
-       in one bank, including the stale row-hit cases
+     - idle closes under a read stream to banks 0 to 30 of channel 1 with
+       IDLE_TIMEOUT 1, while one read opens bank 31, then a read and a write
+       to two rows of one bank with T_RCD above T_RAS and AGE_CAP 0 (no PRE
+       between the read's ACT and its RD), then row conflicts in one bank,
+       including the stale row-hit cases
    * - ``starvation``
      - a waiting write under a row-hit read stream, the read-write-read forcing
        case, and a read in the other rank under a row-hit stream; the same

@@ -208,6 +208,8 @@ module lodwar_mcs_tb;
   longint                command_cycle [2];
   longint                command_earliest [2];
   logic [BANKS-1:0]      bank_open [2];
+  longint                precharge_legal [2][BANKS];
+  logic [RANKS-1:0]      refresh_pending [2];
 
   for (genvar ch = 0; ch < 2; ch++) begin : g_monitor
     mcs_tb_dfi_monitor #(
@@ -233,7 +235,9 @@ module lodwar_mcs_tb;
       .command_column  (command_column[ch]),
       .command_cycle   (command_cycle[ch]),
       .command_earliest(command_earliest[ch]),
-      .bank_open       (bank_open[ch])
+      .bank_open       (bank_open[ch]),
+      .precharge_legal (precharge_legal[ch]),
+      .refresh_pending (refresh_pending[ch])
     );
   end
 
@@ -577,6 +581,11 @@ module lodwar_mcs_tb;
   int      exact_checked = 0;
   longint  act_cycle [2][BANKS];
   longint  column_cycle [2][BANKS];
+  longint  precharge_cycle [2][BANKS];
+
+  // An idle open bank is closed by this many cycles past IDLE_TIMEOUT x 16, counted from the later of its
+  // last use and its first legal PRE
+  localparam int IDLE_CLOSE_SLACK = 150;
 
   // Refresh hold, counted from each rank's start-up PRE all
   typedef struct {
@@ -804,6 +813,8 @@ module lodwar_mcs_tb;
         previous_act[ch] = command_cycle[ch];
         previous_act_target[ch] = target;
       end
+      if (command_kind[ch] == CMD_PRE)
+        precharge_cycle[ch][bank_index(target.rank, target.bank_group, target.bank)] = command_cycle[ch];
       startup_step(ch, command_kind[ch], command_rank[ch], command_cycle[ch]);
       refresh_hold_step(ch, command_kind[ch], command_rank[ch], command_cycle[ch], command_earliest[ch]);
       if (exact_timing && command_kind[ch] != CMD_REF && command_kind[ch] != CMD_PREA)
@@ -924,19 +935,29 @@ module lodwar_mcs_tb;
     while (column_queue[ch].size() > 0 && column_queue[ch][0].cycle <= e - 3)
       void'(column_queue[ch].pop_front());
 
-    // idle rows close after the timeout
+    // idle rows close within the bound, unless the rank's refresh falls due first
     for (int b = 0; b < BANKS; b++) begin
       if (model.pending_per_bank[ch][b] > 0 || bank_activity[ch][b] < idle_restart || !mclk_rst_n)
         bank_activity[ch][b] = e;
       if (!bank_open[ch][b]) begin
         idle_reported[ch][b] = 0;
-      end else if (timing_config.idle_timeout != 0 && !idle_reported[ch][b] &&
-                   e - bank_activity[ch][b] > 16 * longint'(timing_config.idle_timeout) + 100) begin
-        fail($sformatf("cycle %0d ch%0d: bank %0d (rank %0d bg %0d bank %0d) still open %0d cycles after its last use",
-                       e, ch, b, b / 16, (b / 4) % 4, b % 4, e - bank_activity[ch][b]));
+      end else if (timing_config.idle_timeout != 0 && !idle_reported[ch][b] && !refresh_pending[ch][b / 16] &&
+                   e > idle_deadline(ch, b)) begin
+        fail($sformatf("cycle %0d ch%0d: bank %0d (rank %0d bg %0d bank %0d) still open, last use at %0d, PRE legal from %0d, closed by %0d at the latest",
+                       e, ch, b, b / 16, (b / 4) % 4, b % 4, bank_activity[ch][b], precharge_legal[ch][b],
+                       idle_deadline(ch, b)));
         idle_reported[ch][b] = 1;
       end
     end
+  endfunction
+
+  function automatic longint idle_deadline(int ch, int b);
+    longint start = bank_activity[ch][b];
+    if (idle_restart > start)
+      start = idle_restart;
+    if (precharge_legal[ch][b] > start)
+      start = precharge_legal[ch][b];
+    return start + 16 * longint'(timing_config.idle_timeout) + IDLE_CLOSE_SLACK;
   endfunction
 
   always @(posedge mclk) begin
@@ -1064,12 +1085,24 @@ module lodwar_mcs_tb;
     wait_cycles(4);
   endtask
 
-  // All banks of both channels closed within the idle timeout after the last request
+  // All banks of both channels closed within the idle-close bound after the last request
   task automatic check_rows_close();
-    wait_cycles(16 * int'(timing_config.idle_timeout) + 100);
+    longint deadline = cycle;
+    logic [BANKS-1:0] late [2];
     for (int ch = 0; ch < 2; ch++)
-      if (bank_open[ch] != '0)
-        fail($sformatf("cycle %0d ch%0d: banks 0x%08h still open after the idle timeout", cycle, ch, bank_open[ch]));
+      for (int b = 0; b < BANKS; b++)
+        if (bank_open[ch][b] && idle_deadline(ch, b) > deadline)
+          deadline = idle_deadline(ch, b);
+    wait_cycles(int'(deadline - cycle) + 1);
+
+    for (int ch = 0; ch < 2; ch++) begin
+      late[ch] = bank_open[ch];
+      for (int b = 0; b < BANKS; b++)
+        if (refresh_pending[ch][b / 16])
+          late[ch][b] = 1'b0;
+      if (late[ch] != '0)
+        fail($sformatf("cycle %0d ch%0d: banks 0x%08h still open after the idle-close bound", cycle, ch, late[ch]));
+    end
   endtask
 
   task automatic bring_up(bit raise_init = 1);
@@ -1611,6 +1644,8 @@ module lodwar_mcs_tb;
   task automatic run_row_conflict();
     bring_up();
     program_stream_region(3);
+    idle_order_phase();
+    check_rows_close();
     read_write_row_pair();
 
     // stale row-hit pattern swept over the gap between the conflict and the next hit
@@ -2645,6 +2680,68 @@ module lodwar_mcs_tb;
              high_at);
   endtask
 
+  // Reads stream over banks 0 to 30 of channel 1 under a one-unit idle timeout, so that some of them are
+  // always due for closing. One read opens bank 31 meanwhile, and its idle close must not wait for the stream.
+  task automatic idle_order_phase();
+    int ch = 1;
+    int lone_bank = BANKS - 1;
+    int next_bank = 0;
+    int sent = 0;
+    bit lone_sent = 0;
+    longint start;
+    longint reference;
+    longint deadline;
+    int waited = 0;
+    register_write(REG_CTRL, 0);
+    register_write(REG_IDLE_TIMEOUT, 1);
+    wait_start_up();
+    wait_cycles(60);
+
+    // one read every other cycle, at most 16 waiting
+    start = cycle;
+    while (cycle < start + 3000) begin
+      if (request_queue.size() == 0 && model.outstanding_count() < 16) begin
+        if (!lone_sent && cycle >= start + 600) begin
+          send(0, bank_line(ch, lone_bank, 0, 5), 1);
+          lone_sent = 1;
+        end else begin
+          send(0, bank_line(ch, next_bank, 0, sent % 128), 1);
+          next_bank = (next_bank + 1) % lone_bank;
+          sent++;
+        end
+      end
+      @(posedge mclk);
+    end
+    wait_drain();
+    while (bank_open[ch][lone_bank] && waited < 400) begin
+      @(posedge mclk);
+      waited++;
+    end
+    // the scoreboard records a command an edge after the monitor has closed the bank
+    wait_cycles(2);
+
+    // bank 31 opened and read once, then closed in time
+    if (act_cycle[ch][lone_bank] <= start + 600 || column_cycle[ch][lone_bank] <= act_cycle[ch][lone_bank]) begin
+      fail($sformatf("row_conflict: bank %0d of ch%0d was not opened and read during the stream", lone_bank, ch));
+      return;
+    end
+    reference = column_cycle[ch][lone_bank];
+    if (precharge_legal[ch][lone_bank] > reference)
+      reference = precharge_legal[ch][lone_bank];
+    deadline = reference + 16 * longint'(timing_config.idle_timeout) + IDLE_CLOSE_SLACK;
+    $display("row_conflict: %0d reads to banks 0 to %0d from cycle %0d; bank %0d ACT at %0d, RD at %0d, PRE legal from %0d, closed by %0d at the latest",
+             sent, lone_bank - 1, start, lone_bank, act_cycle[ch][lone_bank] - 1, column_cycle[ch][lone_bank] - 1,
+             precharge_legal[ch][lone_bank] - 1, deadline - 1);
+    if (precharge_cycle[ch][lone_bank] <= column_cycle[ch][lone_bank])
+      fail($sformatf("row_conflict: bank %0d of ch%0d still open at cycle %0d, the stream ended at %0d", lone_bank, ch,
+                     cycle, start + 3000));
+    else if (precharge_cycle[ch][lone_bank] > deadline)
+      fail($sformatf("row_conflict: bank %0d of ch%0d PRE at %0d, %0d cycles past the bound", lone_bank, ch,
+                     precharge_cycle[ch][lone_bank] - 1, precharge_cycle[ch][lone_bank] - deadline));
+    else
+      $display("row_conflict: bank %0d PRE at %0d", lone_bank, precharge_cycle[ch][lone_bank] - 1);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Run selection, watchdog and verdict
   string test_name = "workload";
@@ -2673,7 +2770,7 @@ module lodwar_mcs_tb;
       "latency": watchdog_cycles = 30000;
       "same_line": watchdog_cycles = 16000;
       "pool_full": watchdog_cycles = 5000;
-      "row_conflict": watchdog_cycles = 8000;
+      "row_conflict": watchdog_cycles = 15000;
       "starvation": watchdog_cycles = 16000;
       "drain_refresh": watchdog_cycles = 24000;
       "unmapped": watchdog_cycles = 7000;

@@ -28,7 +28,9 @@ module mcs_tb_dfi_monitor
   output logic [COL_W-1:0]      command_column,
   output longint                command_cycle,
   output longint                command_earliest,
-  output logic [BANKS-1:0]      bank_open
+  output logic [BANKS-1:0]      bank_open,
+  output longint                precharge_legal [BANKS],
+  output logic [RANKS-1:0]      refresh_pending
 );
 
   localparam longint LONG_AGO = -1000000;
@@ -62,6 +64,11 @@ module mcs_tb_dfi_monitor
   longint last_column = LONG_AGO;
   longint last_rd_any = LONG_AGO;
 
+  // Refresh due points, counted as the rank's own counter counts them
+  longint refresh_count_start [RANKS];
+  longint refresh_last_due [RANKS];
+  bit     refresh_counting = 0;
+
   // First cycle that every rule checked so far allows, for the command being decoded
   longint earliest_allowed = LONG_AGO;
 
@@ -91,8 +98,13 @@ module mcs_tb_dfi_monitor
       refresh_base[r] = 0;
       refresh_late_reported[r] = 0;
       rank_ready[r] = 0;
+      refresh_count_start[r] = 0;
+      refresh_last_due[r] = LONG_AGO;
     end
     bank_open = '0;
+    refresh_pending = '0;
+    for (int b = 0; b < BANKS; b++)
+      precharge_legal[b] = LONG_AGO;
     command_valid = 1'b0;
     command_kind = CMD_NONE;
     command_rank = 1'b0;
@@ -119,6 +131,10 @@ module mcs_tb_dfi_monitor
 
   function automatic string where(int r, int g, int b);
     return $sformatf("rank %0d bg %0d bank %0d", r, g, b);
+  endfunction
+
+  function automatic longint later(longint a, longint b);
+    return (a > b) ? a : b;
   endfunction
 
   // Precharge rules for one bank
@@ -153,8 +169,10 @@ module mcs_tb_dfi_monitor
       reset_low_edges = 0;
       release_cycle = t;
       bank_open = '0;
-      for (int k = 0; k < RANKS; k++)
+      for (int k = 0; k < RANKS; k++) begin
         rank_ready[k] = 0;
+        refresh_last_due[k] = LONG_AGO;
+      end
     end
     if (init_complete)
       init_high_edges++;
@@ -289,6 +307,7 @@ module mcs_tb_dfi_monitor
           if (!rank_ready[r]) begin
             rank_ready[r] = 1;
             refresh_base[r] = t;
+            refresh_count_start[r] = t;
           end
         end
 
@@ -348,6 +367,24 @@ module mcs_tb_dfi_monitor
         refresh_late_reported[k] = 1;
       end
     end
+
+    // Refresh due points. Setting REFRESH_ENABLE counts from the start of the register access, so a due
+    // point found here is no later than the block's.
+    for (int k = 0; k < RANKS; k++) begin
+      if (timing.refresh_enable && !refresh_counting)
+        refresh_count_start[k] = t;
+      if (rank_ready[k] && timing.refresh_enable && t >= refresh_count_start[k] + longint'(timing.t_refi)) begin
+        refresh_count_start[k] = t;
+        refresh_last_due[k] = t;
+      end
+      refresh_pending[k] <= rank_ready[k] && refresh_last_due[k] > last_ref[k];
+    end
+    refresh_counting = timing.refresh_enable;
+
+    // first cycle in which a PRE to each bank is legal
+    for (int k = 0; k < BANKS; k++)
+      precharge_legal[k] <= later(later(last_act[k] + timing.t_ras, last_rd[k] + timing.t_rtp),
+                                  last_wr[k] + timing.t_wr);
   end
 
 endmodule
