@@ -327,3 +327,16 @@ uncertainty and 5% derate; hold is at FF.
      - 0 on both
      - 152,177 (base), 152,635 (revision)
      - 22,791 (54% of the core)
+   * - r25
+     - 976c9ca (RTL and stages), 4108539 (sign-off)
+     - base rebuilt from an empty build folder to final, views, own checks and
+       full sign-off (SIGNOFF FAIL: electrical, 2 slew pins 0.4 and 0.2 ps
+       over at SS; sdc open); the ECO revision's repair and global route
+       only, stopped at detailed routing
+     - +33.5 in sign-off at SS
+     - 0
+     - +5.09 in sign-off at FF
+     - none
+     - 0
+     - 152,610
+     - 22,845 (54% of the core)

@@ -10,17 +10,18 @@ command toward the channel's data-path block, and read tags leave with their
 RD commands. It runs on the 800 MHz DFI clock and is closed flat in ASAP7 at
 the slow corner (SS, 0.63 V, 100 C) with 14 two-port SRAM macros.
 
-The design is **not signed off**, but both levels now stand at SIGNOFF OPEN
-with nothing failed: in r24 the base's full sign-off passes 27 checks and the
-ECO revision's 28, and the only open item in each is the shift-mode bound on
-`scan_en` against the limits' 1.25 ns (`signoff/pending`). The base's last
-hold miss was mended by the capturing flop's Vt, with no wire changed, and the
-revision now routes every net again after a repair on its new global route.
-See `runs/r24_capture_flop_vt_and_eco_sessions.rst`.
+The design is **not signed off**. The base was built again in r25 on the RTL
+that mends the idle close's order (976c9ca). Its full sign-off gives SIGNOFF
+FAIL with 26 checks passing: two load pins of one select net are 0.4 and 0.2
+ps over the 320 ps slew limit at SS, and the shift-mode bound on `scan_en`
+against the limits' 1.25 ns stays open; both stand in `signoff/pending`. The
+ECO revision has not yet been made again on this base, so its figures below
+are r24's, from the RTL before the mend. See
+`runs/r25_idle_close_order_rebuild.rst`.
 
-![Routed layout, run r24](runs/final_r24.png)
+![Routed layout, run r25](runs/final_r25.png)
 
-The picture shows the routed block (257.58 x 171.72 um) with its standard-cell
+The picture shows the routed block (258.39 x 172.26 um) with its standard-cell
 density by tile: the 14 SRAM macros in two groups of seven in the east,
 channel 0's in the north-east and channel 1's in the south-east, the logic
 area at 50 to 80% with a few denser tiles, and the pins (host on the north
@@ -34,29 +35,29 @@ Each figure names the run record in `runs/` and the commit it was measured on.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | mclk | 800 MHz (1.25 ns) at SS, 0.63 V, 100 C | placed, before the clock tree, on wire estimates with 1.25 times the platform's capacitance: WNS -3.2 ps after the placement's setup repair (-148.3 ps before it), -5.96 ps after detailed placement | r14, f7697b9 |
-| mclk after the tree | the same, propagated clock | +3.70 ps setup, +6.72 ps hold on placement estimates; on the first global route -398.2 ps, and after two more repair rounds with incremental routing, aiming 20 ps past zero, +20.08 ps setup and +5.05 ps hold; the slew round ahead of detailed routing takes 7 pins over the slew limit to none | r22, aa5cc1b |
-| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +29.7 ps at SS, hold +0.79 ps at FF (`scan_in[7]` to the cfg_clk chain's first flop, the thinnest), outputs +34.8 ps hold, +385.8 ps setup; flow's own extraction +29.74 ps setup, +0.73 ps hold | r24, 127b00c |
-| timing ECO stage | Vt swaps on the routed database (`make mend`) | 76 cells change flavour for hold (77 endpoints under 5 ps before), the last of them the capturing flop of `scan_in[7]`'s path (LVT to RVT, hold -0.22 to +0.73 ps); no setup endpoint under 5 ps and no pin over the slew limit; no net routed again | r24, 127b00c |
-| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew passes at SS; `make port-clocks` at SS: mean insertion 402.6 to 419.0 ps on the mclk interfaces (spread 8.6 to 30.6 ps, dfi0 widest), 93.7 ps on the register port, all 16,794 mclk registers 374.5 to 523.6 ps | r24, 127b00c |
-| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,868 flops, 512 bits through each (SCAN PASS) | r24, 127b00c |
+| mclk after the tree | the same, propagated clock | -7.52 ps setup, +0.97 ps hold on placement estimates; on the first global route -203.5 ps, and after two more repair rounds with incremental routing, aiming 20 ps past zero, +20.01 ps setup and +5.04 ps hold; the slew round ahead of detailed routing takes 1 pin over the slew limit to none | r25, 976c9ca |
+| mclk after routing | the same, extracted parasitics, both corners, both modes | `signoff run` on the final GDS: setup +33.5 ps at SS, hold +5.09 ps at FF (a register-file flop into a scan input, the thinnest), outputs +35.2 ps hold, +385.6 ps setup; flow's own extraction +33.54 ps setup, +5.09 ps hold | r25, 976c9ca |
+| timing ECO stage | Vt swaps on the routed database (`make mend`) | 39 cells change flavour (hold -1.67 to +5.09 ps, 37 endpoints under 5 ps before); 12 pins over the slew limit before, 2 left, which Vt swaps cannot mend (open items); no net routed again | r25, 976c9ca |
+| port-register clocks | skew and insertion delay at the port registers | sign-off's port skew passes at SS; `make port-clocks` at SS: mean insertion 394.6 to 408.3 ps on the mclk interfaces (spread 6.3 to 32.6 ps, host widest), 111.2 ps on the register port, all 16,804 mclk registers 354.1 to 521.2 ps | r25, 976c9ca |
+| scan chains | every chain shifts on the final netlist (`make scan-shift`) | 8 chains, 16,878 flops, 512 bits through each (SCAN PASS) | r25, 976c9ca |
 | cfg_clk, scan shift | 100 MHz, asynchronous to mclk; 100 MHz shift | both modes constrained; early sign-off passes constrained and exceptions; sdc fails the shift bound on `scan_en` against the limits' 1.25 ns (pending) | r08, dd073c0 |
 | uncertainty | 38 ps setup, 8 ps hold | in both modes' SDC, held to the limits by early sign-off | r08, dd073c0 |
 | host ports, north | 560 ps input delay (ready outputs too) | met at placement, 424 ps to spare | r08, dd073c0 |
 | DFI ports, south | 500 ps output delay | met at placement | r08, dd073c0 |
 | data-path ports, east | 500 ps output delay | met at placement | r08, dd073c0 |
 | register port, west | 4 ns in and out | met at placement | r08, dd073c0 |
-| outline | 1.5:1, long sides north and south, 47% starting utilization | 257.58 x 171.72 um, 47.0% at floorplan (r10), 50.7% placed, 53.0% after the tree | r14, f7697b9 |
-| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the 1,342 reserved M7 tracks free, and the abstract LEF's 1,436 M7 shapes off every reserved track; sign-off's routing group passes (0 of 152,980 nets open, 0 violations) | r24, 127b00c |
+| outline | 1.5:1, long sides north and south, 47% starting utilization | 258.39 x 172.26 um, 47.0% at floorplan, 53.5% on the final database (sign-off) | r25, 976c9ca |
+| layers | M1 to M7, every third M7 track free | `make check-final` on the routed database passes: signal wires on M2 to M7 only, the 1,346 reserved M7 tracks free, and the abstract LEF's 1,442 M7 shapes off every reserved track; sign-off's routing group passes (0 of 153,415 nets open, 0 violations) | r25, 976c9ca |
 | macro region (review R8) | pin channels that route | global route: busiest 10 um tile of the macro region 78%, of the whole block 93% (`make congestion`); routed with no violation | r20, ca22e9b |
-| Vt mix | SLVT at most 25% of cells | 7.5% SLVT on the final database (11,454 of 152,177 cells; LVT 35,113, RVT 105,610), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r24, 127b00c |
-| static IR drop | 2.5% per rail | 1.97% on VDD, 1.46% on VSS at the workload's power of 117.0 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r24, 127b00c |
-| idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench in r24's sign-off, RTL aa5cc1b |
-| read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench in r24's sign-off, RTL aa5cc1b |
-| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,064 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,177 on the final database (sign-off's size check passes) | r24's sign-off, 127b00c (RTL aa5cc1b) |
-| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is proved equivalent | r24's sign-off, 127b00c (RTL aa5cc1b) |
-| coverage | 90% of lines and branches | 100% of lines (1,101) and of branches (332) | r24's sign-off, 127b00c (RTL aa5cc1b) |
-| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (64 min at 5 jobs beside the ECO's routing): SIGNOFF OPEN, 27 checks pass (DRC, LVS, routing, slack, electrical, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them), open: sdc (the `scan_en` shift bound, pending); ECO revision, full `signoff run signoff/lodwar_mcs_eco.toml --record` (48 min at 10 jobs): SIGNOFF OPEN, 28 checks pass (frozen among them), open: the same sdc bound | r24, 127b00c (base), 64f39d3 (ECO); configuration 8bc700d |
-| ECO revision | host 680 ps, DFI 625 ps, dp1 560 ps on the south edge's east half; frozen tree, at most 3% of cells touched, setup and hold at both corners | sign-off: setup +6.9 ps at SS, hold +1.36 ps at FF, no pin over the slew limit (worst 285.2 ps), 0 of 153,438 nets open; frozen logic, clock tree, ports, pins and outline unchanged; 0.35% of cells touched (459 added, 1 removed, 72 resized, 8 moved by sign-off's count); IR 1.97% / 1.46%; views carry the revision's budgets (`check_views`), `make eco-check-final` passes | r24, 64f39d3 |
+| Vt mix | SLVT at most 25% of cells | 9.2% SLVT on the final database (14,107 of 152,610 cells; LVT 35,229, RVT 103,274), no flop in SLVT, clock gates and tree in LVT (`make check-final`) | r25, 976c9ca |
+| static IR drop | 2.5% per rail | 1.95% on VDD, 1.48% on VSS at the workload's power of 117.2 mW, fed over the M7 pins (signoff ir; macro power from the specification's figures, so an estimate) | r25, 976c9ca |
+| idle latency | at most 7 cycles | 6 cycles (`FIGURE idle_latency_cycles`) | bench in r25's sign-off, RTL 976c9ca, bench 4108539 |
+| read bandwidth | 25.6 GB/s per channel | 25.60 GB/s (`FIGURE read_gbps`) | bench in r25's sign-off, RTL 976c9ca, bench 4108539 |
+| size | about 50,000 cells (limits' setting 100,000, which sign-off's size check allows 1.5 times) | 139,478 synthesized cells at READ_POOL_DEPTH 24 (sign-off's count), 152,610 on the final database (sign-off's size check passes) | r25's sign-off, 976c9ca |
+| mutants | 85% of all, and 70% in control logic (the limits' bars) | 30 of 30 (100%) and 19 of 20 (95%); the survivor is not proved equivalent (open items) | r25's sign-off, 976c9ca, bench 4108539 |
+| coverage | 90% of lines and branches | 100% of lines and of branches | r25's sign-off, 976c9ca, bench 4108539 |
+| sign-off | SIGNOFF PASS at every level, base and ECO | base, full `signoff run --record` on the final GDS (60 min at 5 jobs): SIGNOFF FAIL, 26 checks pass (DRC, LVS, routing, slack, equivalence, gate-level simulation, crossings, clocks, power, IR drop and goals among them), failed: electrical (slew at SS, 320.4 and 320.2 ps against 320 ps on two pins, pending), open: sdc (the `scan_en` shift bound, pending); ECO revision on r24's base and the RTL before 976c9ca, full `signoff run signoff/lodwar_mcs_eco.toml --record` (48 min at 10 jobs): SIGNOFF OPEN, 28 checks pass (frozen among them), open: the same sdc bound | r25, 976c9ca (base); r24, 64f39d3 (ECO), configuration 8bc700d |
+| ECO revision | host 680 ps, DFI 625 ps, dp1 560 ps on the south edge's east half; frozen tree, at most 3% of cells touched, setup and hold at both corners | on r24's base, with the RTL before 976c9ca, so not yet made again for r25: sign-off: setup +6.9 ps at SS, hold +1.36 ps at FF, no pin over the slew limit (worst 285.2 ps), 0 of 153,438 nets open; frozen logic, clock tree, ports, pins and outline unchanged; 0.35% of cells touched (459 added, 1 removed, 72 resized, 8 resized cells also moved by the legalization after resizing, which sign-off counts as moved); IR 1.97% / 1.46%; views carry the revision's budgets (`check_views`), `make eco-check-final` passes | r24, 64f39d3 |
 
 
 Figures marked bench come from `signoff run signoff/lodwar_mcs.toml --only
@@ -71,8 +72,11 @@ r21. Two defects found by failing tests after the freeze were mended at
 aa5cc1b, the RTL of r22 on: a read and a write to two rows of one bank
 livelocked with T_RCD above T_RAS and AGE_CAP 0, and the start-up PRE all
 could come inside the DRAM's T_RFC after a short mclk reset that followed a
-REF. From here an RTL change needs a reason from a report, a review finding or
-a failing test, and the run record in `runs/` that gives it. CI runs coverage
+REF. A third was mended at 976c9ca, the RTL of r25 on: the idle close always
+took the lowest-numbered due bank, so a stream of reads to lower-numbered banks
+kept a higher-numbered bank open for as long as it lasted. From here an RTL
+change needs a reason from a report, a review finding or a failing test, and
+the run record in `runs/` that gives it. CI runs coverage
 from the freeze on.
 
 Scripts for repairs that the present layout does not need stay in the tree,
@@ -83,12 +87,23 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
 
 ## Open items
 
-* Hold at FF passes by only 0.79 ps on `scan_in[7]` into the SI pin of the
-  cfg_clk chain's first flop, in both modes (r24). The port buffer and the
-  flop are both RVT, and the one HB delay cell that fits the buffer's place
-  (HB1xp67) leaves an M1 notch at the kept output via, so no wire-keeping
-  step can add more. The margin holds only while the top level drives this
-  input no earlier than the minimum input delay of 0 ps.
+* Slew at SS: two loads of the 27-load select net `net34842` reach 320.4
+  and 320.2 ps against the 320 ps limit in r25's base. The global route's
+  slew round left no pin over its margin, and detailed routing added the
+  rest. Its driver (BUFx5) is already SLVT, and a trial that also swapped the
+  cell before it to SLVT did not clear them on the flow's extraction, so the
+  driver must be upsized or its loads split before detailed routing, which
+  means routing the base again. The item stands in `signoff/pending`, which no
+  sign-off run has yet applied.
+* The ECO revision has not been made again on r25's base. Its repair session
+  has run (the pins moved, no cell touched, since the revision's budgets were
+  met), and its routing session was stopped as detailed routing began, to
+  leave the machine to the base's sign-off. The revision's figures in the
+  table are r24's, on the RTL before 976c9ca.
+* Hold at FF passes by 5.09 ps in r25 (a register-file flop into a scan
+  input). In r24 the thinnest was 0.79 ps on `scan_in[7]` into the cfg_clk
+  chain's first flop, where the one HB delay cell that fits the port
+  buffer's place (HB1xp67) leaves an M1 notch at the kept output via.
 * ECO revision: routing only the moved nets among the base's kept wires
   (`ECO_ROUTE=changed`) never ended clean (r21, r22), so the revision takes
   up every wire and routes the block again on a new global route, repaired
@@ -108,13 +123,13 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
   limits' `max_delay_ns` of 1.25 ns, which their own comment gives as one mclk
   period. No bound under the 4 ns shift budget can be met by an input that
   reaches both clocks' scan flops, so the item stands in `signoff/pending`.
-* Run time: from an empty build folder the base's stages take 3 h 0 min at
-  8 threads (detailed routing 1 h 48 min at 14 threads, with a peak of about
-  46 GB, so the machine needs a swap file beside the flow), the ECO revision
+* Run time: from an empty build folder the base's stages take 3 h 35 min at
+  8 threads (detailed routing 1 h 46 min at 14 threads, with a peak of about
+  48 GB, so the machine needs a swap file beside the flow), the ECO revision
   3 h 5 min at 10 threads (its detailed routing peaks at 47 GB), and each full
-  sign-off about an hour (r22, r24). The whole `make -j2 signoff` has not been
-  run in one piece since r21; r24 ran its parts by hand in the same build
-  folder.
+  sign-off about an hour (r24, r25). The whole `make -j2 signoff` has not been
+  run in one piece since r21; r25 ran the base's stages and
+  `make base-signoff` by hand in the same build folder.
 * Routing among kept wires stops with DRT-1231 (no access point) at pins of
   kept pool flops: in every attempt of r11, once in r16 and r21, and twice in
   r22, each time at another cell. A separate `pin_access` run found an access
@@ -123,14 +138,24 @@ violators (`MEND_ROUTE=repeaters`, `flow/far_loads.tcl`) last ran in r19 at
 * The hold repair after the tree needs about 4,500 buffers (3% of the
   instances), since the tree's arrivals at SS spread over 80 ps or more and the
   5% derate adds about 40 ps between branches.
-* CI passed in 1,210 s at the landing of r23's commits (704b43e). It has
-  not been run by hand on r24's commits, whose changes lie outside the parts
-  that CI runs (flow through placement, bench and early sign-off), apart from
-  `signoff/pending`.
-* One control mutant survives in the draws of r19, r21, r22 and r24: the REF term of a
-  channel's bank-busy flags stuck at 0. Sign-off proves it equivalent. A REF
-  only goes out with every bank of its rank closed and the rank still blocked
-  in the cycle of its broadcast, so the term changes nothing at the ports.
+* CI (`.ci/run`) passed 7 of 7 steps in 1,194 s on 4108539, run by hand in
+  a clean worktree with an empty HOME, beside the base's sign-off.
+* The idle-close bound (IDLE_TIMEOUT x 16 + 150 cycles) is derived in the
+  interface, and the bench checks it in every run, but no run lines up the
+  derivation's worst case of 31 due banks and the other rank's refresh ahead
+  of one bank. The bench's idle check has known slack of its own: a request
+  counts as pending from acceptance to its tag rather than from E4 to its
+  command, a REFRESH_ENABLE or T_REFI write is placed at one end of its
+  register access, and a PRE exactly one cycle past the bound can go
+  unreported.
+* One control mutant survives in the draws of r19, r21, r22, r24 and r25: the
+  REF term of a channel's bank-busy flags stuck at 0. No bench run catches it,
+  and sign-off's proof does not settle it, so it is counted as a survivor, not
+  as equivalent (the one mutant that sign-off proves equivalent is another,
+  an open-row bit in the idle count). We hold it to be equivalent by
+  reasoning only: a REF goes out only with every bank of its rank closed and
+  the rank still blocked in the cycle of its broadcast, so the term neither
+  clears an idle count nor holds back a close that could otherwise go.
 
 ## Using it
 
